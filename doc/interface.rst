@@ -159,6 +159,9 @@ time is processed, and is then disarmed. A run is active from the word that
 fires the start up to the word that fires the stop, which is outside the run.
 Each time must be armed less than 2^23 units before it is reached. An armed
 time that already lies at or before the merged time fires on the next word.
+A stop that fires while no run is active only disarms. The merged time is 0
+after core reset until the first word is merged. The event settings in force
+are used on every word.
 A run that spans many timestamp wraps is expressed by arming the stop once the
 run is within 2^23 units of its end.
 
@@ -217,9 +220,10 @@ Readout and clears
 
 Three bank operations use the banks: the run-start clear (``CLEAR``), the
 readout (``READOUT``) and the memory test (``MBIST``). Each is requested
-through the ring. A request waits until no run is active, no start is armed,
-no gate is open, no decision is pending and no increment is in flight, and
-then starts. Only one bank operation can be requested or running at a time.
+through the ring. A request waits until no run is active, no gate is open, no
+decision is pending and no increment is in flight, and
+then starts. A start that is only armed does not hold a request back. Only
+one bank operation can be requested or running at a time.
 A second request is ignored and sets ``CMD_REFUSED``.
 
 Run-start clear
@@ -250,8 +254,9 @@ after it has been read.
    * - count
      - 32-bit count of one bin
 
-A bank is present when it is powered: banks 1 to 8 always, banks 9 to 16 when
-the SW state is ``ON`` at the start of the readout. A full readout is 8,208
+A bank is present when it is powered and merged: banks 1 to 8 always, banks 9
+to 16 when the SW state is ``ON`` at the start of the bank operation. This
+holds for the clear, the readout and the memory test alike. A full readout is 8,208
 words, or 4,104 with banks 9 to 16 absent. ``ro_ready`` may stall the stream
 at any word for any time.
 
@@ -279,7 +284,7 @@ on ``VDD_SW``. The ring controls the domain through four states.
    * - ``OFF``
      - 0
      - isolated, clock stopped, SW reset asserted, ports 9 to 16 not ready.
-       The state after core reset.
+       The state after core reset. Note that ``VDD_SW`` may be on or off.
    * - ``WAKING``
      - 1
      - clock running, SW reset released, banks 9 to 16 being cleared,
@@ -290,7 +295,8 @@ on ``VDD_SW``. The ring controls the domain through four states.
        every word
    * - ``ON``
      - 3
-     - SW words merged at and after the rejoin time
+     - from the ``SW_REJOIN`` command on. SW words merged at and after the
+       rejoin time
    * - ``LEAVING``
      - 4
      - SW words merged only before the leave time
@@ -319,10 +325,14 @@ Switch-off
 ~~~~~~~~~~
 
 ``SW_OFF`` with a time L (from ``ON`` only) keeps SW words before L in the
-merge and drops SW words at or after L. Once every SW word before L has been
-merged, the block sets isolation, stops the SW clock and asserts the SW reset,
-one step a cycle, and the state is ``OFF``. The board may then turn
-``VDD_SW`` off.
+merge and drops SW words at or after L. Every SW port must send a word or a
+marker at or after L, which the marker rule gives, so the block can tell that
+no SW word before L is left. The state is ``LEAVING`` until three things hold:
+every SW word before L has been merged, no open gate holds a positron of
+detectors 9 to 16 and no increment to banks 9 to 16 is in flight, and no bank
+operation is requested or running. The block then sets isolation, stops the
+SW clock and asserts the SW reset, one step a cycle, and the state is
+``OFF``. The board may then turn ``VDD_SW`` off.
 
 So SW hits take part in events exactly when their time lies outside [L, R),
 and the counts of detectors 1 to 8 can be predicted across a switch-off and a
@@ -539,7 +549,8 @@ Where requests meet
        and no gate open, and gates open only when no bank operation is active
    * - SW-only clear against increments
      - increments to banks 9 to 16 cannot arrive before the rejoin, which
-       follows the clear
+       follows the clear, because ``LEAVING`` waits for every event with an
+       SW positron
    * - two words of one timestamp
      - muon first, then detectors 1 to 16, then port order
    * - muon and positron of one timestamp

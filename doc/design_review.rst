@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it, and findings R1 to R9 come from that review. S1 to S3 come from a second
+review of the plan. Each row gives the case that fails, its severity, the
+fix that the design plan and the interface specification now carry, and the
+test or run that covers it. Testbench runs are named by their +test
+argument and model cases by their folder under tests/cases. What does not
+exist yet is marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 26
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Increments to bins b, x, y and b in four cycles. The fourth read of b
+       falls on the edge at which the first increment writes b and returns
+       undefined data, while only two earlier increments are compared. One
+       count is lost, and a test that repeats one bin every cycle does not
+       show it.
+     - high
+     - The write register drives port A, a write lands three edges after
+       its read, and the forward mux compares the three previous increments,
+       newest first. The read at distance three is not issued.
+     - tests/cases/r1_same_bin (gates closing back to back into one bin,
+       increments two or more cycles apart), +test=r1_same_bin planned.
+       Bounded proof on ``mev_accumulator`` that each bin counts exactly its
+       increments, one a cycle included, against a bank model that returns
+       unknown for a read and a write of one address on one edge, planned.
+   * - R2
+     - An event closes one or two cycles before the run-start clear, and its
+       write meets the clear's sweep. The event vanishes or a swept bin keeps
+       an old count. An event closing during the 512-cycle clear could not be
+       written within 7 cycles, and the readout shares the ports the same
+       way.
+     - high
+     - Runs start and stop at times written through the ring, gates open
+       only in a run, the clear must end before the start (``CLEAR_LATE``
+       otherwise), and bank operations start only while the event unit is
+       idle.
+     - tests/cases/r2_clear_edges and tests/cases/clear_late,
+       +test=r2_clear_edges and +test=clear_late planned. Events closing in
+       each of the 8 cycles before a clear or readout request, planned.
+   * - R3
+     - ``scan_shift`` with ``VDD_SW`` on. The isolation enable, the SW reset
+       and the reset synchronizers sit in chains, so a shifted 1 clamps every
+       SW scan output or resets a domain in mid-shift.
+     - high
+     - While ``test_mode`` is high, isolation and the SW reset are released,
+       the SW clock gate is open and every reset synchronizer follows its
+       pin. ``scan_shift`` is defined with ``VDD_SW`` on and sets
+       ``test_mode`` by case analysis.
+     - Scan shift simulation through every chain on the final netlist, from
+       random flop values, with a pattern that toggles those control flops,
+       planned.
+   * - R4
+     - While ``det09_ready`` is clamped, its front end holds a word from just
+       after the switch-off. Taken before the rejoin, the word lands as a
+       second positron in a gate that stayed open across the off period, and
+       a detector 1 event that the model counts is rejected. After more than
+       2^23 units off, the compare also reads the word as later than current
+       ones.
+     - high
+     - The SW landings take and drop every word until the rejoin, and the
+       positron node then merges only SW words at or after the rejoin time.
+       The interface specification gives the drain time and the 2^23 rule.
+     - tests/cases/sw_off_on (5 us off, gate open across it) and
+       tests/cases/sw_long_off (1.5 ms off), both with a front end holding a
+       word, +test=sw_off_on and +test=sw_long_off planned. The ``VDD_SW``
+       off and on simulation on the final netlist, planned.
+   * - R5
+     - G = 80,000 and P = 96,000 units, muons at 0 and 90,000, a positron at
+       20,000. The gate closes and the event is written before the pile-up
+       muon arrives. With P below G a second gate could open inside the
+       first and count a positron twice.
+     - medium
+     - One gate at a time, P' = min(P, G), a muon within P' before or after
+       rejects the event, a later muon in an open gate is a dead-time muon,
+       and the last muon is forgotten after P'.
+     - tests/cases/r5_pileup (second muon at the edges of P' and G),
+       +test=r5_pileup planned. The RTL asserts one open gate.
+   * - R6
+     - Switch-on in mid-run when the only clear is the full one. It wipes
+       banks 1 to 8, in a window set by an asynchronous ring request.
+     - medium
+     - A separate clear of banks 9 to 16 runs after the SW reset is
+       released and ends before the rejoin is accepted.
+     - tests/cases/sw_off_on (switch-on in mid-run, readout after the
+       SW-only clear), +test=sw_off_on planned. Detector 1 to 8 events
+       closing during that clear, in the final-netlist switch simulation,
+       planned.
+   * - R7
+     - A muon shares its timestamp with a detector 3 positron, and another
+       muon with a detector 11 positron. With the muon merged between the
+       octets, one positron leaves ahead of its muon and the other behind
+       it, so the two halves of the instrument differ at t0.
+     - medium
+     - The positron node merges the octets and the root merges the muon,
+       which wins every tie. A positron belongs to a gate when
+       t <= te < t + G.
+     - tests/cases/r7_coincidence (detectors 1 and 9 at the muon's
+       timestamp, forced coincidences), +test=r7_coincidence planned.
+   * - R8
+     - A 10 us gate over 512 bins with a 16-bit scale. Scale 419 gives 210
+       bins of 157 units and 301 of 156, scale 420 sends the gate's last 109
+       units to bin 512, which a 9-bit address folds into the first bins,
+       and a width of one unit cannot be set.
+     - medium
+     - The bin is floor(d / W) exactly for an integer W up to 16,383, and
+       differences outside the 512 bins are dropped and counted.
+     - tests/cases/r8_bins (differences at every bin edge, below the offset
+       and at and past 512 W), +test=r8_bins planned.
+   * - R9
+     - The west half of ``VDD`` fed over 1.5 mm of Metal5. With 250 um of
+       strap, Metal5 alone drops about 16 mV at the workload's own power,
+       nearly the whole 17.3 mV limit, before the taps, TopMetal1 and the
+       vias take their share.
+     - medium
+     - The limit is split by segment (1.4 points of the 2% on Metal5, 0.4 on
+       taps and TopMetal1, 0.2 on vias and rails). Metal5 gets 370 um of
+       strap a net in each half, the edge straps are 20 um of TopMetal1,
+       each tap has at least 100 TopVia2 cuts, and the IR run is at the slow
+       corner.
+     - ir check on the first routed database with the clear window as the
+       power window, and the drop of each segment read from its node
+       voltages, layout run planned.
+   * - S1
+     - A readout or clear requested after the stop, while the run's last
+       gate is still open. With no run active and no increment in flight the
+       operation may start, and the gate's event is lost when it closes.
+     - high
+     - A bank operation starts only with no run active, no gate open, no
+       decision pending and no increment in flight.
+     - tests/cases/review5_gate_at_stop (a muon just before the stop, its
+       positron after it, readout requested at once),
+       +test=review5_gate_at_stop planned. Requests in each cycle up to the
+       write of the last event, planned.
+   * - S2
+     - A run longer than one timestamp wrap (2.097 ms). Start and stop
+       compared against a stored window match again at every wrap, so the
+       run's extent is ambiguous.
+     - high
+     - ``RUN_START`` and ``RUN_STOP`` are one-shot commands, each armed less
+       than 2^23 units before its time and disarmed after it fires.
+     - tests/cases/run_wrap (a run across two wraps, stop armed late) and
+       tests/cases/run_edges (start and stop on one word, refused commands),
+       +test=run_wrap and +test=run_edges planned.
+   * - S3
+     - Switch-on after more than 2^23 units off. While the SW ready outputs
+       are still clamped, landings out of reset could store the words that
+       the front ends hold. Those words enter the merge and break the
+       modular compare.
+     - high
+     - The SW landings take and drop every word, storing nothing, from the
+       SW reset release until the drain ends.
+     - tests/cases/sw_long_off (12,000,000 units off, detector 9 holding a
+       word through the switch-on), +test=sw_long_off planned.
