@@ -222,8 +222,9 @@ Three bank operations use the banks: the run-start clear (``CLEAR``), the
 readout (``READOUT``) and the memory test (``MBIST``). Each is requested
 through the ring. A request waits until no run is active, no gate is open, no
 decision is pending and no increment is in flight, and
-then starts. A start that is only armed does not hold a request back. Only
-one bank operation can be requested or running at a time.
+then starts within 16 cycles. A start that is only armed does not hold a
+request back. Only one bank operation can be requested or running at a
+time.
 A second request is ignored and sets ``CMD_REFUSED``.
 
 Run-start clear
@@ -232,10 +233,12 @@ Run-start clear
 The clear writes zero to bin k of every present bank in cycle k, for 512
 cycles, and clears the ``EVENTS_*`` and ``DEADTIME_MUONS`` counters at its
 start. Hits keep merging at full rate during it. The clear must end before
-the merged time reaches the armed start. If the start fires while any bank
-operation is still requested or running, the run starts, ``CLEAR_LATE`` is
-set and no gate opens until that operation has ended. Muons that find no gate
-for this reason are counted as dead-time muons.
+the merged time reaches the armed start. If the start fires while a bank
+operation is running, the run starts, ``CLEAR_LATE`` is set and no gate
+opens until that operation has ended. Muons that find no gate for this
+reason are counted as dead-time muons. If the start fires while a bank
+operation is requested and has not started, the request is dropped and
+``CLEAR_LATE`` is set, so a waiting clear never wipes the run that follows.
 
 Readout
 ~~~~~~~
@@ -273,7 +276,7 @@ Switched domain
 ---------------
 
 Detectors 9 to 16, their landings, merge subtree, accumulators and banks are
-on ``VDD_SW``. The ring controls the domain through four states.
+on ``VDD_SW``. The ring controls the domain through five states.
 
 .. list-table::
    :header-rows: 1
@@ -295,8 +298,8 @@ on ``VDD_SW``. The ring controls the domain through four states.
        every word
    * - ``ON``
      - 3
-     - from the ``SW_REJOIN`` command on. SW words merged at and after the
-       rejoin time
+     - from the cycle in which the core takes the ``SW_REJOIN`` command. SW
+       words merged at and after the rejoin time
    * - ``LEAVING``
      - 4
      - SW words merged only before the leave time
@@ -327,7 +330,7 @@ Switch-off
 ``SW_OFF`` with a time L (from ``ON`` only) keeps SW words before L in the
 merge and drops SW words at or after L. Every SW port must send a word or a
 marker at or after L, which the marker rule gives, so the block can tell that
-no SW word before L is left. The state is ``LEAVING`` until three things hold:
+no SW word before L is left. After that word an SW port may fall silent. The state is ``LEAVING`` until three things hold:
 every SW word before L has been merged, no open gate holds a positron of
 detectors 9 to 16 and no increment to banks 9 to 16 is in flight, and no bank
 operation is requested or running. The block then sets isolation, stops the
@@ -495,7 +498,7 @@ unused address is ignored. Counters are 32 bits wide and wrap.
      - MBIST passed
    * - 16
      - error ``CLEAR_LATE``: a start fired while a bank operation was
-       requested or running
+       requested or running (a waiting request is then dropped)
    * - 17
      - error ``CMD_REFUSED``: a command not allowed in the present state was
        ignored
@@ -546,7 +549,8 @@ Where requests meet
      - every increment counts, each read sees the sum of all earlier ones
    * - increment against a clear, readout or MBIST
      - cannot meet: bank operations start only with no increment in flight
-       and no gate open, and gates open only when no bank operation is active
+       and no gate open, and gates open only when no bank operation is
+       running
    * - SW-only clear against increments
      - increments to banks 9 to 16 cannot arrive before the rejoin, which
        follows the clear, because ``LEAVING`` waits for every event with an

@@ -1,0 +1,2536 @@
+`timescale 1ns/1ps
+
+module negombo_mev_tb;
+
+  // SIZES
+  localparam int PORTS = 17;
+  localparam int BANKS = 16;
+  localparam int BINS = 512;
+  localparam int CHAINS = 16;
+  localparam longint WRAP = 64'd1 << 24;
+  localparam longint FILL_STEP = 2048;
+  localparam bit [16:0] AO_PORTS = 17'h001FF;
+  localparam bit [16:0] SW_PORTS = 17'h1FE00;
+  localparam bit [16:0] ALL_PORTS = 17'h1FFFF;
+  localparam int READOUT_WORDS_ON = 8208;
+  localparam int READOUT_WORDS_OFF = 4104;
+  localparam real RING_PERIOD = 40.0;
+  localparam real RING_PHASE = 13.37;
+
+  // REGISTER MAP
+  localparam bit [6:0] ADDR_ID = 7'h00;
+  localparam bit [6:0] ADDR_GATE_LENGTH = 7'h01;
+  localparam bit [6:0] ADDR_PILEUP_WINDOW = 7'h02;
+  localparam bit [6:0] ADDR_BIN_OFFSET = 7'h03;
+  localparam bit [6:0] ADDR_BIN_WIDTH = 7'h04;
+  localparam bit [6:0] ADDR_RUN_START = 7'h10;
+  localparam bit [6:0] ADDR_RUN_STOP = 7'h11;
+  localparam bit [6:0] ADDR_CLEAR = 7'h12;
+  localparam bit [6:0] ADDR_READOUT = 7'h13;
+  localparam bit [6:0] ADDR_MBIST = 7'h14;
+  localparam bit [6:0] ADDR_SW_OFF = 7'h18;
+  localparam bit [6:0] ADDR_SW_ON = 7'h19;
+  localparam bit [6:0] ADDR_SW_REJOIN = 7'h1A;
+  localparam bit [6:0] ADDR_ERROR_CLEAR = 7'h1F;
+  localparam bit [6:0] ADDR_STATUS = 7'h20;
+  localparam bit [6:0] ADDR_MBIST_RESULT = 7'h21;
+  localparam bit [6:0] ADDR_MERGED_TIME = 7'h22;
+  localparam bit [6:0] ADDR_EVENTS_ACCEPTED = 7'h24;
+  localparam bit [31:0] ID_VALUE = 32'h4D45_5601;
+
+  // STATUS FIELDS
+  localparam bit [31:0] STATUS_RUN = 32'h1;
+  localparam bit [31:0] STATUS_START_ARMED = 32'h2;
+  localparam bit [31:0] STATUS_STOP_ARMED = 32'h4;
+  localparam bit [31:0] STATUS_GATE_OPEN = 32'h8;
+  localparam bit [31:0] STATUS_BANK_BUSY = 32'h10;
+  localparam bit [31:0] STATUS_IDLE_MASK = 32'h1F;
+  localparam bit [31:0] STATUS_OPERATION = 32'h60;
+  localparam bit [31:0] STATUS_SW_STATE = 32'h700;
+  localparam bit [31:0] STATUS_MBIST_DONE = 32'h1000;
+  localparam bit [31:0] STATUS_MBIST_PASS = 32'h2000;
+  localparam bit [31:0] STATUS_CLEAR_LATE = 32'h10000;
+  localparam bit [31:0] STATUS_CMD_REFUSED = 32'h20000;
+  localparam bit [31:0] STATUS_CONFIG_REFUSED = 32'h40000;
+  localparam bit [31:0] STATUS_ERRORS = 32'h70000;
+  localparam int STATE_OFF = 0;
+  localparam int STATE_DRAIN = 2;
+  localparam int STATE_ON = 3;
+  localparam int STATE_LEAVING = 4;
+
+  // COUNTER INDEX
+  localparam int ACCEPTED = 0;
+  localparam int PILEUP = 1;
+  localparam int MULTIPLE = 2;
+  localparam int EMPTY = 3;
+  localparam int OUT_OF_RANGE = 4;
+  localparam int DEADTIME = 5;
+
+  // CLOCKS AND RESETS
+  real core_period = 8.0;
+  real ring_stretch = 0.0;          // extra low time, used once by the ring clock
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 8.0;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #(RING_PHASE);
+    forever begin
+      ring_clk = 1'b1;
+      #(RING_PERIOD / 2.0);
+      ring_clk = 1'b0;
+      #(RING_PERIOD / 2.0 + ring_stretch);
+      ring_stretch = 0.0;
+    end
+  end
+
+  // DESIGN
+  logic [31:0] hit_data [PORTS];
+  logic [16:0] hit_valid = '0;
+  wire [16:0] hit_ready;
+  wire [31:0] ro_data;
+  wire ro_valid;
+  logic ro_ready = 1'b0;
+  logic ring_sdi = 1'b0;
+  logic ring_latch = 1'b0;
+  wire ring_sdo;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [CHAINS-1:0] scan_in = '0;
+  wire [CHAINS-1:0] scan_out;
+
+  negombo_mev dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .muon_data(hit_data[0]),
+    .muon_valid(hit_valid[0]),
+    .muon_ready(hit_ready[0]),
+    .det01_data(hit_data[1]),
+    .det01_valid(hit_valid[1]),
+    .det01_ready(hit_ready[1]),
+    .det02_data(hit_data[2]),
+    .det02_valid(hit_valid[2]),
+    .det02_ready(hit_ready[2]),
+    .det03_data(hit_data[3]),
+    .det03_valid(hit_valid[3]),
+    .det03_ready(hit_ready[3]),
+    .det04_data(hit_data[4]),
+    .det04_valid(hit_valid[4]),
+    .det04_ready(hit_ready[4]),
+    .det05_data(hit_data[5]),
+    .det05_valid(hit_valid[5]),
+    .det05_ready(hit_ready[5]),
+    .det06_data(hit_data[6]),
+    .det06_valid(hit_valid[6]),
+    .det06_ready(hit_ready[6]),
+    .det07_data(hit_data[7]),
+    .det07_valid(hit_valid[7]),
+    .det07_ready(hit_ready[7]),
+    .det08_data(hit_data[8]),
+    .det08_valid(hit_valid[8]),
+    .det08_ready(hit_ready[8]),
+    .det09_data(hit_data[9]),
+    .det09_valid(hit_valid[9]),
+    .det09_ready(hit_ready[9]),
+    .det10_data(hit_data[10]),
+    .det10_valid(hit_valid[10]),
+    .det10_ready(hit_ready[10]),
+    .det11_data(hit_data[11]),
+    .det11_valid(hit_valid[11]),
+    .det11_ready(hit_ready[11]),
+    .det12_data(hit_data[12]),
+    .det12_valid(hit_valid[12]),
+    .det12_ready(hit_ready[12]),
+    .det13_data(hit_data[13]),
+    .det13_valid(hit_valid[13]),
+    .det13_ready(hit_ready[13]),
+    .det14_data(hit_data[14]),
+    .det14_valid(hit_valid[14]),
+    .det14_ready(hit_ready[14]),
+    .det15_data(hit_data[15]),
+    .det15_valid(hit_valid[15]),
+    .det15_ready(hit_ready[15]),
+    .det16_data(hit_data[16]),
+    .det16_valid(hit_valid[16]),
+    .det16_ready(hit_ready[16]),
+    .ro_data(ro_data),
+    .ro_valid(ro_valid),
+    .ro_ready(ro_ready),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_sdi(ring_sdi),
+    .ring_latch(ring_latch),
+    .ring_sdo(ring_sdo),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // VERDICT
+  bit finished = 1'b0;
+  longint cycle = 0;
+  longint cycle_limit = 400000;
+  string phase = "start";           // last step that the test waited in, for the watchdog
+
+  function automatic void fail(string why);
+    if (!finished) begin
+      $display("BENCH FAIL %s (at %0.1f ns)", why, $realtime);
+      $display("front ends (port: words queued, head time, fence, valid, ready):");
+      for (int p = 0; p < PORTS; p++)
+        if (port_queue[p].size() > 0 || hit_valid[p])
+          $display("  %0d: %0d %0d %0d %b %b", p, port_queue[p].size(),
+                   port_queue[p].size() > 0 ? longint'(port_queue[p][0][63:32]) : -1, fence[p], hit_valid[p],
+                   hit_ready[p]);
+    end
+    finished = 1'b1;
+    $finish;
+  endfunction
+
+  // FRONT ENDS
+  // A queue entry holds the word's unwrapped time in bits 63:32 and the hit word below. The array
+  // has 32 queues because Verilator 5.046 mixes up the queues of an array whose size is not a
+  // power of two when they are indexed by a variable.
+  bit [63:0] port_queue [32][$];
+  longint fence [PORTS];            // words at or after this time are held back
+  bit [16:0] ports_on = '0;
+  bit [16:0] ready_seen = '0;
+  bit [16:0] expect_not_ready = '0; // ports whose ready must stay low
+  bit checks_on = 1'b0;
+  bit ramp_busy = 1'b0;
+  longint taken_total = 0;
+  longint port_planned [PORTS];     // time of the last planned word of each port
+
+  // merge rate window
+  bit window_on = 1'b0;
+  longint window_cycles = 0;
+  longint window_taken = 0;
+  longint window_short = 0;
+
+  // readout sink
+  bit ro_expected = 1'b0;
+  int ro_ready_percent = 100;
+  int ro_long_stall_per_mille = 0;
+  int ro_stall_left = 0;
+  bit ro_pending = 1'b0;
+  logic [31:0] ro_data_held = '0;
+  bit [31:0] ro_words [$];
+
+  initial begin
+    for (int p = 0; p < PORTS; p++) begin
+      fence[p] = 0;
+      port_planned[p] = 0;
+      hit_data[p] = '0;
+    end
+  end
+
+  always @(negedge core_clk) begin
+    bit [16:0] moved;
+    cycle++;
+    if (cycle > cycle_limit)
+      fail($sformatf("watchdog: no verdict after %0d core cycles, last step %s", cycle_limit, phase));
+
+    // words taken at the last rising edge
+    moved = hit_valid & ready_seen;
+    for (int p = 0; p < PORTS; p++) begin
+      if (moved[p]) begin
+        void'(port_queue[p].pop_front());
+        taken_total++;
+      end
+    end
+
+    if (checks_on && core_rst_n === 1'b0 && (hit_ready !== '0 || ro_valid !== 1'b0))
+      fail($sformatf("ready %h or ro_valid %b is high during core reset", hit_ready, ro_valid));
+    if (checks_on && (hit_ready & expect_not_ready) != '0)
+      fail($sformatf("ports %h are ready while their domain is off", hit_ready & expect_not_ready));
+
+    // next offers, holding a word that was not taken
+    for (int p = 0; p < PORTS; p++) begin
+      if (hit_valid[p] && !moved[p])
+        continue;
+      if (ports_on[p] && port_queue[p].size() > 0 && longint'(port_queue[p][0][63:32]) < fence[p]) begin
+        hit_valid[p] = 1'b1;
+        hit_data[p] = port_queue[p][0][31:0];
+      end else begin
+        hit_valid[p] = 1'b0;
+        hit_data[p] = $urandom;
+      end
+    end
+    ready_seen = hit_ready;
+
+    if (window_on) begin
+      window_cycles++;
+      window_taken += $countones(moved);
+      if (hit_valid != ALL_PORTS)
+        window_short++;
+    end
+
+    // readout sink
+    if (core_rst_n !== 1'b1)
+      ro_pending = 1'b0;
+    if (checks_on && ro_pending && (ro_valid !== 1'b1 || ro_data !== ro_data_held))
+      fail("ro_valid fell or ro_data changed while a word waited for ro_ready");
+    if (checks_on && ro_valid === 1'b1 && !ro_expected)
+      fail("ro_valid is high with no readout requested");
+    if (ro_stall_left > 0) begin
+      ro_stall_left--;
+      ro_ready = 1'b0;
+    end else if (ro_long_stall_per_mille > 0 && $urandom_range(999) < ro_long_stall_per_mille) begin
+      ro_stall_left = $urandom_range(120, 10);
+      ro_ready = 1'b0;
+    end else begin
+      ro_ready = $urandom_range(99) < ro_ready_percent;
+    end
+    if (ro_valid === 1'b1 && ro_ready)
+      ro_words.push_back(ro_data);
+    ro_pending = ro_valid === 1'b1 && !ro_ready;
+    ro_data_held = ro_data;
+  end
+
+  // REGISTER RING
+  bit [39:0] ring_frames [$];
+  bit [39:0] ring_returns [$];
+  bit [39:0] ring_current = '0;
+  bit [39:0] ring_shifted = '0;
+  int ring_position = -1;           // bit being shifted, -1 idle, -2 latch next
+  realtime ring_frame_start = 0;
+  realtime ring_last_latch = 0;
+
+  always @(negedge ring_clk) begin
+    if (ring_rst_n !== 1'b1) begin
+      ring_position = -1;
+      ring_frames.delete();
+      ring_sdi = $urandom;
+      ring_latch = 1'b0;
+    end else begin
+      if (ring_position == -1 && ring_frames.size() > 0) begin
+        ring_current = ring_frames.pop_front();
+        ring_position = 39;
+        ring_frame_start = $realtime;
+      end
+      if (ring_position >= 0) begin
+        ring_shifted[ring_position] = ring_sdo;
+        ring_sdi = ring_current[ring_position];
+        ring_latch = 1'b0;
+        ring_position--;
+        if (ring_position < 0)
+          ring_position = -2;
+      end else if (ring_position == -2) begin
+        ring_sdi = $urandom;
+        ring_latch = 1'b1;
+        ring_returns.push_back(ring_shifted);
+        ring_position = -1;
+      end else begin
+        ring_sdi = $urandom;
+        ring_latch = 1'b0;
+      end
+    end
+  end
+
+  always @(posedge ring_clk)
+    if (ring_latch)
+      ring_last_latch = $realtime;
+
+  // REFERENCE MODEL
+  longint model_gate_length;
+  longint model_pileup;
+  longint model_offset;
+  longint model_width;
+  bit model_run;
+  bit model_start_armed;
+  bit model_stop_armed;
+  longint model_start;
+  longint model_stop;
+  bit model_gate;
+  bit model_gate_pileup;
+  longint model_gate_time;
+  int model_positrons;
+  int model_detector;
+  longint model_positron_time;
+  bit model_have_last;
+  longint model_last_muon;
+  int unsigned model_hist [BANKS + 1][BINS];
+  int unsigned model_counts [6];
+  bit sw_present = 1'b0;            // banks 9 to 16 take part in readout
+  bit model_on = 1'b1;              // off where a test judges the outcome itself
+
+  // STREAM PLAN
+  // Words are collected with a sort key (time, port, marker, dropped, sequence) and then handed to
+  // the front-end queues in merged order, which is also the order in which the model sees them.
+  longint unsigned plan [$];
+  int plan_sequence = 0;
+
+  // RANDOM TRAFFIC
+  longint traffic_time = 0;
+  int traffic_last_port = 0;
+  longint traffic_port_time [PORTS];
+
+  // HELPERS FOR DIRECTED TESTS
+  int unsigned hand [6] = '{default: 0}; // counter totals that a directed test expects by construction
+
+  // CASES FROM THE REFERENCE MODEL
+  string case_names [$] = '{"basic", "clear_late", "r1_same_bin", "r2_clear_edges", "r5_pileup", "r7_coincidence",
+                            "r8_bins", "review5_gate_at_stop", "run_edges", "run_wrap", "sw_long_off", "sw_off_on"};
+  bit [63:0] case_stim [0:65535];
+  bit [31:0] case_expect [0:262143];
+
+  // BANK OPERATIONS AGAINST CLOSING EVENTS
+  localparam int OFFSET_FIRST = -24;
+  localparam int OFFSET_LAST = 4;
+
+  // GATES, PILE-UP AND COINCIDENCES
+  longint scenario_time;
+
+  // TESTBENCH METHODS
+  class Bench;
+
+    // A failure ends the simulation at the end of its time step, so the test may still get here.
+    task pass();
+      if (finished)
+        return;
+      $display("FIGURE cycles %0d", cycle);
+      $display("BENCH PASS");
+      finished = 1'b1;
+      $finish;
+    endtask
+
+    task wait_cycles(int count);
+      repeat (count) @(negedge core_clk);
+    endtask
+
+    function void fence_ports(bit [16:0] mask, longint time_limit);
+      for (int p = 0; p < PORTS; p++)
+        if (mask[p])
+          fence[p] = time_limit;
+    endfunction
+
+    function bit released_left(bit [16:0] mask);
+      for (int p = 0; p < PORTS; p++)
+        if (mask[p] && port_queue[p].size() > 0 && longint'(port_queue[p][0][63:32]) < fence[p])
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // Waits until the block has taken every released word of the ports in mask.
+    task wait_taken(bit [16:0] mask, int limit, string what);
+      int count = 0;
+      phase = what;
+      while (released_left(mask)) begin
+        @(negedge core_clk);
+        count++;
+        if (count > limit)
+          fail($sformatf("%s: released hit words not taken within %0d cycles", what, limit));
+      end
+    endtask
+
+    // Raises the fence of the ports in mask step by step, to pace the merged stream.
+    task ramp_fence(bit [16:0] mask, longint from_time, longint to_time, longint step);
+      longint edge_time = from_time;
+      while (edge_time < to_time) begin
+        edge_time += step;
+        if (edge_time > to_time)
+          edge_time = to_time;
+        fence_ports(mask, edge_time);
+        @(negedge core_clk);
+      end
+    endtask
+
+    task start_ramp(bit [16:0] mask, longint from_time, longint to_time, longint step);
+      ramp_busy = 1'b1;
+      fork
+        begin
+          ramp_fence(mask, from_time, to_time, step);
+          ramp_busy = 1'b0;
+        end
+      join_none
+    endtask
+
+    task finish_ramp();
+      while (ramp_busy)
+        @(negedge core_clk);
+    endtask
+
+    function bit [39:0] read_frame(bit [6:0] address);
+      return {1'b0, address, 32'h0};
+    endfunction
+
+    function bit [39:0] write_frame(bit [6:0] address, bit [31:0] data);
+      return {1'b1, address, data};
+    endfunction
+
+    // Runs frames back to back and returns what each one shifted out.
+    task ring_run(input bit [39:0] frames [$], output bit [39:0] returned [$]);
+      ring_returns.delete();
+      foreach (frames[i])
+        ring_frames.push_back(frames[i]);
+      while (ring_returns.size() < frames.size())
+        @(posedge ring_clk);
+      returned = ring_returns;
+      ring_returns.delete();
+    endtask
+
+    task ring_write(bit [6:0] address, bit [31:0] data);
+      bit [39:0] frames [$];
+      bit [39:0] returned [$];
+      frames.push_back(write_frame(address, data));
+      ring_run(frames, returned);
+    endtask
+
+    // A read returns in the shift-out of the second frame after it, once the next read has latched.
+    task ring_read_many(input bit [6:0] addresses [$], output bit [31:0] values [$]);
+      bit [39:0] frames [$];
+      bit [39:0] returned [$];
+      foreach (addresses[i])
+        frames.push_back(read_frame(addresses[i]));
+      frames.push_back(read_frame(ADDR_ID));
+      frames.push_back(read_frame(ADDR_ID));
+      ring_run(frames, returned);
+      values.delete();
+      foreach (addresses[i]) begin
+        if (returned[i + 2][39] !== 1'b0 || returned[i + 2][38:32] !== addresses[i])
+          fail($sformatf("ring read of 0x%02h returned frame %010h", addresses[i], returned[i + 2]));
+        values.push_back(returned[i + 2][31:0]);
+      end
+    endtask
+
+    task ring_read(input bit [6:0] address, output bit [31:0] value);
+      bit [6:0] addresses [$];
+      bit [31:0] values [$];
+      addresses.push_back(address);
+      ring_read_many(addresses, values);
+      value = values[0];
+    endtask
+
+    task expect_register(bit [6:0] address, bit [31:0] value, string what);
+      bit [31:0] got;
+      ring_read(address, got);
+      if (got !== value)
+        fail($sformatf("%s: register 0x%02h reads %h, expected %h", what, address, got, value));
+    endtask
+
+    // Polls STATUS until the masked bits equal value. Each poll costs one frame.
+    task poll_status(input bit [31:0] mask, input bit [31:0] value, input int max_frames, input string what,
+                               output bit [31:0] status);
+      bit [39:0] frames [$];
+      bit [39:0] returned [$];
+      phase = what;
+      frames.push_back(read_frame(ADDR_STATUS));
+      frames.push_back(read_frame(ADDR_STATUS));
+      ring_run(frames, returned);
+      frames.delete();
+      frames.push_back(read_frame(ADDR_STATUS));
+      for (int i = 0; i < max_frames; i++) begin
+        ring_run(frames, returned);
+        if (returned[0][39:32] !== {1'b0, ADDR_STATUS})
+          fail($sformatf("%s: STATUS poll returned frame %010h", what, returned[0]));
+        status = returned[0][31:0];
+        if ((status & mask) == value)
+          return;
+      end
+      fail($sformatf("%s: STATUS %h never showed %h under mask %h", what, status, value, mask));
+    endtask
+
+    task wait_idle(string what);
+      bit [31:0] status;
+      poll_status(STATUS_IDLE_MASK, 0, 60, what, status);
+    endtask
+
+    function void model_reset_core();
+      model_gate_length = 80000;
+      model_pileup = 80000;
+      model_offset = 0;
+      model_width = 156;
+      model_run = 1'b0;
+      model_start_armed = 1'b0;
+      model_stop_armed = 1'b0;
+      model_gate = 1'b0;
+      model_have_last = 1'b0;
+      foreach (model_counts[i])
+        model_counts[i] = 0;
+    endfunction
+
+    function void model_zero_banks(int first, int last);
+      for (int b = first; b <= last; b++)
+        for (int k = 0; k < BINS; k++)
+          model_hist[b][k] = 0;
+    endfunction
+
+    function void model_clear();
+      foreach (model_counts[i])
+        model_counts[i] = 0;
+      model_zero_banks(1, sw_present ? 16 : 8);
+    endfunction
+
+    function longint model_window();
+      return model_pileup < model_gate_length ? model_pileup : model_gate_length;
+    endfunction
+
+    function void model_close();
+      longint difference;
+      if (model_gate_pileup)
+        model_counts[PILEUP]++;
+      else if (model_positrons > 1)
+        model_counts[MULTIPLE]++;
+      else if (model_positrons == 0)
+        model_counts[EMPTY]++;
+      else begin
+        difference = model_positron_time - model_gate_time - model_offset;
+        if (difference < 0 || difference >= BINS * model_width)
+          model_counts[OUT_OF_RANGE]++;
+        else begin
+          model_counts[ACCEPTED]++;
+          model_hist[model_detector][difference / model_width]++;
+        end
+      end
+      model_gate = 1'b0;
+    endfunction
+
+    function void model_word(longint word_time, int port, bit marker);
+      longint window = model_window();
+      if (model_start_armed && word_time >= model_start) begin
+        model_run = 1'b1;
+        model_start_armed = 1'b0;
+      end
+      if (model_stop_armed && word_time >= model_stop) begin
+        model_run = 1'b0;
+        model_stop_armed = 1'b0;
+      end
+      if (model_gate && word_time >= model_gate_time + model_gate_length)
+        model_close();
+      if (model_have_last && word_time >= model_last_muon + window)
+        model_have_last = 1'b0;
+      if (marker)
+        return;
+      if (port == 0) begin
+        if (model_gate) begin
+          if (word_time - model_gate_time < window)
+            model_gate_pileup = 1'b1;
+          else
+            model_counts[DEADTIME]++;
+        end else if (model_run) begin
+          model_gate = 1'b1;
+          model_gate_time = word_time;
+          model_positrons = 0;
+          model_gate_pileup = model_have_last;
+        end
+        model_have_last = 1'b1;
+        model_last_muon = word_time;
+      end else if (model_gate) begin
+        model_positrons++;
+        model_detector = port;
+        model_positron_time = word_time;
+      end
+    endfunction
+
+    function void model_arm_start(longint start_time);
+      model_start_armed = 1'b1;
+      model_start = start_time;
+    endfunction
+
+    function void model_arm_stop(longint stop_time);
+      model_stop_armed = 1'b1;
+      model_stop = stop_time;
+    endfunction
+
+    function int unsigned model_count(int which);
+      return model_counts[which];
+    endfunction
+
+    function void plan_word(int port, longint word_time, bit marker, bit dropped = 1'b0);
+      bit [31:0] time_bits = word_time[31:0];
+      bit [4:0] port_bits = port[4:0];
+      bit [24:0] sequence_bits = plan_sequence[24:0];
+      if (word_time < 0 || word_time >= (64'd1 << 32))
+        fail($sformatf("bench: planned time %0d out of range", word_time));
+      plan.push_back({time_bits, port_bits, marker, dropped, sequence_bits});
+      plan_sequence++;
+    endfunction
+
+    function void plan_hit(int port, longint word_time);
+      plan_word(port, word_time, 1'b0);
+    endfunction
+
+    function void plan_markers(bit [16:0] mask, longint word_time, bit [16:0] dropped = '0);
+      for (int p = 0; p < PORTS; p++)
+        if (mask[p])
+          plan_word(p, word_time, 1'b1, dropped[p]);
+    endfunction
+
+    // Markers on every port of mask from from_time to to_time, never more than step apart.
+    function void plan_fill(bit [16:0] mask, longint from_time, longint to_time, bit [16:0] dropped = '0,
+                                      longint step = FILL_STEP);
+      for (longint t = from_time; t < to_time; t += step)
+        plan_markers(mask, t, dropped);
+      plan_markers(mask, to_time, dropped);
+    endfunction
+
+    function void commit_plan();
+      plan.sort();
+      foreach (plan[i]) begin
+        longint word_time = longint'(plan[i][63:32]);
+        int port = int'(plan[i][31:27]);
+        bit marker = plan[i][26];
+        bit dropped = plan[i][25];
+        bit [6:0] attributes = 7'($urandom);
+        bit [31:0] word = {marker, attributes, word_time[23:0]};
+        if (word_time < port_planned[port])
+          fail($sformatf("bench: port %0d planned out of order at %0d", port, word_time));
+        port_planned[port] = word_time;
+        port_queue[port].push_back({word_time[31:0], word});
+        if (!dropped && model_on)
+          model_word(word_time, port, marker);
+      end
+      plan.delete();
+    endfunction
+
+    function void traffic_begin(longint start_time);
+      traffic_time = start_time;
+      traffic_last_port = 0;
+      for (int p = 0; p < PORTS; p++)
+        traffic_port_time[p] = start_time;
+    endfunction
+
+    // One word a step, on a random port of mask. Muon hits come with muon_percent of the muon
+    // port's words and positron hits with positron_per_mille of a detector's words; the rest are
+    // markers. A tie in time goes to a higher port, as the merge orders ties.
+    function void plan_traffic(int words, bit [16:0] mask, int muon_percent, int positron_per_mille,
+                                         int max_step, bit [16:0] quiet = '0);
+      int members [$];
+      for (int p = 0; p < PORTS; p++)
+        if (mask[p])
+          members.push_back(p);
+      for (int i = 0; i < words; i++) begin
+        int step = $urandom_range(7) == 0 ? 0 : $urandom_range(max_step, 1);
+        int port = -1;
+        bit hit;
+        for (int p = 0; p < PORTS; p++)
+          if (mask[p] && traffic_port_time[p] + 3000 < traffic_time + step && port < 0)
+            port = p;
+        if (port < 0)
+          port = members[$urandom_range(members.size() - 1)];
+        if (step == 0 && port < traffic_last_port)
+          step = 1;
+        traffic_time += step;
+        if (port == 0)
+          hit = $urandom_range(99) < muon_percent;
+        else
+          hit = !quiet[port] && $urandom_range(999) < positron_per_mille;
+        plan_word(port, traffic_time, !hit);
+        traffic_port_time[port] = traffic_time;
+        traffic_last_port = port;
+      end
+    endfunction
+
+    // SETTINGS AND COMMANDS
+    task write_settings(longint gate, longint pileup, longint offset, longint width);
+      ring_write(ADDR_GATE_LENGTH, 32'(gate));
+      ring_write(ADDR_PILEUP_WINDOW, 32'(pileup));
+      ring_write(ADDR_BIN_OFFSET, 32'(offset));
+      ring_write(ADDR_BIN_WIDTH, 32'(width));
+      model_gate_length = gate & 64'h7F_FFFF;
+      model_pileup = pileup & 64'h7F_FFFF;
+      model_offset = offset & 64'h7F_FFFF;
+      model_width = width & 64'h3FFF;
+      if (model_width == 0)
+        model_width = 1;
+    endtask
+
+    // Two latches lie at least 40 ring cycles apart, so a write has reached the core one frame
+    // time after its latch. Words at or after an armed time are released only then.
+    task settle_ring();
+      #(41.0 * RING_PERIOD);
+    endtask
+
+    task arm_run(longint start_time, longint stop_time);
+      ring_write(ADDR_RUN_START, 32'(start_time % WRAP));
+      ring_write(ADDR_RUN_STOP, 32'(stop_time % WRAP));
+      model_arm_start(start_time);
+      model_arm_stop(stop_time);
+      settle_ring();
+    endtask
+
+    task clear_banks(string what);
+      ring_write(ADDR_CLEAR, 0);
+      model_clear();
+      wait_idle(what);
+    endtask
+
+    task switch_on(longint rejoin_time, string what);
+      bit [31:0] status;
+      ring_write(ADDR_SW_ON, 0);
+      expect_not_ready = '0;
+      model_zero_banks(9, 16);
+      poll_status(STATUS_SW_STATE, STATE_DRAIN << 8, 40, {what, ": waiting for DRAIN"}, status);
+      ring_write(ADDR_SW_REJOIN, 32'(rejoin_time % WRAP));
+      poll_status(STATUS_SW_STATE, STATE_ON << 8, 40, {what, ": waiting for ON"}, status);
+      sw_present = 1'b1;
+    endtask
+
+    // SW words at or after the leave time are held until STATUS shows LEAVING, then released up to
+    // fence_after. The plan must hold such a word on every SW port, so that the block can finish.
+    task switch_off(longint leave_time, longint fence_after, string what);
+      bit [31:0] status;
+      ring_write(ADDR_SW_OFF, 32'(leave_time % WRAP));
+      poll_status(STATUS_SW_STATE, STATE_LEAVING << 8, 40, {what, ": waiting for LEAVING"}, status);
+      fence_ports(ALL_PORTS, fence_after);
+      poll_status(STATUS_SW_STATE, STATE_OFF << 8, 40, {what, ": waiting for OFF"}, status);
+      sw_present = 1'b0;
+      expect_not_ready = SW_PORTS;
+    endtask
+
+    task check_errors(bit [31:0] expected, string what);
+      bit [31:0] status;
+      ring_read(ADDR_STATUS, status);
+      if ((status & STATUS_ERRORS) != expected)
+        fail($sformatf("%s: STATUS %h, error bits expected %h", what, status, expected));
+    endtask
+
+    task check_counters(string what);
+      bit [6:0] addresses [$];
+      bit [31:0] values [$];
+      string names [6] = '{"EVENTS_ACCEPTED", "EVENTS_PILEUP", "EVENTS_MULTIPLE", "EVENTS_EMPTY",
+                           "EVENTS_OUT_OF_RANGE", "DEADTIME_MUONS"};
+      for (int i = 0; i < 6; i++)
+        addresses.push_back(ADDR_EVENTS_ACCEPTED + 7'(i));
+      ring_read_many(addresses, values);
+      for (int i = 0; i < 6; i++)
+        if (values[i] !== model_counts[i]) begin
+          $display("%s: counters %p, expected %p", what, values, model_counts);
+          fail($sformatf("%s: %s reads %0d, expected %0d", what, names[i], values[i], model_counts[i]));
+          return;
+        end
+    endtask
+
+    // READOUT
+    function void open_readout();
+      ro_words.delete();
+      ro_expected = 1'b1;
+    endfunction
+
+    // Collects a readout that open_readout prepared and a READOUT write requested.
+    task collect_readout(int words, string what);
+      int limit = words * (ro_ready_percent < 100 || ro_long_stall_per_mille > 0 ? 12 : 2) + 4000;
+      int count = 0;
+      phase = what;
+      while (ro_words.size() < words) begin
+        @(negedge core_clk);
+        count++;
+        if (count > limit)
+          fail($sformatf("%s: readout gave %0d of %0d words within %0d cycles", what, ro_words.size(), words, limit));
+      end
+      wait_cycles(40);
+      ro_expected = 1'b0;
+      if (ro_words.size() != words)
+        fail($sformatf("%s: readout gave %0d words, expected %0d", what, ro_words.size(), words));
+    endtask
+
+    task compare_readout(bit [31:0] expected [$], string what, bit request = 1'b1);
+      int wrong = 0;
+      if (request) begin
+        open_readout();
+        ring_write(ADDR_READOUT, 0);
+      end
+      collect_readout(expected.size(), what);
+      foreach (expected[i]) begin
+        if (ro_words[i] !== expected[i]) begin
+          if (wrong < 6)
+            $display("%s: readout word %0d (bank %0d bin %0d) is %h, expected %h", what, i, i / 513 + 1,
+                     i % 513 - 1, ro_words[i], expected[i]);
+          wrong++;
+        end
+      end
+      if (wrong > 0)
+        fail($sformatf("%s: readout mismatch in %0d words", what, wrong));
+    endtask
+
+    // The readout of every present bank that the model predicts. Its banks are zero afterwards.
+    function void model_readout(output bit [31:0] expected [$]);
+      int last = sw_present ? 16 : 8;
+      expected.delete();
+      for (int b = 1; b <= last; b++) begin
+        expected.push_back(32'h8000_0000 | 32'(b));
+        for (int k = 0; k < BINS; k++)
+          expected.push_back(model_hist[b][k]);
+      end
+      model_zero_banks(1, last);
+    endfunction
+
+    task check_readout(string what, bit request = 1'b1);
+      bit [31:0] expected [$];
+      model_readout(expected);
+      if (expected.size() != (sw_present ? READOUT_WORDS_ON : READOUT_WORDS_OFF))
+        fail($sformatf("bench: %s expects %0d readout words", what, expected.size()));
+      compare_readout(expected, what, request);
+    endtask
+
+    // START-UP AND RESETS
+    // Resets are asserted and released a quarter period after a rising edge, away from every sampling point.
+    task reset_both(int core_cycles = 4, int ring_cycles = 4);
+      @(posedge ring_clk);
+      #(RING_PERIOD / 4.0);
+      core_rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      checks_on = 1'b1;
+      ro_expected = 1'b0;
+      model_reset_core();
+      sw_present = 1'b0;
+      expect_not_ready = SW_PORTS;
+      fork
+        begin
+          #(RING_PERIOD * ring_cycles);
+          ring_rst_n = 1'b1;
+        end
+        begin
+          #(core_period * core_cycles);
+          @(posedge core_clk);
+          #(core_period / 4.0);
+          core_rst_n = 1'b1;
+        end
+      join
+    endtask
+
+    task start_up();
+      ports_on = ALL_PORTS;
+      reset_both(8, 6);
+      #(RING_PERIOD * 4);
+    endtask
+
+    // WORKLOAD
+    task test_workload();
+      longint gate = 1200;
+      longint start_time;
+      longint stop_time;
+      realtime clear_latch;
+      realtime clear_start;
+      realtime clear_end;
+      bit [39:0] frames [$];
+      bit [39:0] returned [$];
+      real rate;
+      cycle_limit = 120000;
+      start_up();
+      write_settings(gate, 400, 16, 2);
+      switch_on(1000, "workload");
+
+      // plan
+      traffic_begin(1000);
+      plan_traffic(2600, ALL_PORTS, 40, 40, 100);
+      start_time = traffic_time + 1;
+      model_clear();
+      model_arm_start(start_time);
+      plan_traffic(26000, ALL_PORTS, 40, 40, 100);
+      stop_time = traffic_time + 1;
+      model_arm_stop(stop_time);
+      plan_fill(ALL_PORTS, stop_time, stop_time + gate + 1);
+      commit_plan();
+
+      // run-start clear with every port saturated
+      fence_ports(ALL_PORTS, start_time);
+      wait_cycles(300);
+      window_cycles = 0;
+      window_taken = 0;
+      window_short = 0;
+      window_on = 1'b1;
+      frames.push_back(write_frame(ADDR_CLEAR, 0));
+      frames.push_back(read_frame(ADDR_STATUS));
+      frames.push_back(write_frame(ADDR_RUN_START, 32'(start_time % WRAP)));
+      ring_run(frames, returned);
+      clear_latch = ring_last_latch - 2 * 41 * RING_PERIOD;
+
+      // A STATUS snapshot taken 580 cycles after the request must show the clear finished, which
+      // bounds its start to the first 68 cycles plus the crossing. The figures leave 80 cycles.
+      while ($realtime < clear_latch + 580.0 * core_period - 41.0 * RING_PERIOD)
+        @(posedge ring_clk);
+      frames.delete();
+      frames.push_back(read_frame(ADDR_STATUS));
+      frames.push_back(read_frame(ADDR_STATUS));
+      frames.push_back(write_frame(ADDR_RUN_STOP, 32'(stop_time % WRAP)));
+      ring_run(frames, returned);
+      if ((returned[1][31:0] & (STATUS_BANK_BUSY | STATUS_OPERATION)) != (STATUS_BANK_BUSY | 32'h20))
+        fail($sformatf("workload: STATUS %h one frame after CLEAR does not show the clear", returned[1][31:0]));
+      if ((returned[2][31:0] & STATUS_BANK_BUSY) != 0)
+        fail($sformatf("workload: STATUS %h 580 cycles after CLEAR shows a bank operation", returned[2][31:0]));
+      window_on = 1'b0;
+      if (window_short != 0)
+        fail($sformatf("workload: ports idle in %0d cycles around the clear", window_short));
+      clear_start = clear_latch + 80.0 * core_period;
+      clear_end = clear_latch + 512.0 * core_period;
+
+      // sustained histogramming
+      fence_ports(ALL_PORTS, 64'd1 << 40);
+      wait_cycles(300);
+      window_cycles = 0;
+      window_taken = 0;
+      window_short = 0;
+      window_on = 1'b1;
+      wait_cycles(20000);
+      window_on = 1'b0;
+      rate = real'(window_taken) / real'(window_cycles);
+      $display("FIGURE merge_rate %0.4f", rate);
+      $display("FIGURE clear_start_ns %0.1f", clear_start);
+      $display("FIGURE clear_end_ns %0.1f", clear_end);
+      if (window_short != 0)
+        fail($sformatf("workload: ports idle in %0d cycles of the window", window_short));
+      if (rate < 0.99)
+        fail($sformatf("workload: merge rate %0.4f is below 0.99", rate));
+
+      wait_taken(ALL_PORTS, 20000, "workload");
+      wait_idle("workload");
+      check_errors(0, "workload");
+      check_counters("workload");
+      $display("workload events: accepted %0d pile-up %0d multiple %0d empty %0d out of range %0d dead-time %0d",
+               model_counts[ACCEPTED], model_counts[PILEUP], model_counts[MULTIPLE], model_counts[EMPTY],
+               model_counts[OUT_OF_RANGE], model_counts[DEADTIME]);
+      if (model_count(ACCEPTED) < 50)
+        fail("bench: the workload accepted too few events to judge");
+      check_readout("workload");
+      pass();
+    endtask
+
+    function void hand_add(int which, int count = 1);
+      hand[which] += count;
+    endfunction
+
+    // The model and the construction of a directed test must agree before the block is judged.
+    function void hand_check(string what);
+      for (int i = 0; i < 6; i++)
+        if (hand[i] != model_counts[i])
+          fail($sformatf("bench: %s, model counter %0d is %0d but the construction gives %0d", what, i,
+                         model_counts[i], hand[i]));
+    endfunction
+
+    // Events that are accepted by construction: a muon, one positron of a detector in mask at a
+    // random difference inside the gate and the bins, and markers at the close.
+    function void plan_clean_events(int count, bit [16:0] mask, longint gate);
+      int detectors [$];
+      longint reach = BINS * model_width + model_offset;
+      for (int p = 1; p < PORTS; p++)
+        if (mask[p])
+          detectors.push_back(p);
+      for (int i = 0; i < count; i++) begin
+        longint t = traffic_time + 10;
+        longint difference = model_offset + $urandom_range(32'((reach < gate ? reach : gate) - model_offset - 1));
+        plan_hit(0, t);
+        plan_hit(detectors[$urandom_range(detectors.size() - 1)], t + difference);
+        plan_fill(mask | 17'h1, t + 1, t + gate, '0, 2048);
+        traffic_time = t + gate;
+        hand_add(ACCEPTED);
+      end
+    endfunction
+
+    function int bank_total(int first, int last);
+      int total = 0;
+      for (int b = first; b <= last; b++)
+        for (int k = 0; k < BINS; k++)
+          total += model_hist[b][k];
+      return total;
+    endfunction
+
+    task wait_until(realtime moment);
+      while ($realtime < moment)
+        @(negedge core_clk);
+    endtask
+
+    // Sends frame, and raises the fence of mask at the core negedge that lies offset core cycles
+    // from the frame's latch edge (negative offsets come before it).
+    task request_at(bit [39:0] frame, int offset, bit [16:0] mask, longint new_fence);
+      realtime earlier_start = ring_frame_start;
+      realtime target;
+      ring_returns.delete();
+      ring_frames.push_back(frame);
+      while (ring_frame_start == earlier_start)
+        @(negedge ring_clk);
+      target = ring_frame_start + 40.5 * RING_PERIOD + offset * core_period;
+      wait_until(target);
+      fence_ports(mask, new_fence);
+      while (ring_returns.size() < 1)
+        @(posedge ring_clk);
+      ring_returns.delete();
+    endtask
+
+    function bit hex_digit(byte c);
+      return (c >= "0" && c <= "9") || (c >= "a" && c <= "f") || (c >= "A" && c <= "F");
+    endfunction
+
+    // Data lines of a hex file, or -1 when it cannot be opened.
+    function int hex_lines(string path);
+      int fd;
+      int count = 0;
+      string line;
+      fd = $fopen(path, "r");
+      if (fd == 0)
+        return -1;
+      while ($fgets(line, fd) > 0) begin
+        int i = 0;
+        while (i < line.len() && (line.getc(i) == 8'h20 || line.getc(i) == 8'h09))
+          i++;
+        if (i < line.len() && hex_digit(line.getc(i)))
+          count++;
+        else if (i < line.len() && line.getc(i) == "@")
+          fail($sformatf("%s: address lines are not part of the case format", path));
+      end
+      $fclose(fd);
+      return count;
+    endfunction
+
+    task barrier(string what);
+      int count = 0;
+      forever begin
+        bit empty = 1'b1;
+        for (int p = 0; p < PORTS; p++)
+          if (port_queue[p].size() > 0)
+            empty = 1'b0;
+        if (empty)
+          return;
+        @(negedge core_clk);
+        count++;
+        if (count > 50000) begin
+          string sizes = "";
+          for (int p = 0; p < PORTS; p++)
+            sizes = {sizes, $sformatf(" %0d", port_queue[p].size())};
+          fail($sformatf("%s: hit words not taken within 50000 cycles, left per port:%s", what, sizes));
+        end
+      end
+    endtask
+
+    function void drop_front_ends();
+      for (int p = 0; p < PORTS; p++)
+        port_queue[p].delete();
+    endfunction
+
+    task run_case(string root, string name);
+      string stim_path = {root, "/", name, "/stim.hex"};
+      string expect_path = {root, "/", name, "/expect.hex"};
+      int stim_count = hex_lines(stim_path);
+      int expect_count = hex_lines(expect_path);
+      int next = 0;
+      string what;
+      bit [31:0] status;
+      if (stim_count < 0)
+        fail($sformatf("case %s: cannot open %s", name, stim_path));
+      if (expect_count < 0)
+        fail($sformatf("case %s: cannot open %s", name, expect_path));
+      if (stim_count > $size(case_stim) || expect_count > $size(case_expect))
+        fail($sformatf("case %s: longer than the bench holds", name));
+      foreach (case_stim[i])
+        case_stim[i] = {4'hE, 60'h0};
+      $readmemh(stim_path, case_stim);
+      if (expect_count > 0)
+        $readmemh(expect_path, case_expect);
+
+      // Bank contents outlive a core reset, so banks 1 to 8 are cleared before the case's own reset.
+      reset_both();
+      drop_front_ends();
+      #(RING_PERIOD * 4);
+      clear_banks({"case ", name, ": clear before the case"});
+      reset_both();
+      #(RING_PERIOD * 4);
+      $display("case %s: %0d entries", name, stim_count);
+
+      for (int i = 0; i < stim_count; i++) begin
+        bit [63:0] entry = case_stim[i];
+        bit [6:0] address = entry[38:32];
+        what = $sformatf("case %s entry %0d", name, i);
+        case (entry[63:60])
+          4'd0: begin
+            int port = int'(entry[56:52]);
+            if (port >= PORTS)
+              fail($sformatf("%s: port %0d does not exist", what, port));
+            port_queue[port].push_back({32'h0, entry[31:0]});
+          end
+          4'd1: begin
+            barrier(what);
+            if (address == ADDR_READOUT)
+              fail($sformatf("%s: a readout is requested by kind 4, not by a register write", what));
+            ring_write(address, entry[31:0]);
+            if (address == ADDR_SW_ON)
+              expect_not_ready = '0;
+          end
+          4'd2: begin
+            barrier(what);
+            poll_status(STATUS_SW_STATE, {21'b0, entry[2:0], 8'b0}, 200, what, status);
+          end
+          4'd3: begin
+            barrier(what);
+            wait_idle(what);
+          end
+          4'd4: begin
+            bit [31:0] expected [$];
+            int words = int'(entry[15:0]);
+            barrier(what);
+            wait_idle(what);
+            if (next + words > expect_count)
+              fail($sformatf("%s: expect.hex ends inside the readout", what));
+            for (int k = 0; k < words; k++)
+              expected.push_back(case_expect[next + k]);
+            next += words;
+            compare_readout(expected, what);
+          end
+          4'd5: begin
+            bit [6:0] addresses [$];
+            bit [31:0] values [$];
+            barrier(what);
+            wait_idle(what);
+            if (next + 6 > expect_count)
+              fail($sformatf("%s: expect.hex ends inside the counters", what));
+            for (int k = 0; k < 6; k++)
+              addresses.push_back(ADDR_EVENTS_ACCEPTED + 7'(k));
+            ring_read_many(addresses, values);
+            for (int k = 0; k < 6; k++)
+              if (values[k] !== case_expect[next + k]) begin
+                $display("%s: counters %p, expected %0d %0d %0d %0d %0d %0d", what, values, case_expect[next],
+                         case_expect[next + 1], case_expect[next + 2], case_expect[next + 3], case_expect[next + 4],
+                         case_expect[next + 5]);
+                fail($sformatf("%s: register 0x%02h reads %0d, expected %0d", what, addresses[k], values[k],
+                               case_expect[next + k]));
+                return;
+              end
+            next += 6;
+          end
+          4'd6: begin
+            barrier(what);
+            expect_register(address, entry[31:0], what);
+          end
+          4'd15: begin
+            if (next != expect_count)
+              fail($sformatf("case %s: expect.hex has %0d words and the case used %0d", name, expect_count, next));
+            return;
+          end
+          default: fail($sformatf("%s: unknown kind %0d", what, entry[63:60]));
+        endcase
+      end
+      fail($sformatf("case %s: stim.hex has no end entry", name));
+    endtask
+
+    task test_cases();
+      string root = "tests/cases";
+      string names [$] = case_names;
+      string one;
+      void'($value$plusargs("case_root=%s", root));
+      if ($value$plusargs("case=%s", one)) begin
+        names.delete();
+        names.push_back(one);
+      end
+      if (names.size() == 0)
+        fail("no reference model case is listed");
+      cycle_limit = 160000 * names.size();
+      ports_on = ALL_PORTS;
+      fence_ports(ALL_PORTS, 64'd1 << 40);
+      checks_on = 1'b1;
+      foreach (names[i])
+        run_case(root, names[i]);
+      pass();
+    endtask
+
+    // READOUT WITH BACKPRESSURE, A QUIET DETECTOR AND THE TIMESTAMP WRAP
+    task test_readout();
+      longint gate = 3000;
+      longint base = WRAP - 40000;
+      longint start_time;
+      longint stop_time;
+      longint leave_time;
+      cycle_limit = 150000;
+      start_up();
+      ro_ready_percent = 70;
+      ro_long_stall_per_mille = 4;
+      clear_banks("readout");
+      write_settings(gate, 500, 0, 5);
+      switch_on(base, "readout");
+
+      // run across the wrap, detector 5 sending markers only
+      traffic_begin(base);
+      plan_traffic(600, ALL_PORTS, 10, 10, 60, 17'h20);
+      start_time = traffic_time + 1;
+      plan_traffic(15000, ALL_PORTS, 12, 10, 60, 17'h20);
+      stop_time = traffic_time + 1;
+      plan_fill(ALL_PORTS, stop_time, stop_time + gate + 1);
+      if (start_time >= WRAP || stop_time <= WRAP)
+        fail("bench: the readout run does not cross the timestamp wrap");
+      arm_run(start_time, stop_time);
+      commit_plan();
+      fence_ports(ALL_PORTS, 64'd1 << 40);
+      wait_taken(ALL_PORTS, 30000, "readout across the wrap");
+      wait_idle("readout across the wrap");
+      if (model_count(ACCEPTED) < 10)
+        fail($sformatf("bench: the wrap run accepted %0d events, too few to judge", model_count(ACCEPTED)));
+      check_counters("readout across the wrap");
+      expect_register(ADDR_MERGED_TIME, 32'((stop_time + gate + 1) % WRAP), "MERGED_TIME after the wrap run");
+      check_readout("readout across the wrap");
+
+      // banks 9 to 16 leave the readout once the domain is off
+      leave_time = stop_time + gate + 100;
+      fence_ports(ALL_PORTS, leave_time);
+      plan_fill(AO_PORTS, leave_time - 50, leave_time + 2000);
+      plan_markers(SW_PORTS, leave_time, SW_PORTS);
+      start_time = leave_time + 2001;
+      traffic_begin(start_time);
+      plan_traffic(4000, AO_PORTS, 10, 20, 60);
+      stop_time = traffic_time + 1;
+      plan_fill(AO_PORTS, stop_time, stop_time + gate + 1);
+      arm_run(start_time, stop_time);
+      commit_plan();
+      switch_off(leave_time, start_time, "readout");
+      fence_ports(AO_PORTS, 64'd1 << 40);
+      wait_taken(AO_PORTS, 20000, "readout with the domain off");
+      wait_idle("readout with the domain off");
+      check_counters("readout with the domain off");
+      check_readout("readout with the domain off");
+      pass();
+    endtask
+
+    // MEMORY TEST
+    task test_mbist();
+      longint start_time;
+      longint stop_time;
+      longint quiet_from;
+      longint leave_time;
+      realtime request;
+      bit [39:0] frames [$];
+      bit [39:0] returned [$];
+      bit [31:0] status;
+      cycle_limit = 80000;
+      start_up();
+      write_settings(1000, 500, 0, 1);
+      switch_on(1000, "mbist");
+
+      // counts in every bank first, so that the test has something to wipe
+      traffic_begin(1000);
+      plan_traffic(300, ALL_PORTS, 0, 0, 50);
+      start_time = traffic_time + 1;
+      plan_clean_events(200, ALL_PORTS, 1000);
+      stop_time = traffic_time + 1;
+      plan_fill(ALL_PORTS, stop_time, stop_time + 1001);
+      quiet_from = stop_time + 1002;
+      plan_fill(ALL_PORTS, quiet_from, quiet_from + 200000);
+      arm_run(start_time, stop_time);
+      commit_plan();
+      fence_ports(ALL_PORTS, quiet_from);
+      wait_taken(ALL_PORTS, 10000, "mbist");
+      wait_idle("mbist");
+      if (bank_total(9, 16) == 0 || bank_total(1, 8) == 0)
+        fail("bench: the banks hold no counts before the memory test");
+
+      // sixteen banks, with hits merging and a second request that must be refused
+      frames.push_back(write_frame(ADDR_MBIST, 0));
+      ring_run(frames, returned);
+      request = ring_last_latch;
+      model_zero_banks(1, 16);
+      start_ramp(ALL_PORTS, quiet_from, quiet_from + 200000, 40);
+      frames.delete();
+      frames.push_back(read_frame(ADDR_STATUS));
+      frames.push_back(write_frame(ADDR_MBIST, 0));
+      frames.push_back(read_frame(ADDR_STATUS));
+      frames.push_back(read_frame(ADDR_ID));
+      ring_run(frames, returned);
+      if ((returned[3][31:0] & (STATUS_BANK_BUSY | STATUS_OPERATION | STATUS_MBIST_DONE)) !=
+          (STATUS_BANK_BUSY | STATUS_OPERATION))
+        fail($sformatf("mbist: STATUS %h during the test does not show it running", returned[3][31:0]));
+      wait_until(request + 6020.0 * core_period);
+      ring_read(ADDR_STATUS, status);
+      if ((status & (STATUS_BANK_BUSY | STATUS_MBIST_DONE | STATUS_MBIST_PASS | STATUS_ERRORS)) !=
+          (STATUS_MBIST_DONE | STATUS_MBIST_PASS | STATUS_CMD_REFUSED))
+        fail($sformatf("mbist: STATUS %h 6,020 cycles after the request, expected done, pass and CMD_REFUSED", status));
+      expect_register(ADDR_MBIST_RESULT, 32'hFFFF_0000, "mbist on sixteen banks");
+      ring_write(ADDR_ERROR_CLEAR, 0);
+      check_errors(0, "mbist after ERROR_CLEAR");
+      finish_ramp();
+      wait_taken(ALL_PORTS, 10000, "mbist");
+      check_readout("readout after mbist on sixteen banks");
+
+      // eight banks with the domain off, again over counts
+      leave_time = quiet_from + 200001;
+      start_time = leave_time + 10;
+      fence_ports(ALL_PORTS, leave_time);
+      plan_markers(SW_PORTS, leave_time, SW_PORTS);
+      plan_fill(AO_PORTS, leave_time, start_time - 1);
+      traffic_begin(start_time);
+      plan_clean_events(100, AO_PORTS, 1000);
+      stop_time = traffic_time + 1;
+      plan_fill(AO_PORTS, stop_time, stop_time + 1001);
+      arm_run(start_time, stop_time);
+      commit_plan();
+      switch_off(leave_time, start_time, "mbist");
+      fence_ports(AO_PORTS, 64'd1 << 40);
+      wait_taken(AO_PORTS, 10000, "mbist");
+      wait_idle("mbist");
+      if (bank_total(1, 8) == 0)
+        fail("bench: banks 1 to 8 hold no counts before the second memory test");
+      ring_write(ADDR_MBIST, 0);
+      request = ring_last_latch;
+      model_zero_banks(1, 8);
+      wait_until(request + 6020.0 * core_period);
+      ring_read(ADDR_STATUS, status);
+      if ((status & (STATUS_BANK_BUSY | STATUS_MBIST_DONE | STATUS_MBIST_PASS | STATUS_ERRORS)) !=
+          (STATUS_MBIST_DONE | STATUS_MBIST_PASS))
+        fail($sformatf("mbist: STATUS %h 6,020 cycles after the request with the domain off", status));
+      expect_register(ADDR_MBIST_RESULT, 32'h00FF_0000, "mbist on eight banks");
+      check_readout("readout after mbist on eight banks");
+      pass();
+    endtask
+
+    // INCREMENTS CLOSE TOGETHER
+    task test_forwarding();
+      longint gate = 600;
+      longint start_time = 3000;
+      longint t;
+      real rate;
+      int groups [5][$] = '{'{1}, '{9}, '{16}, '{1, 2}, '{8, 9}};
+      int fillers [5] = '{5, 12, 4, 13, 3};
+      cycle_limit = 60000;
+      start_up();
+      switch_on(1000, "forwarding");
+      clear_banks("forwarding");
+      write_settings(gate, 300, 0, 1);
+
+      // bursts of six events, each muon closing the gate before it
+      plan_fill(ALL_PORTS, 1000, start_time - 1);
+      t = start_time;
+      for (int burst = 0; burst < 120; burst++) begin
+        int group = burst % 5;
+        int base_bin = $urandom_range(509);
+        int bin_list [$];
+        bin_list.push_back(base_bin);
+        if (burst % 3 > 0)
+          bin_list.push_back(burst % 3 == 1 ? base_bin + 1 : $urandom_range(511));
+        if (burst % 3 == 2)
+          bin_list.push_back(base_bin + 2);
+        for (int k = 0; k < 6; k++) begin
+          int detector = groups[group][$urandom_range(groups[group].size() - 1)];
+          int bin = bin_list[$urandom_range(bin_list.size() - 1)];
+          int extra = $urandom_range(3);
+          plan_hit(0, t);
+          if ($urandom_range(7) != 0)
+            plan_hit(detector, t + bin);
+          for (int e = 0; e < extra; e++)
+            plan_word(fillers[group], t + gate - 1, 1'b1);
+          t += gate;
+        end
+        plan_markers(ALL_PORTS, t - 1);
+      end
+      plan_markers(ALL_PORTS, t);
+      arm_run(start_time, t);
+      commit_plan();
+
+      fence_ports(ALL_PORTS, 64'd1 << 40);
+      wait_cycles(30);
+      window_cycles = 0;
+      window_taken = 0;
+      window_short = 0;
+      window_on = 1'b1;
+      wait_cycles(2000);
+      window_on = 1'b0;
+      rate = real'(window_taken) / real'(window_cycles);
+      $display("forwarding: %0.3f words a cycle while the bursts merged", rate);
+      if (window_short != 0 || rate < 0.95)
+        fail($sformatf("forwarding: the bursts merged at %0.3f words a cycle, so increments came apart", rate));
+      wait_taken(ALL_PORTS, 10000, "forwarding");
+      wait_idle("forwarding");
+      check_errors(0, "forwarding");
+      check_counters("forwarding");
+      check_readout("forwarding");
+      pass();
+    endtask
+
+    // One event in a run that stops at its close. The close is released offset core cycles from the
+    // latch of the request, so across the sweep it lands in each cycle before the request arrives.
+    task event_then_request(longint t, int offset, bit [6:0] address, int detector, int bin);
+      longint gate = model_gate_length;
+      bit [31:0] expected [$];
+      string what = $sformatf("%s request, close released at %0d cycles", address == ADDR_CLEAR ? "clear" : "readout",
+                              offset);
+      arm_run(t, t + gate);
+      plan_hit(0, t);
+      plan_hit(detector, t + bin);
+      plan_markers(AO_PORTS & ~17'h1, t + gate - 2);
+      plan_markers(17'h1, t + gate - 1);
+      plan_markers(AO_PORTS, t + gate);
+      commit_plan();
+      fence_ports(AO_PORTS, t + gate);
+      wait_taken(AO_PORTS, 2000, what);
+      wait_cycles(40);
+      if (address == ADDR_READOUT) begin
+        model_readout(expected);
+        open_readout();
+      end else begin
+        model_clear();
+      end
+      request_at(write_frame(address, 0), offset, AO_PORTS, t + gate + 1);
+      if (address == ADDR_READOUT)
+        compare_readout(expected, what, 1'b0);
+      else
+        wait_idle(what);
+    endtask
+
+    // A readout or clear requested while the last gate is still open after the stop must wait for it.
+    task request_with_gate_open(longint t, bit [6:0] address);
+      longint gate = model_gate_length;
+      bit [31:0] expected [$];
+      bit [31:0] status;
+      string what = address == ADDR_CLEAR ? "clear with the gate open" : "readout with the gate open";
+      arm_run(t, t + 100);
+      plan_hit(0, t);
+      plan_hit(3, t + 50);
+      plan_markers(AO_PORTS, t + 200);
+      plan_markers(AO_PORTS, t + gate);
+      commit_plan();
+      fence_ports(AO_PORTS, t + gate);
+      wait_taken(AO_PORTS, 2000, what);
+      wait_cycles(40);
+      if (address == ADDR_READOUT) begin
+        model_readout(expected);
+        open_readout();
+      end else begin
+        model_clear();
+      end
+      ring_write(address, 0);
+      wait_cycles(300);
+      if (address == ADDR_READOUT && ro_words.size() != 0)
+        fail($sformatf("%s: readout words before the gate closed", what));
+      ring_read(ADDR_STATUS, status);
+      if ((status & (STATUS_IDLE_MASK | STATUS_OPERATION)) !=
+          (STATUS_GATE_OPEN | STATUS_BANK_BUSY | (address == ADDR_CLEAR ? 32'h20 : 32'h40)))
+        fail($sformatf("%s: STATUS %h, expected gate open, operation requested and no run", what, status));
+      fence_ports(AO_PORTS, t + gate + 1);
+      if (address == ADDR_READOUT)
+        compare_readout(expected, what, 1'b0);
+      else
+        wait_idle(what);
+    endtask
+
+    task test_bank_ops();
+      longint gate = 1000;
+      longint t = 5000;
+      longint start_time;
+      longint stop_time;
+      int muons = 40;
+      int late;
+      bit [6:0] addresses [$];
+      bit [31:0] values [$];
+      bit [31:0] status;
+      cycle_limit = 400000;
+      start_up();
+      clear_banks("bank operations");
+      write_settings(gate, 500, 0, 1);
+      plan_fill(AO_PORTS, 1000, t - 1);
+      commit_plan();
+
+      // clears, then readouts, against closing events
+      for (int offset = OFFSET_FIRST; offset <= OFFSET_LAST; offset++) begin
+        event_then_request(t, offset, ADDR_CLEAR, 1 + (offset & 7), offset & 1);
+        t += gate + 100;
+      end
+      check_counters("after the clear sweep");
+      check_readout("after the clear sweep");
+      for (int offset = OFFSET_FIRST; offset <= OFFSET_LAST; offset++) begin
+        event_then_request(t, offset, ADDR_READOUT, 1, 0);
+        t += gate + 100;
+      end
+      check_counters("after the readout sweep");
+
+      // the last gate open at the request
+      request_with_gate_open(t, ADDR_READOUT);
+      t += gate + 100;
+      request_with_gate_open(t, ADDR_CLEAR);
+      t += gate + 100;
+      check_readout("after the clear with the gate open");
+      check_errors(0, "bank operations");
+
+      // A start that is only armed does not hold a clear back.
+      start_time = t + 1000;
+      plan_fill(AO_PORTS, t, start_time - 1);
+      plan_hit(0, start_time);
+      plan_hit(4, start_time + 33);
+      plan_markers(AO_PORTS, start_time + 200);
+      plan_markers(AO_PORTS, start_time + gate + 10);
+      arm_run(start_time, start_time + 100);
+      ring_write(ADDR_CLEAR, 0);
+      model_clear();
+      hand = model_counts;
+      commit_plan();
+      fence_ports(AO_PORTS, start_time);
+      wait_taken(AO_PORTS, 2000, "clear with a start armed");
+      wait_cycles(600);
+      ring_read(ADDR_STATUS, status);
+      if ((status & (STATUS_IDLE_MASK | STATUS_ERRORS)) != (STATUS_START_ARMED | STATUS_STOP_ARMED))
+        fail($sformatf("clear with a start armed: STATUS %h 600 cycles after the request, clear not done", status));
+      fence_ports(AO_PORTS, start_time + gate + 11);
+      wait_taken(AO_PORTS, 2000, "clear with a start armed");
+      wait_idle("clear with a start armed");
+      hand_add(ACCEPTED);
+      hand_check("clear with a start armed");
+      check_counters("clear with a start armed");
+      t = start_time + gate + 100;
+
+      // A clear that waits for the last gate is dropped when a start fires first. Here the start
+      // and the close of that gate come with one word.
+      start_time = t + gate;
+      arm_run(t, t + 100);
+      plan_hit(0, t);
+      plan_hit(5, t + 40);
+      plan_markers(AO_PORTS, t + 200);
+      commit_plan();
+      fence_ports(AO_PORTS, start_time);
+      wait_taken(AO_PORTS, 2000, "clear dropped by a start");
+      wait_cycles(40);
+      ring_write(ADDR_CLEAR, 0);
+      ring_write(ADDR_RUN_START, 32'(start_time % WRAP));
+      ring_write(ADDR_RUN_STOP, 32'((start_time + 400) % WRAP));
+      settle_ring();
+      model_arm_start(start_time);
+      model_arm_stop(start_time + 400);
+      plan_markers(AO_PORTS, start_time);
+      plan_hit(0, start_time + 10);
+      plan_hit(6, start_time + 20);
+      plan_markers(AO_PORTS, start_time + 500);
+      plan_markers(AO_PORTS, start_time + gate + 20);
+      commit_plan();
+      hand_add(ACCEPTED, 2);
+      hand_check("clear dropped by a start");
+      fence_ports(AO_PORTS, start_time + gate + 21);
+      wait_taken(AO_PORTS, 2000, "clear dropped by a start");
+      wait_idle("clear dropped by a start");
+      check_errors(STATUS_CLEAR_LATE, "clear dropped by a start");
+      check_counters("clear dropped by a start");
+      ring_write(ADDR_ERROR_CLEAR, 0);
+      check_readout("clear dropped by a start");
+      t = start_time + gate + 100;
+
+      // A start that fires during the clear sets CLEAR_LATE and opens no gate until the clear ends.
+      // The muons of that time are dead-time muons, so the accepted events are a suffix of the list.
+      write_settings(200, 100, 0, 1);
+      start_time = t + 1000;
+      stop_time = start_time + 300 * muons + 250;
+      plan_fill(AO_PORTS, t, stop_time + 300, '0, 150);
+      for (int k = 0; k < muons; k++) begin
+        plan_hit(0, start_time + 300 * k);
+        plan_hit(1 + k % 8, start_time + 300 * k + k);
+      end
+      model_on = 1'b0;
+      commit_plan();
+      model_on = 1'b1;
+      fence_ports(AO_PORTS, start_time);
+      wait_taken(AO_PORTS, 2000, "late clear");
+      ring_write(ADDR_CLEAR, 0);
+      model_clear();
+      ring_write(ADDR_RUN_START, 32'(start_time % WRAP));
+      settle_ring();
+      start_ramp(AO_PORTS, start_time, stop_time + 301, 20);
+      ring_write(ADDR_RUN_STOP, 32'(stop_time % WRAP));
+      finish_ramp();
+      wait_taken(AO_PORTS, 2000, "late clear");
+      wait_idle("late clear");
+      for (int k = 0; k < 6; k++)
+        addresses.push_back(ADDR_EVENTS_ACCEPTED + 7'(k));
+      ring_read_many(addresses, values);
+      late = values[DEADTIME];
+      if (late < 1 || values[ACCEPTED] < 1 || values[ACCEPTED] + late != muons || values[PILEUP] != 0 ||
+          values[MULTIPLE] != 0 || values[EMPTY] != 0 || values[OUT_OF_RANGE] != 0)
+        fail($sformatf("late clear: counters %p, expected accepted plus dead-time equal to %0d with both present",
+                       values, muons));
+      for (int k = late; k < muons; k++)
+        model_hist[1 + k % 8][k] = 1;
+      check_errors(STATUS_CLEAR_LATE, "late clear");
+      ring_write(ADDR_ERROR_CLEAR, 0);
+      check_errors(0, "late clear after ERROR_CLEAR");
+      check_readout("late clear");
+      pass();
+    endtask
+
+    // SWITCHED DOMAIN OFF AND ON
+    task test_switching();
+      longint gate = 200000;
+      longint s1 = 10000;
+      longint l1 = s1 + 20000;
+      longint r1 = l1 + 40000;
+      longint close1 = s1 + 100 + gate;
+      longint s2;
+      longint l2;
+      longint off_end;
+      longint dense_end;
+      longint r2;
+      longint e2;
+      bit [31:0] status;
+      bit [39:0] frames [$];
+      bit [39:0] returned [$];
+      cycle_limit = 200000;
+      start_up();
+      clear_banks("switching");
+      switch_on(2000, "switching");
+      write_settings(gate, 1000, 0, 300);
+
+      // A gate stays open across a short off period. Detector 9 holds a hit from inside that gate
+      // while the domain is off, and the drain must drop it, or the detector 1 event becomes multiple.
+      plan_fill(ALL_PORTS, 2000, s1 - 1);
+      plan_hit(0, s1 + 100);
+      plan_hit(1, s1 + 5000);
+      plan_fill(AO_PORTS, s1, close1 + 10);
+      plan_fill(SW_PORTS, s1, l1 - 1);
+      plan_markers(AO_PORTS, l1);
+      plan_markers(SW_PORTS, l1, SW_PORTS);
+      plan_word(9, l1 + 50, 1'b0, 1'b1);
+      plan_fill(SW_PORTS, l1 + 100, r1 - 1, SW_PORTS);
+      plan_fill(SW_PORTS, r1, close1 + 10);
+      arm_run(s1, s1 + 1000);
+      commit_plan();
+      hand_add(ACCEPTED);
+      fence_ports(ALL_PORTS, l1);
+      switch_off(l1, l1 + 1, "switching: short off period");
+      fence_ports(SW_PORTS, l1 + 51);
+      fence_ports(AO_PORTS, r1);
+      wait_cycles(300);
+      if (port_queue[9].size() == 0 || longint'(port_queue[9][0][63:32]) != l1 + 50 || !hit_valid[9])
+        fail("switching: detector 9 does not hold its word while the domain is off");
+      ring_write(ADDR_SW_ON, 0);
+      expect_not_ready = '0;
+      model_zero_banks(9, 16);
+      poll_status(STATUS_SW_STATE, STATE_DRAIN << 8, 40, "switching: waiting for DRAIN", status);
+      fence_ports(SW_PORTS, r1);
+      wait_taken(SW_PORTS, 5000, "switching: drain");
+      ring_write(ADDR_SW_REJOIN, 32'(r1 % WRAP));
+      poll_status(STATUS_SW_STATE, STATE_ON << 8, 40, "switching: waiting for ON", status);
+      sw_present = 1'b1;
+      fence_ports(ALL_PORTS, close1 + 11);
+      wait_taken(ALL_PORTS, 5000, "switching: short off period");
+      wait_idle("switching: short off period");
+      hand_check("short off period");
+      if (model_hist[1][16] != 1)
+        fail("bench: the short off period does not put its event in detector 1 bin 16");
+      check_counters("switching: short off period");
+
+      // An off period of 1.6 ms, longer than 2^23 units, with detector 12 holding a hit from its start.
+      // Detector 1 to 8 events go on, and many close while the switch-on clear runs.
+      write_settings(600, 300, 0, 1);
+      s2 = close1 + 2000;
+      l2 = s2 + 10000;
+      off_end = l2 + 12_800_000;
+      dense_end = off_end + 100 * 650;
+      r2 = dense_end + 5000;
+      e2 = r2 + 40 * 700 + 1000;
+      plan_fill(ALL_PORTS, close1 + 11, l2 - 1);
+      plan_markers(SW_PORTS, l2, SW_PORTS);
+      plan_word(12, l2 + 5, 1'b0, 1'b1);
+      plan_fill(AO_PORTS, l2, off_end, '0, 4096);
+      for (int j = 0; l2 + 1000 + 100000 * j < off_end - 1000; j++) begin
+        plan_hit(0, l2 + 1000 + 100000 * j);
+        plan_hit(1 + j % 8, l2 + 1000 + 100000 * j + j % 500);
+        hand_add(ACCEPTED);
+      end
+      plan_fill(AO_PORTS, off_end, dense_end);
+      for (int j = 0; j < 100; j++) begin
+        plan_hit(0, off_end + 650 * j + 1);
+        plan_hit(1 + j % 8, off_end + 650 * j + 1 + (j * 7) % 512);
+        plan_markers(AO_PORTS, off_end + 650 * j + 601);
+        hand_add(ACCEPTED);
+      end
+      plan_fill(AO_PORTS, dense_end, r2 - 1);
+      plan_fill(SW_PORTS, r2 - 3000, r2 - 1, SW_PORTS);
+      plan_fill(ALL_PORTS, r2, e2 + 700);
+      for (int j = 0; j < 40; j++) begin
+        plan_hit(0, r2 + 100 + 700 * j);
+        plan_hit(1 + j % 16, r2 + 100 + 700 * j + j);
+        plan_markers(ALL_PORTS, r2 + 100 + 700 * j + 600);
+        hand_add(ACCEPTED);
+      end
+      ring_write(ADDR_RUN_START, 32'(s2 % WRAP));
+      settle_ring();
+      model_arm_start(s2);
+      model_arm_stop(e2);
+      model_zero_banks(9, 16);
+      commit_plan();
+      hand_check("long off period");
+      fence_ports(ALL_PORTS, l2);
+      switch_off(l2, l2 + 1, "switching: long off period");
+      fence_ports(SW_PORTS, l2 + 6);
+      fence_ports(AO_PORTS, off_end);
+      wait_taken(AO_PORTS, 80000, "switching: long off period");
+      if (port_queue[12].size() == 0 || longint'(port_queue[12][0][63:32]) != l2 + 5 || !hit_valid[12])
+        fail("switching: detector 12 does not hold its word while the domain is off");
+
+      // switch-on, with the dense events released from the latch of SW_ON
+      frames.push_back(write_frame(ADDR_SW_ON, 0));
+      ring_run(frames, returned);
+      expect_not_ready = '0;
+      start_ramp(AO_PORTS, off_end, r2, 55);
+      poll_status(STATUS_SW_STATE, STATE_DRAIN << 8, 40, "switching: waiting for DRAIN", status);
+      fence_ports(SW_PORTS, r2);
+      wait_taken(SW_PORTS, 5000, "switching: drain after the long off period");
+      finish_ramp();
+      wait_taken(AO_PORTS, 5000, "switching: dense events");
+      ring_write(ADDR_SW_REJOIN, 32'(r2 % WRAP));
+      poll_status(STATUS_SW_STATE, STATE_ON << 8, 40, "switching: waiting for ON", status);
+      sw_present = 1'b1;
+      ring_write(ADDR_RUN_STOP, 32'(e2 % WRAP));
+      settle_ring();
+      fence_ports(ALL_PORTS, 64'd1 << 40);
+      wait_taken(ALL_PORTS, 10000, "switching: after the rejoin");
+      wait_idle("switching: after the rejoin");
+      check_errors(0, "switching");
+      check_counters("switching: long off period");
+      check_readout("switching");
+
+      // A gate that holds a detector 10 positron from just before the leave time keeps the domain
+      // in LEAVING until the gate has closed and its increment is written.
+      s2 = e2 + 2000;
+      l2 = s2 + 300;
+      plan_fill(ALL_PORTS, e2 + 701, s2 - 1);
+      arm_run(s2, s2 + 100);
+      plan_hit(0, s2);
+      plan_hit(10, l2 - 1);
+      plan_markers(AO_PORTS, l2);
+      plan_markers(SW_PORTS, l2, SW_PORTS);
+      plan_markers(AO_PORTS, l2 + 100);
+      plan_markers(AO_PORTS, s2 + 600);
+      commit_plan();
+      hand_add(ACCEPTED);
+      hand_check("switching: SW positron across the leave time");
+      fence_ports(ALL_PORTS, l2);
+      ring_write(ADDR_SW_OFF, 32'(l2 % WRAP));
+      poll_status(STATUS_SW_STATE, STATE_LEAVING << 8, 40, "switching: waiting for LEAVING", status);
+      fence_ports(ALL_PORTS, l2 + 101);
+      wait_taken(ALL_PORTS, 2000, "switching: SW positron across the leave time");
+      wait_cycles(100);
+      ring_read(ADDR_STATUS, status);
+      if ((status & (STATUS_SW_STATE | STATUS_GATE_OPEN)) != ((STATE_LEAVING << 8) | STATUS_GATE_OPEN))
+        fail($sformatf("switching: STATUS %h with a detector 10 positron in the open gate, not LEAVING", status));
+      fence_ports(AO_PORTS, 64'd1 << 40);
+      poll_status(STATUS_SW_STATE, STATE_OFF << 8, 40, "switching: waiting for OFF after the gate", status);
+      sw_present = 1'b0;
+      expect_not_ready = SW_PORTS;
+      wait_idle("switching: SW positron across the leave time");
+      check_counters("switching: SW positron across the leave time");
+      pass();
+    endtask
+
+    function void next_scenario(longint spacing);
+      plan_fill(ALL_PORTS, scenario_time + 1, scenario_time + spacing - 1);
+      scenario_time += spacing;
+    endfunction
+
+    task test_gates();
+      longint t;
+      longint start_a;
+      longint stop_a;
+      longint edge_time;
+      cycle_limit = 80000;
+      start_up();
+      switch_on(1000, "gates");
+      clear_banks("gates");
+      write_settings(1000, 600, 0, 2);
+
+      // run A, G = 1000 and P = 600
+      start_a = 5000;
+      plan_fill(ALL_PORTS, 1000, start_a - 1);
+      plan_hit(0, start_a - 300);
+      scenario_time = start_a;
+      t = scenario_time;
+      plan_hit(0, t);
+      plan_hit(1, t + 10);
+      hand_add(PILEUP);
+      next_scenario(3000);
+      t = scenario_time;
+      plan_hit(0, t);
+      plan_hit(1, t + 10);
+      plan_hit(0, t + 599);
+      hand_add(PILEUP);
+      next_scenario(3000);
+      t = scenario_time;
+      plan_hit(0, t);
+      plan_hit(2, t + 10);
+      plan_hit(0, t + 600);
+      hand_add(ACCEPTED);
+      hand_add(DEADTIME);
+      next_scenario(3000);
+      t = scenario_time;
+      plan_hit(0, t);
+      plan_hit(3, t + 20);
+      plan_hit(0, t + 999);
+      hand_add(ACCEPTED);
+      hand_add(DEADTIME);
+      next_scenario(3000);
+      t = scenario_time;
+      plan_hit(0, t);
+      plan_hit(4, t + 30);
+      plan_hit(0, t + 1000);
+      plan_hit(4, t + 1040);
+      hand_add(ACCEPTED, 2);
+      next_scenario(3000);
+      t = scenario_time;
+      plan_hit(0, t);
+      plan_hit(0, t + 700);
+      plan_hit(0, t + 1200);
+      plan_hit(5, t + 1210);
+      hand_add(EMPTY);
+      hand_add(DEADTIME);
+      hand_add(PILEUP);
+      next_scenario(3000);
+      t = scenario_time;
+      plan_hit(0, t);
+      plan_hit(0, t);
+      hand_add(PILEUP);
+      next_scenario(3000);
+      t = scenario_time;
+      plan_hit(0, t);
+      plan_hit(6, t + 1000);
+      hand_add(EMPTY);
+      next_scenario(3000);
+      t = scenario_time;
+      plan_hit(0, t);
+      plan_hit(7, t + 999);
+      hand_add(ACCEPTED);
+      next_scenario(3000);
+      t = scenario_time;
+      plan_hit(0, t);
+      plan_hit(10, t + 1999);
+      hand_add(EMPTY);
+      next_scenario(3000);
+      for (int detector = 1; detector <= 16; detector++) begin
+        t = scenario_time;
+        plan_hit(0, t);
+        plan_hit(detector, t);
+        hand_add(ACCEPTED);
+        next_scenario(3000);
+      end
+      t = scenario_time;
+      plan_hit(0, t);
+      plan_hit(3, t + 5);
+      plan_hit(11, t + 5);
+      hand_add(MULTIPLE);
+      next_scenario(3000);
+      t = scenario_time;
+      plan_hit(0, t);
+      plan_hit(2, t + 5);
+      plan_hit(2, t + 6);
+      hand_add(MULTIPLE);
+      next_scenario(3000);
+      t = scenario_time;
+      plan_hit(0, t);
+      plan_hit(8, t);
+      plan_hit(12, t + 1);
+      hand_add(MULTIPLE);
+      next_scenario(3000);
+      for (int k = 0; k < 24; k++) begin
+        t = scenario_time;
+        plan_hit(0, t);
+        plan_hit($urandom_range(16, 1), t);
+        hand_add(ACCEPTED);
+        next_scenario(2000);
+      end
+      stop_a = scenario_time;
+      plan_hit(0, stop_a);
+      plan_hit(1, stop_a + 5);
+      next_scenario(3000);
+
+      // run B starts and stops on one word
+      t = scenario_time;
+      plan_hit(0, t);
+      plan_hit(2, t + 5);
+      next_scenario(3000);
+      edge_time = scenario_time;
+      plan_fill(ALL_PORTS, edge_time - 1, edge_time - 1);
+      arm_run(start_a, stop_a);
+      commit_plan();
+      hand_check("run A");
+      fence_ports(ALL_PORTS, t);
+      wait_taken(ALL_PORTS, 10000, "gates: run A");
+      wait_idle("gates: run A");
+      arm_run(t, t);
+      fence_ports(ALL_PORTS, edge_time);
+      wait_taken(ALL_PORTS, 10000, "gates: run B");
+      wait_idle("gates: run B");
+      check_counters("gates: runs A and B");
+
+      // run C is armed with a start that the merged time has already passed
+      t = edge_time;
+      plan_hit(0, t);
+      plan_hit(2, t + 10);
+      hand_add(ACCEPTED);
+      scenario_time = t;
+      next_scenario(3000);
+      ring_write(ADDR_RUN_START, 32'((t - 500) % WRAP));
+      ring_write(ADDR_RUN_STOP, 32'((t + 500) % WRAP));
+      settle_ring();
+      model_arm_start(t - 500);
+      model_arm_stop(t + 500);
+      commit_plan();
+      hand_check("run C");
+      fence_ports(ALL_PORTS, scenario_time);
+      wait_taken(ALL_PORTS, 10000, "gates: run C");
+      wait_idle("gates: run C");
+
+      // run D, G = 80,000 and P = 96,000, so P' = 80,000
+      write_settings(80000, 96000, 0, 156);
+      start_a = scenario_time;
+      t = scenario_time;
+      plan_hit(0, t);
+      plan_hit(1, t + 20000);
+      plan_hit(0, t + 90000);
+      plan_hit(2, t + 120000);
+      hand_add(ACCEPTED, 2);
+      next_scenario(300000);
+      t = scenario_time;
+      plan_hit(0, t);
+      plan_hit(0, t + 79999);
+      hand_add(PILEUP);
+      next_scenario(300000);
+      t = scenario_time;
+      plan_hit(0, t);
+      plan_hit(0, t + 80000);
+      hand_add(EMPTY, 2);
+      next_scenario(300000);
+      arm_run(start_a, scenario_time);
+      plan_markers(ALL_PORTS, scenario_time);
+      commit_plan();
+      hand_check("run D");
+      if (model_hist[1][128] != 1 || model_hist[2][192] != 1)
+        fail("bench: run D bins differ from the construction");
+      fence_ports(ALL_PORTS, 64'd1 << 40);
+      wait_taken(ALL_PORTS, 20000, "gates: run D");
+      wait_idle("gates: run D");
+      check_errors(0, "gates");
+      check_counters("gates");
+      check_readout("gates");
+      pass();
+    endtask
+
+    // BIN EDGES
+    // One event a gate: a muon at t and one positron at t + difference, closed by markers at t + G.
+    task bin_events(longint gate, longint differences [$], string what);
+      longint start_time = scenario_time;
+      longint step = gate < 4096 ? gate : 4096;
+      foreach (differences[i]) begin
+        longint t = scenario_time;
+        plan_hit(0, t);
+        plan_hit(1 + i % 8, t + differences[i]);
+        plan_fill(AO_PORTS, t + 1, t + gate, '0, step);
+        scenario_time = t + gate + 1;
+      end
+      arm_run(start_time, scenario_time);
+      plan_markers(AO_PORTS, scenario_time);
+      commit_plan();
+      fence_ports(AO_PORTS, 64'd1 << 40);
+      wait_taken(AO_PORTS, 40000, what);
+      wait_idle(what);
+      scenario_time += 1;
+    endtask
+
+    task test_bins();
+      longint differences [$];
+      longint offset;
+      longint width;
+      int total;
+      cycle_limit = 120000;
+      start_up();
+      clear_banks("bins");
+      plan_fill(AO_PORTS, 1000, 3000);
+      commit_plan();
+      scenario_time = 3001;
+
+      // every bin edge, W = 7 and O = 13
+      offset = 13;
+      width = 7;
+      write_settings(3700, 100, offset, width);
+      for (int k = 0; k <= BINS; k++) begin
+        differences.push_back(offset + k * width - 1);
+        differences.push_back(offset + k * width);
+      end
+      bin_events(3700, differences, "bins: every edge");
+      for (int b = 1; b <= 8; b++)
+        for (int k = 0; k < BINS; k++)
+          total += model_hist[b][k];
+      if (total != 2 * BINS || model_count(OUT_OF_RANGE) != 2)
+        fail("bench: the bin edges do not give two counts a bin");
+      check_counters("bins: every edge");
+
+      // a written width of 0 is stored as 1
+      write_settings(600, 100, 0, 0);
+      expect_register(ADDR_BIN_WIDTH, 1, "bins: width 0");
+      differences = '{0, 1, 511, 512, 599};
+      bin_events(600, differences, "bins: width 1");
+
+      // reset values, G = 80,000 and W = 156, whose last 128 units lie past bin 511
+      write_settings(80000, 80000, 0, 156);
+      differences = '{155, 156, 79871, 79872, 79999};
+      bin_events(80000, differences, "bins: reset values");
+
+      // a wide bin and a large offset
+      write_settings(600000, 100, 5, 1000);
+      differences = '{5 + 999, 5 + 1000, 5 + 511999, 5 + 512000};
+      bin_events(600000, differences, "bins: width 1000");
+      write_settings(1001000, 100, 1000000, 1);
+      differences = '{999999, 1000000, 1000511, 1000512};
+      bin_events(1001000, differences, "bins: offset 1,000,000");
+      check_errors(0, "bins");
+      check_counters("bins");
+      check_readout("bins");
+      pass();
+    endtask
+
+    // REGISTER ACCESS AND REFUSED COMMANDS
+    task test_registers();
+      bit [6:0] addresses [$];
+      bit [31:0] values [$];
+      bit [31:0] expected [$];
+      bit [31:0] status;
+      longint t = 5000;
+      cycle_limit = 80000;
+      start_up();
+
+      // values after reset
+      addresses = '{ADDR_ID, ADDR_GATE_LENGTH, ADDR_PILEUP_WINDOW, ADDR_BIN_OFFSET, ADDR_BIN_WIDTH, ADDR_STATUS,
+                    7'h24, 7'h25, 7'h26, 7'h27, 7'h28, 7'h29};
+      expected = '{ID_VALUE, 80000, 80000, 0, 156, 0, 0, 0, 0, 0, 0, 0};
+      ring_read_many(addresses, values);
+      foreach (addresses[i])
+        if (values[i] !== expected[i])
+          fail($sformatf("registers: 0x%02h reads %h after reset, expected %h", addresses[i], values[i],
+                         expected[i]));
+
+      // field widths
+      write_settings(32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+      addresses = '{ADDR_GATE_LENGTH, ADDR_PILEUP_WINDOW, ADDR_BIN_OFFSET, ADDR_BIN_WIDTH};
+      expected = '{32'h7F_FFFF, 32'h7F_FFFF, 32'h7F_FFFF, 32'h3FFF};
+      ring_read_many(addresses, values);
+      foreach (addresses[i])
+        if (values[i] !== expected[i])
+          fail($sformatf("registers: 0x%02h reads %h after writing ones, expected %h", addresses[i], values[i],
+                         expected[i]));
+      write_settings(1000, 400, 0, 2);
+
+      // write-only and unused addresses read 0, read-only ones ignore writes
+      ring_write(ADDR_ID, 32'h1234_5678);
+      ring_write(ADDR_STATUS, 32'hFFFF_FFFF);
+      ring_write(ADDR_EVENTS_ACCEPTED, 32'h55);
+      ring_write(7'h05, 32'h77);
+      ring_write(7'h7F, 32'h77);
+      addresses = '{7'h05, 7'h10, 7'h11, 7'h12, 7'h13, 7'h14, 7'h18, 7'h19, 7'h1A, 7'h1F, 7'h23, 7'h2A, 7'h40, 7'h7F,
+                    ADDR_ID, ADDR_STATUS, ADDR_EVENTS_ACCEPTED, ADDR_GATE_LENGTH};
+      expected = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, ID_VALUE, 0, 0, 1000};
+      ring_read_many(addresses, values);
+      foreach (addresses[i])
+        if (values[i] !== expected[i])
+          fail($sformatf("registers: 0x%02h reads %h, expected %h", addresses[i], values[i], expected[i]));
+
+      // commands outside their states
+      ring_write(ADDR_RUN_STOP, 32'h100);
+      check_errors(STATUS_CMD_REFUSED, "RUN_STOP with no run");
+      ring_write(ADDR_ERROR_CLEAR, 0);
+      check_errors(0, "ERROR_CLEAR");
+      ring_write(ADDR_SW_REJOIN, 32'h100);
+      check_errors(STATUS_CMD_REFUSED, "SW_REJOIN while off");
+      ring_write(ADDR_ERROR_CLEAR, 0);
+      ring_write(ADDR_SW_OFF, 32'h100);
+      check_errors(STATUS_CMD_REFUSED, "SW_OFF while off");
+      ring_write(ADDR_ERROR_CLEAR, 0);
+      ring_write(ADDR_CLEAR, 0);
+      ring_write(ADDR_READOUT, 0);
+      model_clear();
+      wait_idle("registers: clear");
+      check_errors(STATUS_CMD_REFUSED, "READOUT during a clear");
+      ring_write(ADDR_ERROR_CLEAR, 0);
+
+      // STATUS across a run, the merge held by the fence
+      plan_fill(AO_PORTS, 1000, t - 1);
+      plan_hit(0, t + 10);
+      plan_hit(2, t + 20);
+      plan_markers(AO_PORTS, t + 50);
+      plan_markers(AO_PORTS, t + 500);
+      plan_markers(AO_PORTS, t + 2000);
+      arm_run(t, t + 100);
+      commit_plan();
+      fence_ports(AO_PORTS, t);
+      wait_taken(AO_PORTS, 2000, "registers");
+      wait_cycles(40);
+      ring_read(ADDR_STATUS, status);
+      if ((status & STATUS_IDLE_MASK) != (STATUS_START_ARMED | STATUS_STOP_ARMED))
+        fail($sformatf("registers: STATUS %h before the start, expected start and stop armed", status));
+      expect_register(ADDR_MERGED_TIME, 32'(t - 1), "MERGED_TIME held at the fence");
+      ring_write(ADDR_RUN_START, 32'(t + 5));
+      ring_write(ADDR_GATE_LENGTH, 5);
+      check_errors(STATUS_CMD_REFUSED | STATUS_CONFIG_REFUSED, "RUN_START and GATE_LENGTH with a start armed");
+      ring_write(ADDR_ERROR_CLEAR, 0);
+      fence_ports(AO_PORTS, t + 51);
+      wait_taken(AO_PORTS, 2000, "registers");
+      wait_cycles(40);
+      ring_read(ADDR_STATUS, status);
+      if ((status & STATUS_IDLE_MASK) != (STATUS_RUN | STATUS_STOP_ARMED | STATUS_GATE_OPEN))
+        fail($sformatf("registers: STATUS %h inside the run, expected run, stop armed and gate open", status));
+      ring_write(ADDR_BIN_WIDTH, 9);
+      ring_write(ADDR_MBIST, 0);
+      check_errors(STATUS_CONFIG_REFUSED, "BIN_WIDTH during a run");
+      fence_ports(AO_PORTS, t + 1000);
+      wait_taken(AO_PORTS, 2000, "registers");
+      wait_cycles(40);
+      ring_read(ADDR_STATUS, status);
+      if ((status & STATUS_IDLE_MASK) != (STATUS_GATE_OPEN | STATUS_BANK_BUSY))
+        fail($sformatf("registers: STATUS %h after the stop, expected the gate open and MBIST waiting", status));
+      ring_write(ADDR_PILEUP_WINDOW, 9);
+      expect_register(ADDR_PILEUP_WINDOW, 400, "PILEUP_WINDOW with a gate open");
+      expect_register(ADDR_BIN_WIDTH, 2, "BIN_WIDTH written during the run");
+      fence_ports(AO_PORTS, 64'd1 << 40);
+      model_zero_banks(1, 8);
+      wait_idle("registers: memory test after the gate");
+      ring_read(ADDR_STATUS, status);
+      if ((status & (STATUS_MBIST_DONE | STATUS_MBIST_PASS)) != (STATUS_MBIST_DONE | STATUS_MBIST_PASS))
+        fail($sformatf("registers: STATUS %h after the memory test", status));
+      hand_add(ACCEPTED);
+      hand_check("registers");
+      check_counters("registers");
+      ring_write(ADDR_ERROR_CLEAR, 0);
+      check_errors(0, "registers");
+      check_readout("registers");
+      pass();
+    endtask
+
+    // RESETS
+    task pulse_core_reset(int cycles = 4);
+      @(posedge core_clk);
+      #(core_period / 4.0);
+      core_rst_n = 1'b0;
+      model_reset_core();
+      sw_present = 1'b0;
+      expect_not_ready = SW_PORTS;
+      #(core_period * cycles);
+      core_rst_n = 1'b1;
+    endtask
+
+    task pulse_ring_reset(int cycles = 4);
+      @(posedge ring_clk);
+      #(RING_PERIOD / 4.0);
+      ring_rst_n = 1'b0;
+      #(RING_PERIOD * cycles);
+      ring_rst_n = 1'b1;
+    endtask
+
+    task wait_frame_done();
+      while (ring_returns.size() < 1)
+        @(posedge ring_clk);
+      ring_returns.delete();
+    endtask
+
+    // Marker traffic on detectors 1 to 8 that keeps the ports busy for about count cycles.
+    function void plan_marker_traffic(int count);
+      plan_traffic(count, AO_PORTS, 0, 0, 30);
+      traffic_time += 1;
+      plan_markers(AO_PORTS, traffic_time);
+    endfunction
+
+    task test_resets();
+      bit [31:0] value;
+      bit [31:0] previous;
+      bit [6:0] addresses [$];
+      bit [31:0] values [$];
+      bit [31:0] expected [$];
+      longint t;
+      longint first_transfer;
+      realtime latch;
+      realtime asserted;
+      realtime released;
+      cycle_limit = 200000;
+
+      // From the start state (random with +verilator+rand+reset+2), both resets at their minimum
+      // length. The ring domain leaves reset through its two-stage synchronizer two edges after
+      // ring_rst_n rises, so a frame starts shifting on the third edge, the first after the reset
+      // has ended. The hit ports offer words throughout.
+      traffic_begin(1000);
+      plan_marker_traffic(2000);
+      commit_plan();
+      fence_ports(AO_PORTS, 64'd1 << 40);
+      wait_cycles(6);
+      ports_on = AO_PORTS;
+      fork
+        reset_both(4, 4);
+        begin
+          while (ring_rst_n !== 1'b0)
+            #1;
+          while (ring_rst_n !== 1'b1)
+            #1;
+          repeat (2)
+            @(posedge ring_clk);
+          ring_returns.delete();
+          ring_frames.push_back(write_frame(ADDR_GATE_LENGTH, 1000));
+        end
+        begin
+          while (core_rst_n !== 1'b0)
+            #1;
+          while (core_rst_n !== 1'b1)
+            #1;
+          released = $realtime;
+          first_transfer = taken_total;
+          while (taken_total == first_transfer)
+            @(negedge core_clk);
+          $display("resets: first hit word taken within %0.1f ns of core_rst_n rising", $realtime - released);
+        end
+      join
+      wait_frame_done();
+      model_gate_length = 1000;
+      ports_on = ALL_PORTS;
+      expect_register(ADDR_GATE_LENGTH, 1000, "resets: frame at the first ring edge after reset");
+      clear_banks("resets: clear of the start state");
+      write_settings(1000, 500, 0, 1);
+
+      // core reset alone in mid-traffic, with a ring write latched while it is low
+      wait_taken(AO_PORTS, 5000, "resets: traffic across the first reset");
+      t = traffic_time + 10;
+      traffic_begin(t);
+      plan_clean_events(80, AO_PORTS, 1000);
+      arm_run(t, traffic_time + 1);
+      plan_fill(AO_PORTS, traffic_time + 1, traffic_time + 1001);
+      traffic_time += 1001;
+      t = traffic_time + 1002;
+      traffic_begin(t);
+      plan_marker_traffic(4000);
+      commit_plan();
+      fence_ports(AO_PORTS, t);
+      wait_taken(AO_PORTS, 10000, "resets: events before the core reset");
+      wait_idle("resets: events before the core reset");
+      check_counters("resets: events before the core reset");
+      if (bank_total(1, 8) < 20)
+        fail("bench: too few events before the core reset");
+      fence_ports(AO_PORTS, 64'd1 << 40);
+      wait_cycles(200);
+      ring_returns.delete();
+      ring_frames.push_back(write_frame(ADDR_GATE_LENGTH, 777));
+      begin
+        realtime earlier_start = ring_frame_start;
+        while (ring_frame_start == earlier_start)
+          @(negedge ring_clk);
+      end
+      latch = ring_frame_start + 40.5 * RING_PERIOD;
+      wait_until(latch - 3.0 * core_period);
+      pulse_core_reset(4);
+      model_gate_length = 777;
+      wait_frame_done();
+      wait_cycles(10);
+      addresses = '{ADDR_STATUS, ADDR_GATE_LENGTH, ADDR_PILEUP_WINDOW, ADDR_BIN_OFFSET, ADDR_BIN_WIDTH, 7'h24, 7'h29};
+      expected = '{0, 777, 80000, 0, 156, 0, 0};
+      ring_read_many(addresses, values);
+      foreach (addresses[i])
+        if (values[i] !== expected[i])
+          fail($sformatf("resets: 0x%02h reads %h after a core reset with a write latched in it, expected %h",
+                         addresses[i], values[i], expected[i]));
+      wait_taken(AO_PORTS, 10000, "resets: marker traffic after the core reset");
+
+      // ring reset alone in mid-traffic, in the middle of a frame, with a run active
+      write_settings(1000, 500, 0, 1);
+      t = traffic_time + 10;
+      traffic_begin(t);
+      plan_clean_events(80, AO_PORTS, 1000);
+      arm_run(t, traffic_time + 1);
+      plan_fill(AO_PORTS, traffic_time + 1, traffic_time + 1001);
+      traffic_time += 1001;
+      commit_plan();
+      start_ramp(AO_PORTS, t, traffic_time + 1, 40);
+      wait_cycles(600);
+      ring_returns.delete();
+      ring_frames.push_back(read_frame(ADDR_STATUS));
+      repeat (15)
+        @(posedge ring_clk);
+      pulse_ring_reset(4);
+      addresses = '{ADDR_GATE_LENGTH, ADDR_STATUS};
+      ring_read_many(addresses, values);
+      if (values[0] !== 1000 || (values[1] & (STATUS_RUN | STATUS_START_ARMED)) != STATUS_RUN)
+        fail($sformatf("resets: after a ring reset in a run, GATE_LENGTH %0d and STATUS %h", values[0], values[1]));
+      finish_ramp();
+      fence_ports(AO_PORTS, 64'd1 << 40);
+      wait_taken(AO_PORTS, 10000, "resets: events across the ring reset");
+      wait_idle("resets: events across the ring reset");
+      check_counters("resets: events across the ring reset");
+      check_readout("resets: banks kept across the core reset");
+
+      // both resets together in mid-traffic, with a write in the crossing
+      t = traffic_time + 10;
+      traffic_begin(t);
+      plan_marker_traffic(3000);
+      commit_plan();
+      wait_cycles(300);
+      ring_returns.delete();
+      ring_frames.push_back(write_frame(ADDR_PILEUP_WINDOW, 1234));
+      while (ring_returns.size() < 1)
+        @(posedge ring_clk);
+      ring_returns.delete();
+      #(core_period / 4.0);
+      core_rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      model_reset_core();
+      #(RING_PERIOD * 4);
+      core_rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+      addresses = '{ADDR_ID, ADDR_STATUS, ADDR_GATE_LENGTH, ADDR_PILEUP_WINDOW, ADDR_BIN_OFFSET, ADDR_BIN_WIDTH};
+      expected = '{ID_VALUE, 0, 80000, 80000, 0, 156};
+      ring_read_many(addresses, values);
+      foreach (addresses[i])
+        if (values[i] !== expected[i])
+          fail($sformatf("resets: 0x%02h reads %h after both resets with a write in flight, expected %h",
+                         addresses[i], values[i], expected[i]));
+      wait_taken(AO_PORTS, 10000, "resets: traffic across both resets");
+
+      // ring reset in each ring cycle after the latch of a write, the phase moving each time
+      previous = 0;
+      for (int k = 0; k < 8; k++) begin
+        ring_stretch = 1.3 * (k + 1);
+        ring_returns.delete();
+        ring_frames.push_back(write_frame(ADDR_BIN_OFFSET, 32'(100 + k)));
+        wait_frame_done();
+        repeat (k)
+          @(posedge ring_clk);
+        #(RING_PERIOD / 4.0);
+        ring_rst_n = 1'b0;
+        #(RING_PERIOD * 4);
+        ring_rst_n = 1'b1;
+        ring_read(ADDR_BIN_OFFSET, value);
+        if (value !== previous && value !== 32'(100 + k))
+          fail($sformatf("resets: ring reset %0d ring cycles after a write left BIN_OFFSET at %0d", k, value));
+        previous = value;
+      end
+      write_settings(1000, 500, 0, 1);
+      expect_register(ADDR_BIN_OFFSET, 0, "resets: write after the ring reset sweep");
+
+      // ring reset in each ring cycle after the latch of a read
+      for (int k = 0; k < 8; k++) begin
+        ring_stretch = 0.7 * (k + 1);
+        ring_returns.delete();
+        ring_frames.push_back(read_frame(ADDR_MERGED_TIME));
+        wait_frame_done();
+        repeat (k)
+          @(posedge ring_clk);
+        #(RING_PERIOD / 4.0);
+        ring_rst_n = 1'b0;
+        #(RING_PERIOD * 4);
+        ring_rst_n = 1'b1;
+        expect_register(ADDR_ID, ID_VALUE, $sformatf("resets: read after a ring reset %0d cycles into a read", k));
+      end
+
+      // core reset in each core cycle around the latch of a write
+      for (int k = -3; k <= 10; k++) begin
+        bit [31:0] written = 32'(200 + k + 3);
+        ring_returns.delete();
+        ring_frames.push_back(write_frame(ADDR_BIN_OFFSET, written));
+        begin
+          realtime earlier_start = ring_frame_start;
+          while (ring_frame_start == earlier_start)
+            @(negedge ring_clk);
+        end
+        latch = ring_frame_start + 40.5 * RING_PERIOD;
+        wait_until(latch + (k - 1) * core_period);
+        @(posedge core_clk);
+        #(core_period / 4.0);
+        asserted = $realtime;
+        core_rst_n = 1'b0;
+        #(core_period * 4);
+        core_rst_n = 1'b1;
+        released = $realtime;
+        model_reset_core();
+        wait_frame_done();
+        ring_read(ADDR_BIN_OFFSET, value);
+        if (asserted < latch && released > latch) begin
+          if (value !== written)
+            fail($sformatf("resets: a write latched during core reset reads %0d, expected %0d", value, written));
+        end else if (value !== written && value !== 0) begin
+          fail($sformatf("resets: core reset %0d cycles from a write's latch left BIN_OFFSET at %0d", k, value));
+        end
+        model_offset = value;
+      end
+
+      // core reset in each core cycle after the latch of a read
+      for (int k = 0; k < 8; k++) begin
+        ring_returns.delete();
+        ring_frames.push_back(read_frame(ADDR_STATUS));
+        wait_frame_done();
+        repeat (k)
+          @(posedge core_clk);
+        #(core_period / 4.0);
+        core_rst_n = 1'b0;
+        #(core_period * 4);
+        core_rst_n = 1'b1;
+        model_reset_core();
+        expect_register(ADDR_ID, ID_VALUE, $sformatf("resets: read after a core reset %0d cycles into a read", k));
+      end
+
+      // core reset in the middle of a readout
+      write_settings(1000, 500, 0, 1);
+      t = traffic_time + 10;
+      traffic_begin(t);
+      plan_clean_events(50, AO_PORTS, 1000);
+      arm_run(t, traffic_time + 1);
+      plan_fill(AO_PORTS, traffic_time + 1, traffic_time + 1001);
+      traffic_time += 1001;
+      commit_plan();
+      wait_taken(AO_PORTS, 10000, "resets: events before the readout");
+      wait_idle("resets: events before the readout");
+      open_readout();
+      ring_write(ADDR_READOUT, 0);
+      while (ro_words.size() < 1000)
+        @(negedge core_clk);
+      pulse_core_reset(4);
+      value = ro_words.size();
+      wait_cycles(300);
+      if (ro_words.size() != value)
+        fail("resets: readout words after a core reset ended the readout");
+      ro_expected = 1'b0;
+      clear_banks("resets: clear after the interrupted readout");
+
+      // the domain goes off at core reset
+      switch_on(traffic_time + 5, "resets");
+      pulse_core_reset(4);
+      wait_cycles(20);
+      expect_register(ADDR_STATUS, 0, "resets: STATUS after a core reset with the domain on");
+
+      // a last run shows the block working
+      write_settings(1000, 500, 0, 1);
+      t = traffic_time + 10;
+      traffic_begin(t);
+      plan_clean_events(50, AO_PORTS, 1000);
+      arm_run(t, traffic_time + 1);
+      plan_fill(AO_PORTS, traffic_time + 1, traffic_time + 1001);
+      traffic_time += 1001;
+      commit_plan();
+      wait_taken(AO_PORTS, 10000, "resets: last run");
+      wait_idle("resets: last run");
+      check_errors(0, "resets");
+      check_counters("resets: last run");
+      check_readout("resets: last run");
+      pass();
+    endtask
+
+  endclass
+
+  Bench bench = new;
+
+  // TEST SELECTION
+  string test_name;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+
+    // Both resets fall before the first clock edge, except where the resets test clocks the start state.
+    if (test_name != "resets") begin
+      #1;
+      core_rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+    end
+    bench.model_reset_core();
+    bench.model_zero_banks(0, 16);
+    case (test_name)
+      "workload": bench.test_workload();
+      "cases": bench.test_cases();
+      "readout": bench.test_readout();
+      "mbist": bench.test_mbist();
+      "forwarding": bench.test_forwarding();
+      "bank_ops": bench.test_bank_ops();
+      "switching": bench.test_switching();
+      "gates": bench.test_gates();
+      "bins": bench.test_bins();
+      "registers": bench.test_registers();
+      "resets": bench.test_resets();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+endmodule
