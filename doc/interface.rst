@@ -222,7 +222,8 @@ Three bank operations use the banks: the run-start clear (``CLEAR``), the
 readout (``READOUT``) and the memory test (``MBIST``). Each is requested
 through the ring. A request waits until no run is active, no gate is open, no
 decision is pending and no increment is in flight, and
-then starts within 16 cycles. A start that is only armed does not hold a
+then starts within 16 cycles, or once the SW-only clear has ended where that
+is running. A start that is only armed does not hold a
 request back. Only one bank operation can be requested or running at a
 time.
 A second request is ignored and sets ``CMD_REFUSED``.
@@ -310,7 +311,9 @@ Switch-on and rejoin
 The board turns ``VDD_SW`` on, and the ring then writes ``SW_ON`` (from
 ``OFF`` only). The block starts the SW clock, releases the SW reset, clears
 banks 9 to 16 (512 cycles, without touching banks 1 to 8 or the event unit)
-and releases isolation. From the SW reset release until the rejoin command is
+and releases isolation. The SW-only clear shares the bank address bus, so it
+waits for a running bank operation to end and then goes ahead of any request
+that is still waiting. From the SW reset release until the rejoin command is
 taken, the landings of detectors 9 to 16 accept and drop every word and store
 nothing, so a word held by a front end while the domain was off never enters
 the merge. The drain lasts from the isolation release until ``SW_REJOIN``
@@ -319,7 +322,9 @@ held while off, which is at least 16 core cycles. ``STATUS`` shows ``DRAIN``
 when it has begun.
 
 ``SW_REJOIN`` with a time R (from ``DRAIN`` only) ends the drain. SW words
-before R are dropped and SW words at or after R are merged. The words of
+before R are dropped and SW words at or after R are merged. The drain drops
+every word that lands before the core takes the command, so R must lie after
+every SW word sent until then. The words of
 detectors 1 to 8 and the muon before R are merged without them. R must be
 written less than 2^23 units before the merged time reaches it, and no SW
 front end may send a word 2^23 units or more before the merged time.
@@ -530,11 +535,13 @@ Resets
      - ring section, the ring side of the crossing and the last read result.
        Core settings, runs and the hit path are untouched.
 
-A reset of one domain alone leaves the other running. A ring write that is in
+A reset has ended at the second rising edge of its clock after its pin rises,
+because the release passes a two-stage synchronizer. A reset of one domain
+alone leaves the other running. A ring write that is in
 flight when the core is reset is applied after the core reset ends, or not at
 all if the ring is reset too. Both resets may be asserted and released in any
-order. The first rising edge after each reset has ended may already carry a
-transfer.
+order. The first rising edge after each reset has ended (the third after the pin
+rises) may already carry a transfer.
 
 Where requests meet
 -------------------
