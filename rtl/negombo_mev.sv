@@ -1,6 +1,6 @@
 // Muon decay event validator and histogrammer, top level.
 module negombo_mev #(
-  parameter int HIT_BUFFER_DEPTH = 4,
+  parameter int HIT_BUFFER_DEPTH = 2,
   parameter int SCAN_CHAINS = 16
 ) (
   input  logic                   core_clk,
