@@ -431,15 +431,28 @@ module mev_event (
                       || (inc_valid && inc_det[3]) || (sw_write_wait != '0);
 
   // ASSERTIONS
+  // The start state is random, so nothing is checked before the first reset.
+  logic reset_seen = 1'b0;
+
+  always @(negedge rst_n) begin
+    reset_seen <= 1'b1;
+  end
+
+  logic [1:0] accept_history = 2'b00;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    accept_history <= {accept_history[0], rst_n && decide_accept};
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(gate_opening && gate_live))
         else $error("mev_event: a second gate opened while one is open");
       assert (!(first_positron && loop_first))
         else $error("mev_event: division started while the previous one is in its first loop");
       assert (!(accept_pending && loop_first))
         else $error("mev_event: increment taken before its bin division ended");
-      if ($past(rst_n, 2) && $past(decide_accept, 2)) begin
+      if (accept_history[1]) begin
         assert (inc_valid)
           else $error("mev_event: increment not presented two cycles after the gate closed");
       end

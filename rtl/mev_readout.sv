@@ -352,8 +352,15 @@ module mev_readout (
   end
 
   // ASSERTIONS
+  // The start state is random, so nothing is checked before the first reset.
+  logic reset_seen = 1'b0;
+
+  always @(negedge rst_n) begin
+    reset_seen <= 1'b1;
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(capture_valid && fifo_count == 3'd4))
         else $error("mev_readout: output buffer overflow");
       assert (outstanding <= CREDITS)

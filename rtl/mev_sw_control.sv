@@ -174,8 +174,15 @@ module mev_sw_control (
   assign sw_present = (state == ON);
 
   // ASSERTIONS
+  // The start state is random, so nothing is checked before the first reset.
+  logic reset_seen = 1'b0;
+
+  always @(negedge rst_n) begin
+    reset_seen <= 1'b1;
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(state == ON && b_excluded && !join_start))
         else $error("mev_sw_control: B excluded while the domain is on");
       assert (!(iso == 1'b0 && reset_request))

@@ -37,3 +37,35 @@ to_ns = "clear_end_ns"
 [[goal]]
 figure = "logic_cells"
 max = 46500
+
+# SCAN PORTS IN FUNCTIONAL MODES
+# Outside scan_shift each scan port is timed with the budget of its chain's clock, the ring
+# chain at 16 ns and the core chains as the hit ports.
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func", "func_swoff"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.6]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request"]
+to = ["u_cdc.u_request_sync.*"]
+reason = "ring request to the core, 4-phase handshake through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.reply"]
+to = ["u_ring.u_reply_sync.*"]
+reason = "core reply to the ring, 4-phase handshake through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.request_*"]
+reason = "posted frame, held from the request until the reply and read after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.reply_*"]
+reason = "reply data, held from the reply until the next request and read after the synchronized reply"

@@ -338,6 +338,64 @@ module negombo_mev_tb;
     if (ring_latch)
       ring_last_latch = $realtime;
 
+  // RING SECTION MODEL
+  // The bench follows the section bit by bit and checks ring_sdo at every falling edge. Read data
+  // is known only where the register map fixes it, and nothing is known before the first reset.
+  bit section_tracked = 1'b0;
+  bit [39:0] section_model = '0;
+  bit [39:0] section_known = '0;   // bits of section_model that the bench can predict
+  bit [6:0] last_read_address = '0;
+  bit [31:0] last_read_data = '0;
+  bit last_read_known = 1'b1;
+  int ring_release_edges = 0;
+
+  function automatic bit readable(bit [6:0] address);
+    return address <= 7'h04 || address == 7'h20 || address == 7'h21 || address == 7'h22 ||
+           (address >= 7'h24 && address <= 7'h29);
+  endfunction
+
+  function automatic void section_reset();
+    section_tracked = 1'b1;
+    section_model = '0;
+    section_known = '1;
+    last_read_address = '0;
+    last_read_data = '0;
+    last_read_known = 1'b1;
+    ring_release_edges = 0;
+  endfunction
+
+  always @(negedge ring_rst_n)
+    section_reset();
+
+  // The section is held through the first two rising edges after ring_rst_n rises and shifts
+  // from the third. In test mode the synchronizer follows the pin.
+  always @(posedge ring_clk) begin
+    if (ring_rst_n !== 1'b1) begin
+      section_reset();
+    end else if (ring_release_edges < 2 && test_mode !== 1'b1) begin
+      ring_release_edges++;
+    end else if (!ring_latch) begin
+      section_model = {section_model[38:0], ring_sdi};
+      section_known = {section_known[38:0], 1'b1};
+    end else if (!section_known[39]) begin
+      section_known = '0;
+      last_read_known = 1'b0;
+    end else if (!section_model[39]) begin
+      bit [6:0] address;
+      address = section_model[38:32];
+      section_model = {1'b0, last_read_address, last_read_data};
+      section_known = {8'hFF, {32{last_read_known}}};
+      last_read_address = address;
+      last_read_data = address == ADDR_ID ? ID_VALUE : 32'h0;
+      last_read_known = address == ADDR_ID || !readable(address);
+    end
+  end
+
+  always @(negedge ring_clk)
+    if (section_tracked && section_known[39] && ring_sdo !== section_model[39])
+      fail($sformatf("ring_sdo is %b where the section holds %b (model %010h, known %010h)", ring_sdo,
+                     section_model[39], section_model, section_known));
+
   // REFERENCE MODEL
   longint model_gate_length;
   longint model_pileup;
@@ -1382,6 +1440,9 @@ module negombo_mev_tb;
       real rate;
       int groups [5][$] = '{'{1}, '{9}, '{16}, '{1, 2}, '{8, 9}};
       int fillers [5] = '{5, 12, 4, 13, 3};
+      int pattern_offsets [5][$] = '{'{0, 1, 2, 0}, '{0, 1, 0}, '{0, 0}, '{0, 0}, '{0, 0, 0, 0}};
+      int pattern_gaps [5][$] = '{'{0, 0, 0, 0}, '{0, 0, 0}, '{1, 0}, '{2, 0}, '{0, 0, 0, 0}};
+      longint patterns_start;
       cycle_limit = 60000;
       start_up();
       switch_on(1000, "forwarding");
@@ -1413,23 +1474,45 @@ module negombo_mev_tb;
         end
         plan_markers(ALL_PORTS, t - 1);
       end
+
+      // patterns b,x,y,b and b,x,b, b twice at three and at four cycles, and b four times, on every
+      // bank. Closing words come two cycles apart, plus one cycle for each filler.
+      patterns_start = t;
+      for (int detector = 1; detector <= 16; detector++) begin
+        int base_bin = $urandom_range(509);
+        for (int pattern = 0; pattern < 5; pattern++) begin
+          foreach (pattern_offsets[pattern][k]) begin
+            plan_hit(0, t);
+            plan_hit(detector, t + base_bin + pattern_offsets[pattern][k]);
+            for (int e = 0; e < pattern_gaps[pattern][k]; e++)
+              plan_word(detector % 16 + 1, t + gate - 1, 1'b1);
+            t += gate;
+          end
+          plan_markers(ALL_PORTS, t - 1);
+        end
+      end
       plan_markers(ALL_PORTS, t);
       arm_run(start_time, t);
       commit_plan();
 
-      fence_ports(ALL_PORTS, 64'd1 << 40);
-      wait_cycles(30);
-      window_cycles = 0;
-      window_taken = 0;
-      window_short = 0;
-      window_on = 1'b1;
-      wait_cycles(2000);
-      window_on = 1'b0;
-      rate = real'(window_taken) / real'(window_cycles);
-      $display("forwarding: %0.3f words a cycle while the bursts merged", rate);
-      if (window_short != 0 || rate < 0.95)
-        fail($sformatf("forwarding: the bursts merged at %0.3f words a cycle, so increments came apart", rate));
-      wait_taken(ALL_PORTS, 10000, "forwarding");
+      fence_ports(ALL_PORTS, patterns_start);
+      for (int part = 0; part < 2; part++) begin
+        string part_name = part == 0 ? "bursts" : "patterns";
+        wait_cycles(30);
+        window_cycles = 0;
+        window_taken = 0;
+        window_short = 0;
+        window_on = 1'b1;
+        wait_cycles(part == 0 ? 2000 : 800);
+        window_on = 1'b0;
+        rate = real'(window_taken) / real'(window_cycles);
+        $display("forwarding: %0.3f words a cycle while the %s merged", rate, part_name);
+        if (window_short != 0 || rate < 0.95)
+          fail($sformatf("forwarding: the %s merged at %0.3f words a cycle, so increments came apart", part_name,
+                         rate));
+        wait_taken(ALL_PORTS, 10000, "forwarding");
+        fence_ports(ALL_PORTS, 64'd1 << 40);
+      end
       wait_idle("forwarding");
       check_errors(0, "forwarding");
       check_counters("forwarding");
@@ -1658,6 +1741,10 @@ module negombo_mev_tb;
       bit [31:0] status;
       bit [39:0] frames [$];
       bit [39:0] returned [$];
+      bit [31:0] expected [$];
+      longint r3;
+      longint l3;
+      longint quiet_end;
       cycle_limit = 200000;
       start_up();
       clear_banks("switching");
@@ -1804,6 +1891,41 @@ module negombo_mev_tb;
       expect_not_ready = SW_PORTS;
       wait_idle("switching: SW positron across the leave time");
       check_counters("switching: SW positron across the leave time");
+
+      // A readout stalled by ro_ready holds the domain in LEAVING while the merged time runs more
+      // than 2^23 units past the leave time. The switch-off must end as soon as the readout does.
+      r3 = s2 + 2000;
+      l3 = r3 + 10000;
+      quiet_end = l3 + (64'd1 << 23) + 100000;
+      plan_fill(AO_PORTS, s2 + 601, r3 - 1);
+      plan_fill(ALL_PORTS, r3, l3 - 1);
+      plan_markers(AO_PORTS, l3);
+      plan_markers(SW_PORTS, l3, SW_PORTS);
+      plan_fill(AO_PORTS, l3 + 1, quiet_end, '0, 4096);
+      commit_plan();
+      fence_ports(ALL_PORTS, r3);
+      switch_on(r3, "switching: long LEAVING");
+      fence_ports(ALL_PORTS, l3);
+      wait_taken(ALL_PORTS, 5000, "switching: long LEAVING");
+      ring_write(ADDR_SW_OFF, 32'(l3 % WRAP));
+      poll_status(STATUS_SW_STATE, STATE_LEAVING << 8, 40, "switching: waiting for LEAVING", status);
+      sw_present = 1'b0;
+      model_readout(expected);
+      ro_ready_percent = 0;
+      open_readout();
+      ring_write(ADDR_READOUT, 0);
+      fence_ports(ALL_PORTS, 64'd1 << 40);
+      wait_taken(ALL_PORTS, 40000, "switching: merged time past the leave time");
+      expect_register(ADDR_MERGED_TIME, 32'(quiet_end % WRAP), "switching: MERGED_TIME with the readout held");
+      ring_read(ADDR_STATUS, status);
+      if ((status & (STATUS_SW_STATE | STATUS_BANK_BUSY | STATUS_OPERATION)) !=
+          ((STATE_LEAVING << 8) | STATUS_BANK_BUSY | 32'h40))
+        fail($sformatf("switching: STATUS %h with the readout held, expected LEAVING and the readout", status));
+      ro_ready_percent = 100;
+      compare_readout(expected, "switching: readout held across the leave time", 1'b0);
+      poll_status(STATUS_SW_STATE, STATE_OFF << 8, 2, "switching: OFF after the held readout", status);
+      expect_not_ready = SW_PORTS;
+      check_errors(0, "switching: long LEAVING");
       pass();
     endtask
 
@@ -2076,6 +2198,9 @@ module negombo_mev_tb;
       bit [6:0] addresses [$];
       bit [31:0] values [$];
       bit [31:0] expected [$];
+      bit [39:0] frames [$];
+      bit [39:0] returned [$];
+      bit [39:0] returned_expected [$];
       bit [31:0] status;
       longint t = 5000;
       cycle_limit = 80000;
@@ -2101,6 +2226,16 @@ module negombo_mev_tb;
           fail($sformatf("registers: 0x%02h reads %h after writing ones, expected %h", addresses[i], values[i],
                          expected[i]));
       write_settings(1000, 400, 0, 2);
+
+      // section contents after each kind of latch
+      frames = '{read_frame(ADDR_ID), write_frame(ADDR_GATE_LENGTH, 1000), read_frame(ADDR_GATE_LENGTH),
+                 write_frame(ADDR_STATUS, 32'h5A5A_A5A5), read_frame(ADDR_BIN_WIDTH), read_frame(ADDR_ID)};
+      returned_expected = '{frames[1], {1'b0, ADDR_ID, ID_VALUE}, frames[3], {1'b0, ADDR_GATE_LENGTH, 32'd1000}};
+      ring_run(frames, returned);
+      foreach (returned_expected[i])
+        if (returned[i + 2] !== returned_expected[i])
+          fail($sformatf("registers: frame %0d shifted out %010h after the latch of %010h, expected %010h", i + 2,
+                         returned[i + 2], frames[i + 1], returned_expected[i]));
 
       // write-only and unused addresses read 0, read-only ones ignore writes
       ring_write(ADDR_ID, 32'h1234_5678);
@@ -2221,6 +2356,8 @@ module negombo_mev_tb;
     endfunction
 
     task test_resets();
+      bit [39:0] frames [$];
+      bit [39:0] returned [$];
       bit [31:0] value;
       bit [31:0] previous;
       bit [6:0] addresses [$];
@@ -2271,6 +2408,16 @@ module negombo_mev_tb;
       model_gate_length = 1000;
       ports_on = ALL_PORTS;
       expect_register(ADDR_GATE_LENGTH, 1000, "resets: frame at the first ring edge after reset");
+
+      // A frame that starts one edge early loses its first bit to the ring reset, so this write
+      // arrives as a read of GATE_LENGTH and returns the empty read result.
+      pulse_ring_reset(4);
+      @(posedge ring_clk);
+      frames = '{write_frame(ADDR_GATE_LENGTH, 1234), read_frame(ADDR_ID)};
+      ring_run(frames, returned);
+      if (returned[1] !== 40'h0)
+        fail($sformatf("resets: a write shifted from the second edge after a ring reset left %010h", returned[1]));
+      expect_register(ADDR_GATE_LENGTH, 1000, "resets: write shifted from the second ring edge after reset");
       clear_banks("resets: clear of the start state");
       write_settings(1000, 500, 0, 1);
 
@@ -2452,6 +2599,28 @@ module negombo_mev_tb;
         expect_register(ADDR_ID, ID_VALUE, $sformatf("resets: read after a core reset %0d cycles into a read", k));
       end
 
+      // A core reset held across two write frames. The first write is in flight when the core is
+      // reset and must be applied after the reset ends. The second latches while the first still
+      // waits, so it may be applied or not. The reset waits for the last read's handshake to end,
+      // which would otherwise hold back the first write as well.
+      repeat (10)
+        @(posedge ring_clk);
+      @(posedge core_clk);
+      #(core_period / 4.0);
+      core_rst_n = 1'b0;
+      model_reset_core();
+      frames = '{write_frame(ADDR_GATE_LENGTH, 4321), write_frame(ADDR_BIN_OFFSET, 77)};
+      ring_run(frames, returned);
+      #(RING_PERIOD * 3);
+      core_rst_n = 1'b1;
+      addresses = '{ADDR_GATE_LENGTH, ADDR_BIN_OFFSET};
+      ring_read_many(addresses, values);
+      if (values[0] !== 4321 || (values[1] !== 0 && values[1] !== 77))
+        fail($sformatf("resets: GATE_LENGTH %0d and BIN_OFFSET %0d after two writes in one core reset", values[0],
+                       values[1]));
+      model_gate_length = 4321;
+      model_offset = values[1];
+
       // core reset in the middle of a readout
       write_settings(1000, 500, 0, 1);
       t = traffic_time + 10;
@@ -2480,6 +2649,39 @@ module negombo_mev_tb;
       pulse_core_reset(4);
       wait_cycles(20);
       expect_register(ADDR_STATUS, 0, "resets: STATUS after a core reset with the domain on");
+
+      // test_mode opens the SW clock and releases isolation and the SW reset, even in OFF. The
+      // reset pins stay high, so every other port must stay ready.
+      test_mode = 1'b1;
+      expect_not_ready = '0;
+      wait_cycles(6);
+      for (int i = 0; i < 20; i++) begin
+        if (hit_ready !== ALL_PORTS)
+          fail($sformatf("resets: ports ready %b with test_mode high", hit_ready));
+        @(negedge core_clk);
+      end
+
+      // In test mode core_rst_n reaches the SW domain straight through its synchronizers.
+      #(core_period / 4.0);
+      core_rst_n = 1'b0;
+      model_reset_core();
+      #(core_period * 4);
+      core_rst_n = 1'b1;
+      wait_cycles(4);
+      for (int i = 0; i < 20; i++) begin
+        if (hit_ready !== ALL_PORTS)
+          fail($sformatf("resets: ports ready %b after a core reset with test_mode high", hit_ready));
+        @(negedge core_clk);
+      end
+      test_mode = 1'b0;
+      @(negedge core_clk);
+      if (hit_ready[16:9] !== 8'h00)
+        fail($sformatf("resets: SW ports ready %b after test_mode fell", hit_ready[16:9]));
+      expect_not_ready = SW_PORTS;
+      wait_cycles(20);
+      pulse_core_reset(4);
+      wait_cycles(20);
+      expect_register(ADDR_STATUS, 0, "resets: STATUS after test_mode");
 
       // a last run shows the block working
       write_settings(1000, 500, 0, 1);
