@@ -348,7 +348,26 @@ def scan_next(net, depth=0):
                 found.extend(scan_next(out[0].getNet(), depth + 1))
         elif master.getName().startswith("sg13g2_dllrq") and pin == "D":
             found.extend(scan_next(inst.findITerm("Q").getNet(), depth + 1))
+        elif master.getName().startswith("sg13g2_and2") and pin == "A" and "clamp" in inst.getName():
+            found.extend(scan_next(inst.findITerm("X").getNet(), depth + 1))
     return found
+
+
+# An SW chain must leave its domain through a clamp, an AND gate outside the fence.
+def leaves_through_clamp(bterm, group):
+    net = bterm.getNet()
+    for _ in range(8):
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()] if net is not None else []
+        if not drivers:
+            return False
+        inst = drivers[0].getInst()
+        master = inst.getMaster().getName()
+        if master.startswith("sg13g2_and2") and "clamp" in inst.getName():
+            return not is_switched(inst, group)
+        if not master.startswith("sg13g2_buf_"):
+            return False
+        net = inst.findITerm("A").getNet()
+    return False
 
 
 def check_scan(report, block, settings):
@@ -409,6 +428,8 @@ def check_scan(report, block, settings):
             net = item.findITerm("Q").getNet() if item.findITerm("Q") is not None else None
         domains = sorted({domain for _, domain, _ in members})
         clocks = sorted({clock for _, _, clock in members})
+        if problem is None and domains == ["SW"] and not leaves_through_clamp(block.findBTerm(ended), group):
+            problem = "the SW chain reaches its port without a clamp"
         ok = problem is None and len(members) <= CHAIN_LENGTH_MAX and len(domains) == 1 and len(clocks) == 1
         report.check("chain", ok,
                      f"{name} to {ended or '?'}: {len(members)} flops (max {CHAIN_LENGTH_MAX}), "

@@ -34,6 +34,14 @@ for item in "orientation  SW" "fence srams"; do
   expect $([ $? -eq 0 ] && echo yes || echo no) "moving $moved is reported as a miss of '$item'"
 done
 
+# SW CHAIN PAST ITS CLAMP
+bypassed=$(openroad -python -no_splash tests/cases/check_floorplan/bypass_scan_clamp.py "$database" "$work/bypassed.odb" 2>/dev/null | tail -1)
+$check "$work/bypassed.odb" flow > "$work/bypassed.log" 2>&1
+status=$?
+expect $([ $status -eq 1 ] && echo yes || echo no) "an SW chain that bypasses its clamp fails the check (exit $status)"
+grep -q "^MISS  chain .*without a clamp" "$work/bypassed.log"
+expect $([ $? -eq 0 ] && echo yes || echo no) "bypassing the clamp of $bypassed is reported as a miss of 'chain'"
+
 # SIGNALS ON TOPMETAL2
 rm -rf "$work/flow"
 cp -r flow "$work/flow"

@@ -1,0 +1,42 @@
+all: place image
+
+include flow/flow.mk
+
+# VERIFICATION
+SIGNOFF_CONFIG := signoff/negombo_mev.toml
+SIGNOFF_JOBS ?= 8
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
+
+model:
+	python3 -m unittest discover -s model
+
+cases:
+	python3 model/generate.py
+
+# The proof runs on z3 with four processes at most. The mutant run expects every mutant of the
+# accumulator to fail it.
+proof:
+	cd formal && sby -f -j 4 --prefix ../build/formal/accumulator accumulator.sby prove cover
+	formal/mutants.sh
+
+proof-bounded:
+	cd formal && sby -f -j 4 --prefix ../build/formal/accumulator accumulator.sby bmc
+
+early: $(FLOW_OUT)/placed.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/placed.odb --out build/signoff/early -j $(SIGNOFF_JOBS)
+
+check-floorplan: $(FLOW_OUT)/placed.odb
+	openroad -python -no_splash scripts/check_floorplan.py $(FLOW_OUT)/placed.odb flow
+
+test-check-floorplan: $(FLOW_OUT)/placed.odb
+	tests/test_check_floorplan.sh $(FLOW_OUT)/placed.odb
+
+ci:
+	scripts/run_ci.sh
+
+.PHONY: all bench function model cases proof proof-bounded early check-floorplan test-check-floorplan ci
