@@ -1,13 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in
-it, and findings R1 to R9 come from that review. S1 to S3 come from a second
-review of the plan. Each row gives the case that fails, its severity, the
+Findings R1 to R9 come from the review of the plan before design work, and
+S1 to S3 from a second review of the plan. Each row gives the case that fails, its severity, the
 fix that the design plan and the interface specification now carry, and the
-test or run that covers it. Testbench runs are named by their +test
-argument and model cases by their folder under tests/cases. What does not
-exist yet is marked planned.
+test, run or proof that covers it. Testbench runs are named by their +test
+argument. Model cases are named by their folder under tests/cases, and
++test=cases plays all of them. What does not exist yet is marked planned.
 
 .. list-table::
    :header-rows: 1
@@ -28,11 +27,17 @@ exist yet is marked planned.
      - The write register drives port A, a write lands three edges after
        its read, and the forward mux compares the three previous increments,
        newest first. The read at distance three is not issued.
-     - tests/cases/r1_same_bin (gates closing back to back into one bin,
-       increments two or more cycles apart), +test=r1_same_bin planned.
-       Bounded proof on ``mev_accumulator`` that each bin counts exactly its
-       increments, one a cycle included, against a bank model that returns
-       unknown for a read and a write of one address on one edge, planned.
+     - tests/cases/r1_same_bin (gates closing back to back into one bin)
+       and +test=forwarding (b,x,y,b and other patterns on every bank).
+       Increments through the ports are at least two cycles apart, so
+       distance 1 is covered only by formal/accumulator.sby. It proves
+       ``count_exact`` and ``ports_apart`` on ``mev_accumulator`` by
+       k-induction, unbounded, with a free increment in every cycle and a
+       bank model that returns a free value where a read meets a write of
+       its address. The abstraction tracks one bank word, holds bank
+       operations off and builds BANK = 5 only. Three mutants (two-deep
+       forwarding, wrong forward priority, the read at distance three
+       issued) fail it.
    * - R2
      - An event closes one or two cycles before the run-start clear, and its
        write meets the clear's sweep. The event vanishes or a swept bin keeps
@@ -44,9 +49,12 @@ exist yet is marked planned.
        only in a run, the clear must end before the start (``CLEAR_LATE``
        otherwise), and bank operations start only while the event unit is
        idle.
-     - tests/cases/r2_clear_edges and tests/cases/clear_late,
-       +test=r2_clear_edges and +test=clear_late planned. Events closing in
-       each of the 8 cycles before a clear or readout request, planned.
+     - tests/cases/r2_clear_edges and tests/cases/clear_late.
+       +test=bank_ops releases an event's closing word in each core cycle
+       from 24 before to 4 after the latch of a clear request, then of a
+       readout request, and has a start fire during a clear and drop a
+       waiting one. +test=workload runs the clear with every port
+       saturated.
    * - R3
      - ``scan_shift`` with ``VDD_SW`` on. The isolation enable, the SW reset
        and the reset synchronizers sit in chains, so a shifted 1 clamps every
@@ -56,9 +64,11 @@ exist yet is marked planned.
        the SW clock gate is open and every reset synchronizer follows its
        pin. ``scan_shift`` is defined with ``VDD_SW`` on and sets
        ``test_mode`` by case analysis.
-     - Scan shift simulation through every chain on the final netlist, from
-       random flop values, with a pattern that toggles those control flops,
-       planned.
+     - +test=resets raises ``test_mode`` with the domain ``OFF`` and checks
+       that every port is ready, also across a core reset, and that ports 9
+       to 16 drop when it falls. Scan shift simulation through every chain on
+       the final netlist, from random flop values, with a pattern that
+       toggles those control flops, planned.
    * - R4
      - While ``det09_ready`` is clamped, its front end holds a word from just
        after the switch-off. Taken before the rejoin, the word lands as a
@@ -70,9 +80,11 @@ exist yet is marked planned.
      - The SW landings take and drop every word until the rejoin, and the
        positron node then merges only SW words at or after the rejoin time.
        The interface specification gives the drain time and the 2^23 rule.
-     - tests/cases/sw_off_on (5 us off, gate open across it) and
-       tests/cases/sw_long_off (1.5 ms off), both with a front end holding a
-       word, +test=sw_off_on and +test=sw_long_off planned. The ``VDD_SW``
+     - tests/cases/sw_off_on (a gate open across the off period) and
+       tests/cases/sw_long_off (1.5 ms off), both with SW hits just after L
+       and just before R that must be dropped. +test=switching holds a
+       detector 9 word in its front end through 5 us off with a gate open
+       across it, and a detector 12 word through 1.6 ms off. The ``VDD_SW``
        off and on simulation on the final netlist, planned.
    * - R5
      - G = 80,000 and P = 96,000 units, muons at 0 and 90,000, a positron at
@@ -83,8 +95,9 @@ exist yet is marked planned.
      - One gate at a time, P' = min(P, G), a muon within P' before or after
        rejects the event, a later muon in an open gate is a dead-time muon,
        and the last muon is forgotten after P'.
-     - tests/cases/r5_pileup (second muon at the edges of P' and G),
-       +test=r5_pileup planned. The RTL asserts one open gate.
+     - tests/cases/r5_pileup (second muon at the edges of P' and G) and
+       +test=gates (the case above, and the edges of P' and G). The RTL
+       asserts one open gate.
    * - R6
      - Switch-on in mid-run when the only clear is the full one. It wipes
        banks 1 to 8, in a window set by an asynchronous ring request.
@@ -92,9 +105,10 @@ exist yet is marked planned.
      - A separate clear of banks 9 to 16 runs after the SW reset is
        released and ends before the rejoin is accepted.
      - tests/cases/sw_off_on (switch-on in mid-run, readout after the
-       SW-only clear), +test=sw_off_on planned. Detector 1 to 8 events
-       closing during that clear, in the final-netlist switch simulation,
-       planned.
+       SW-only clear). +test=switching releases detector 1 to 8 events from
+       the ``SW_ON`` latch, paced to close while that clear runs (the bench
+       does not check the overlap). The same in the final-netlist switch
+       simulation, planned.
    * - R7
      - A muon shares its timestamp with a detector 3 positron, and another
        muon with a detector 11 positron. With the muon merged between the
@@ -105,7 +119,8 @@ exist yet is marked planned.
        which wins every tie. A positron belongs to a gate when
        t <= te < t + G.
      - tests/cases/r7_coincidence (detectors 1 and 9 at the muon's
-       timestamp, forced coincidences), +test=r7_coincidence planned.
+       timestamp, forced coincidences) and +test=gates (a positron at the
+       muon's timestamp on each detector, and at t + G - 1 and t + G).
    * - R8
      - A 10 us gate over 512 bins with a 16-bit scale. Scale 419 gives 210
        bins of 157 units and 301 of 156, scale 420 sends the gate's last 109
@@ -115,7 +130,9 @@ exist yet is marked planned.
      - The bin is floor(d / W) exactly for an integer W up to 16,383, and
        differences outside the 512 bins are dropped and counted.
      - tests/cases/r8_bins (differences at every bin edge, below the offset
-       and at and past 512 W), +test=r8_bins planned.
+       and at and past 512 W) and +test=bins (every edge, a width of 0
+       stored as 1, the reset values with their last 128 units past bin
+       511).
    * - R9
      - The west half of ``VDD`` fed over 1.5 mm of Metal5. With 250 um of
        strap, Metal5 alone drops about 16 mV at the workload's own power,
@@ -127,9 +144,10 @@ exist yet is marked planned.
        strap a net in each half, the edge straps are 20 um of TopMetal1,
        each tap has at least 100 TopVia2 cuts, and the IR run is at the slow
        corner.
-     - ir check on the first routed database with the clear window as the
-       power window, and the drop of each segment read from its node
-       voltages, layout run planned.
+     - ir check on the first routed database, with the clear window that
+       +test=workload prints as the power window, and the drop of each
+       segment read from its node voltages, planned. The flow runs through
+       placement so far.
    * - S1
      - A readout or clear requested after the stop, while the run's last
        gate is still open. With no run active and no increment in flight the
@@ -138,9 +156,11 @@ exist yet is marked planned.
      - A bank operation starts only with no run active, no gate open, no
        decision pending and no increment in flight.
      - tests/cases/review5_gate_at_stop (a muon just before the stop, its
-       positron after it, readout requested at once),
-       +test=review5_gate_at_stop planned. Requests in each cycle up to the
-       write of the last event, planned.
+       positron after it, readout requested at once). +test=bank_ops
+       requests a readout and a clear with that gate open, and releases the
+       closing word in each cycle from 24 before to 4 after a request's
+       latch. +test=registers checks that an MBIST requested in the run
+       waits while the gate is open after the stop.
    * - S2
      - A run longer than one timestamp wrap (2.097 ms). Start and stop
        compared against a stored window match again at every wrap, so the
@@ -149,8 +169,9 @@ exist yet is marked planned.
      - ``RUN_START`` and ``RUN_STOP`` are one-shot commands, each armed less
        than 2^23 units before its time and disarmed after it fires.
      - tests/cases/run_wrap (a run across two wraps, stop armed late) and
-       tests/cases/run_edges (start and stop on one word, refused commands),
-       +test=run_wrap and +test=run_edges planned.
+       tests/cases/run_edges (start and stop on one word, refused commands).
+       +test=gates (start and stop on one word, a start armed after its
+       time) and +test=registers (refused commands).
    * - S3
      - Switch-on after more than 2^23 units off. While the SW ready outputs
        are still clamped, landings out of reset could store the words that
@@ -159,5 +180,6 @@ exist yet is marked planned.
      - high
      - The SW landings take and drop every word, storing nothing, from the
        SW reset release until the drain ends.
-     - tests/cases/sw_long_off (12,000,000 units off, detector 9 holding a
-       word through the switch-on), +test=sw_long_off planned.
+     - tests/cases/sw_long_off (12,000,000 units off). +test=switching
+       (12,800,000 units off, detector 12 holding a word in its front end
+       through the switch-on).

@@ -109,7 +109,7 @@ Parameters
      - value
      - meaning
    * - ``HIT_BUFFER_DEPTH``
-     - 4 (2 to 6)
+     - 2 (2 to 6 accepted)
      - words held by each landing buffer
    * - ``SCAN_CHAINS``
      - 16
