@@ -35,6 +35,74 @@ check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -
 set channel [open $setup_report]
 set setup_text [string trim [read $channel]]
 close $channel
+
+# STOPPED SW CLOCK
+# In func_swoff the case analysis closes the SW clock gate, so the registers on the gated clock
+# have no clock and their data pins no check. Those endpoints, and a scan data pin whose chain
+# comes from such a register, are expected there. Every other line still fails the check.
+if {$mode == "func_swoff"} {
+  set gate [$block findInst u_sw_clock_gate.u_cell]
+  if {$gate == "NULL"} {
+    fail "$mode: no SW clock gate u_sw_clock_gate.u_cell"
+  } else {
+    set stopped {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] != "CLOCK"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+          set out [$inst findITerm [expr {[string match sg13g2_buf_* $master] ? "X" : "Y"}]]
+          if {[$out getNet] != "NULL"} {
+            lappend nets [$out getNet]
+          }
+        } elseif {[string match *CLK [[$iterm getMTerm] getName]]} {
+          dict set stopped [$inst getName] 1
+        }
+      }
+    }
+    set kept {}
+    set excused 0
+    foreach line [split $setup_text "\n"] {
+      set pin [string trim $line]
+      if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name]} {
+        if {![string match "Warning: There are * unconstrained endpoints." $pin]} {
+          lappend kept $line
+        }
+        continue
+      }
+      set inst [$block findInst $inst_name]
+      if {$inst == "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$inst == "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} [string map {\\ {}} $inst_name]]]
+      }
+      set expected [expr {$inst != "NULL" && [dict exists $stopped [$inst getName]]}]
+      if {!$expected && $pin_name == "SCD" && $inst != "NULL"} {
+        set source [[$inst findITerm SCD] getNet]
+        foreach iterm [expr {$source == "NULL" ? {} : [$source getITerms]}] {
+          if {[$iterm isOutputSignal] && [dict exists $stopped [[$iterm getInst] getName]]} {
+            set expected 1
+          }
+        }
+      }
+      if {$expected} {
+        incr excused
+      } else {
+        lappend kept $line
+      }
+    }
+    puts "$mode: [dict size $stopped] registers on the stopped SW clock, $excused of their endpoints untimed as expected"
+    set setup_text [string trim [join $kept "\n"]]
+  }
+}
+
 if {$setup_text != ""} {
   fail "$mode: check_setup reports\n$setup_text"
 }

@@ -85,6 +85,9 @@ flow-ci-negative: $(FLOW_OUT)/global.odb
 	@if CHECK_MODE=unmatched CHECK_SDC=tests/cases/flow/unmatched.sdc $(OPENROAD) flow/checks.tcl \
 	    > $(FLOW_OUT)/broken/unmatched.log 2>&1; then echo "checks passed a constraint that matches nothing"; exit 1; fi
 	@grep "^FAIL" $(FLOW_OUT)/broken/unmatched.log
+	@if CHECK_MODE=unclocked CHECK_SDC=tests/cases/flow/no_ring_clock.sdc $(OPENROAD) flow/checks.tcl \
+	    > $(FLOW_OUT)/broken/unclocked.log 2>&1; then echo "checks passed unconstrained endpoints"; exit 1; fi
+	@grep -m1 -A2 "^FAIL.*check_setup" $(FLOW_OUT)/broken/unclocked.log
 	BROKEN_OUT=$(FLOW_OUT)/broken $(OPENROAD) tests/cases/flow/broken_layout.tcl > $(FLOW_OUT)/broken/break.log 2>&1
 	@if FLOW_OUT=$(FLOW_OUT)/broken CHECK_MODE=func CHECK_SDC=$(SDC_FILES) $(OPENROAD) flow/checks.tcl \
 	    > $(FLOW_OUT)/broken/layout.log 2>&1; then echo "checks passed a broken layout"; exit 1; fi
