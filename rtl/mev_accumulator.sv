@@ -51,6 +51,7 @@ module mev_accumulator #(
   logic        forward_oldest;
   logic        forward_none;
   logic [31:0] count;
+  logic [31:0] incremented;
 
   logic        write_enable;
   logic [8:0]  write_address;
@@ -130,6 +131,15 @@ module mev_accumulator #(
                | ({32{forward_oldest}} & earlier_data)
                | ({32{forward_none}} & read_data);
 
+  // INCREMENT
+  // Each bit flips when every bit below it is one. A flat AND for each bit lets synthesis build
+  // a shallow tree instead of a carry chain, because this add closes the one-cycle loop.
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      incremented[i] = count[i] ^ (&(count | ~((32'd1 << i) - 32'd1)));
+    end
+  end
+
   // WRITE REGISTER
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -147,7 +157,7 @@ module mev_accumulator #(
 
   always_ff @(posedge clk) begin
     write_address <= data_inc ? data_address : op_wr_addr;
-    write_data <= data_inc ? count + 32'd1 : {32{op_wr_ones}};
+    write_data <= data_inc ? incremented : {32{op_wr_ones}};
     previous_address <= write_address;
     previous_data <= write_data;
     earlier_data <= previous_data;

@@ -157,6 +157,10 @@ module mev_octet #(
     );
   end
 
-  assign rd_data = bank_data[rd_sel];
+  // The selected word is registered here, near the banks, because the readout sits across the
+  // die and the mux and the wire would not fit one cycle together.
+  always_ff @(posedge clk) begin
+    rd_data <= bank_data[rd_sel];
+  end
 
 endmodule

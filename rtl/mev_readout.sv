@@ -55,8 +55,8 @@ module mev_readout (
   localparam logic [1:0] OP_READOUT = 2'd2;
   localparam logic [1:0] OP_MBIST = 2'd3;
 
-  // Words issued and not yet taken at ro_data. Five cover the four cycles from a read to its
-  // capture and the output register, so the stream runs at one word a cycle.
+  // Words issued and not yet taken at ro_data. The buffer and the output register hold five, so
+  // with five cycles from a read to its capture the stream runs at five words in six cycles.
   localparam logic [2:0] CREDITS = 3'd5;
 
   typedef enum logic [2:0] {
@@ -92,9 +92,9 @@ module mev_readout (
   logic [8:0]  sequencer_wr_addr;
   logic [15:0] sequencer_sel;
 
-  logic [3:0]       flight_valid;
-  logic [3:0]       flight_header;
-  logic [3:0][3:0]  flight_bank;
+  logic [4:0]       flight_valid;
+  logic [4:0]       flight_header;
+  logic [4:0][3:0]  flight_bank;
   logic             capture_valid;
   logic [31:0]      capture_word;
 
@@ -292,27 +292,28 @@ module mev_readout (
   end
 
   // WORDS IN FLIGHT
-  // A read issued in cycle t is in the read register in cycle t+3 and captured at edge t+4.
-  // Headers take the same path to keep their place in the stream.
+  // A read issued in cycle t is in the read register in cycle t+3, in the octet's output
+  // register in cycle t+4 and captured at edge t+5. Headers take the same path to keep their
+  // place in the stream.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      flight_valid <= 4'd0;
+      flight_valid <= 5'd0;
     else
-      flight_valid <= {flight_valid[2:0], issue};
+      flight_valid <= {flight_valid[3:0], issue};
   end
 
   always_ff @(posedge clk) begin
-    flight_header <= {flight_header[2:0], header_due};
-    flight_bank <= {flight_bank[2:0], bank};
+    flight_header <= {flight_header[3:0], header_due};
+    flight_bank <= {flight_bank[3:0], bank};
   end
 
   assign rd_sel = flight_bank[3][2:0];
-  assign capture_valid = flight_valid[3];
+  assign capture_valid = flight_valid[4];
 
   always_comb begin
-    if (flight_header[3])
-      capture_word = {1'b1, 26'd0, 5'(flight_bank[3]) + 5'd1};
-    else if (flight_bank[3][3])
+    if (flight_header[4])
+      capture_word = {1'b1, 26'd0, 5'(flight_bank[4]) + 5'd1};
+    else if (flight_bank[4][3])
       capture_word = rd_data_sw;
     else
       capture_word = rd_data_ao;
