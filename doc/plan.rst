@@ -327,6 +327,12 @@ flight for five cycles after its command, the latency of the accumulator.
 Gates do not open while a bank operation is requested or running. An
 increment and a bank operation therefore cannot meet on a bank.
 
+A readout word takes five cycles from its read to the readout's buffer: the
+read register at the bank, a register after each octet's 8:1 mux near the
+banks, and the capture at the centre. Five credits cover the buffer and the
+output register, so the stream runs at five words in six cycles, and a full
+readout of 8,208 words takes about 9,850 cycles.
+
 The SW-only clear is the exception. It touches only banks 9 to 16, and
 increments to those banks cannot arrive before the rejoin, which follows
 it. The switch-off waits in ``LEAVING`` until no open gate holds an SW
