@@ -8,6 +8,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# CLOCK SLEW
+# The SRAM hold and access figures that set the clock offset are taken at this slew.
+set_max_transition 0.15 -clock_path [all_clocks]
+
 # PORT DRIVE AND LOAD
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs] ;# pF

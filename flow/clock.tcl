@@ -1,35 +1,416 @@
+set ::flow_corners {slow fast}
 source $::env(FLOW_DIR)/setup.tcl
 load_stage placed
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
-# CLOCK TREE
-# IHP's Liberty limits fanout to 8, on clock nets too, so leaf clusters hold at most 8 sinks.
-# The early branch to the SRAM clock pins is not built yet: every sink is balanced alike.
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# SRAM AND GATE CLOCK PINS
+# The tree builder would put the SRAMs on a macro tree balanced against the registers, and the SW
+# clock gate at a leaf of the core tree. Both come off the clock nets here, and get branches of
+# their own once the register trees stand.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set octet [lindex [split [$inst getName] .] 0]
+  regexp {g_acc\\?\[(\d+)\\?\]} [$inst getName] -> bank
+  set channel "${octet}_[expr {$bank / 4}]"
+  foreach pin {A_CLK B_CLK} {
+    set iterm [$inst findITerm $pin]
+    dict lappend sram_pins $channel $iterm
+    $iterm disconnect
+  }
+}
+set gate [$block findInst u_sw_clock_gate.u_cell]
+[$gate findITerm CLK] disconnect
+
+# REGISTER TREES
+# Buffers that land on an SRAM would be legalized up to 250 um away, so the builder avoids the
+# macros. Dummy loads are not used, since each would be a cell whose output drives nothing.
+clock_tree_synthesis -clk_nets {core_clk sw_clk ring_clk} -sink_clustering_enable -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 100 -distance_between_buffers 200 -obstruction_aware -dont_use_dummy_load \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16
+
+# TREE BUFFERS
+# The builder's H-tree puts many branch points on the SRAMs, and legalization then moved them up
+# to 800 um from their loads (0.6 ns of slew at a leaf). Each tree buffer is moved instead to the
+# centre of its loads, from the leaves up, so that it lands in the nearest channel.
+proc tree_buffers {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [$inst getSourceType] != "NETLIST" && [[$inst getMaster] getType] != "BLOCK"} {
+        lappend found $inst
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc centre_tree {net} {
+  set buffers [tree_buffers $net]
+  foreach inst [lreverse $buffers] {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    if {$count > 0} {
+      set master [$inst getMaster]
+      $inst setLocation [expr {round($sum_x / $count) - [$master getWidth] / 2}] \
+        [expr {round($sum_y / $count) - [$master getHeight] / 2}]
+    }
+  }
+  puts "tree: [llength $buffers] buffers of [$net getName] moved to the centre of their loads"
+}
+centre_tree [$block findNet core_clk]
+centre_tree [[$gate findITerm GCLK] getNet]
+centre_tree [$block findNet ring_clk]
+
+# TRUNK PRIMITIVES
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc new_buffer {name master x y input output} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {[um $x] - $width / 2}] [um $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc move_loads {from to} {
+  foreach iterm [$from getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $to
+    }
+  }
+}
+
+# A line of buffers along a path of corner points, one at the start and one every step um. The
+# output net of the last buffer is returned.
+proc buffer_line {name input points step {master sg13g2_buf_16}} {
+  set net $input
+  set count 0
+  lassign [lindex $points 0] x y
+  set left 0.0
+  foreach point [lrange $points 1 end] {
+    lassign $point x1 y1
+    set length [expr {abs($x1 - $x) + abs($y1 - $y)}]
+    while {$left <= $length} {
+      set fraction [expr {$length == 0 ? 0 : $left / $length}]
+      set output [new_net "${name}_$count"]
+      new_buffer "${name}_buf_$count" $master [expr {$x + ($x1 - $x) * $fraction}] \
+        [expr {$y + ($y1 - $y) * $fraction}] $net $output
+      set net $output
+      incr count
+      set left [expr {$left + $step}]
+    }
+    set left [expr {$left - $length}]
+    lassign $point x y
+  }
+  return $net
+}
+
+# A delay in front of every load of net, placed at (x, y): delay cells of about 0.6 ns at the slow
+# corner, then buffers of about 0.1 ns, then a buffer that drives the old loads.
+proc add_delay {name net delay x y} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set cells [lrepeat [expr {int($delay / 0.6)}] sg13g2_dlygate4sd3_1]
+  set rest [expr {$delay - 0.6 * [llength $cells] - 0.1}]
+  lappend cells {*}[lrepeat [expr {max(0, round($rest / 0.1))}] sg13g2_buf_2] sg13g2_buf_8
+  set input $net
+  set i 0
+  foreach master $cells {
+    set output [new_net "${name}_$i"]
+    set inst [new_buffer "${name}_buf_$i" $master $x $y $input $output]
+    set input $output
+    incr i
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  return [llength $cells]
+}
+
+proc load_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+  }
+}
+
+# TRUNK
+# core_clk enters at the middle of the south edge. A root buffer at the port drives four lines up
+# the centre strip, west of the fence: to the AO register tree, to the SW clock gate and to the
+# two AO SRAM channels. The gate drives one buffer inside the fence, which feeds the SW register
+# tree and the two SW SRAM channels.
+set fence [lindex [[$block findRegion PD_SW] getBoundaries] 0]
+set fence_x0 [expr {double([$fence xMin]) / $dbu}]
+set fence_y0 [expr {double([$fence yMin]) / $dbu}]
+set core [$block getCoreArea]
+set port_net [$block findNet core_clk]
+set port_x [expr {double([[[lindex [$port_net getBTerms] 0] getBBox] xMin]) / $dbu}]
+set root_y [expr {double([$core yMin]) / $dbu + 4}]
+set spine_x [expr {$fence_x0 - 80}]
+set step 400
+
+set ao_tree_net [new_net clk_ao_trunk]
+move_loads $port_net $ao_tree_net
+set root_net [new_net clk_root]
+new_buffer clk_root_buf sg13g2_buf_16 $port_x $root_y $port_net $root_net
+
+set ao_root [load_location $ao_tree_net]
+set ao_line [buffer_line clk_ao $root_net [list [list $port_x $root_y] [list $spine_x $root_y] \
+  [list $spine_x [lindex $ao_root 1]] $ao_root] $step]
+move_loads $ao_tree_net $ao_line
+odb::dbNet_destroy $ao_tree_net
+set ao_line_start [$block findNet clk_ao_0]
+set ao_tree_net $ao_line
+
+lassign [$gate getLocation] gate_x gate_y
+set gate_x [expr {double($gate_x) / $dbu}]
+set gate_y [expr {double($gate_y) / $dbu}]
+set gate_line [buffer_line clk_gate $root_net [list [list $port_x $root_y] [list $spine_x $root_y] \
+  [list $spine_x $gate_y] [list $gate_x $gate_y]] $step]
+[$gate findITerm CLK] connect $gate_line
+
+set sw_net [[$gate findITerm GCLK] getNet]
+set sw_tree_net [new_net clk_sw_trunk]
+move_loads $sw_net $sw_tree_net
+set sw_start_x [expr {$fence_x0 + 4}]
+set sw_root_net [new_net clk_sw_root]
+new_buffer clk_sw_root_buf sg13g2_buf_8 $sw_start_x $gate_y $sw_net $sw_root_net
+set sw_root [load_location $sw_tree_net]
+set sw_line [buffer_line clk_sw $sw_root_net [list [list $sw_start_x $gate_y] [list [lindex $sw_root 0] $gate_y] \
+  $sw_root] $step]
+move_loads $sw_tree_net $sw_line
+odb::dbNet_destroy $sw_tree_net
+set sw_line_start [$block findNet clk_sw_0]
+set sw_tree_net $sw_line
+
+# SRAM BRANCHES
+set branch_nets {}
+# Each channel's line ends in a buffer in the middle of the channel, which drives one leaf buffer
+# for each column of banks. A single leaf for all eight clock pins, 700 um apart, gave them a
+# slew of 0.17 ns.
+dict for {channel iterms} $sram_pins {
+  set columns {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    dict lappend columns [expr {round($x / $dbu / 100)}] [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  set centres {}
+  dict for {column pins} $columns {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      set sum_x [expr {$sum_x + [lindex $pin 1]}]
+      set sum_y [expr {$sum_y + [lindex $pin 2]}]
+    }
+    dict set centres $column [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+  }
+  set xs {}
+  set y 0.0
+  dict for {column centre} $centres {
+    lappend xs [lindex $centre 0]
+    set y [expr {$y + [lindex $centre 1] / [dict size $centres]}]
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  if {[string match u_octet_sw* $channel]} {
+    set points [list [list $sw_start_x $gate_y] [list $sw_start_x $y] [list $x $y]]
+    set line [buffer_line clk_$channel $sw_root_net $points $step]
+  } else {
+    set points [list [list $port_x $root_y] [list $spine_x $root_y] [list $spine_x $y] [list $x $y]]
+    set line [buffer_line clk_$channel $root_net $points $step]
+  }
+  dict set branch_nets $channel $line
+  set channel_net [new_net clk_${channel}_columns]
+  new_buffer clk_${channel}_middle sg13g2_buf_16 $x $y $line $channel_net
+  dict for {column pins} $columns {
+    set pins_net [new_net clk_${channel}_column_$column]
+    new_buffer clk_${channel}_leaf_$column sg13g2_buf_8 {*}[dict get $centres $column] $channel_net $pins_net
+    foreach pin $pins {
+      [lindex $pin 0] connect $pins_net
+    }
+  }
+}
+
+# SW TREE DOMAIN
+# Every buffer behind the clock gate drives PD_SW sinks alone and joins PD_SW, so that it is
+# powered by VDD_SW and legalized inside the fence. The tree builder left some just outside.
+proc join_switched_tree {net} {
+  set group [[ord::get_db_block] findGroup PD_SW]
+  set joined 0
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [$inst getSourceType] == "NETLIST"} {
+        continue
+      }
+      if {[$inst getGroup] == "NULL"} {
+        $group addInst $inst
+        incr joined
+      }
+      lappend nets [[$inst findITerm X] getNet]
+    }
+  }
+  puts "fence: $joined buffers behind the clock gate joined PD_SW"
+}
+join_switched_tree $sw_net
+
 gather_fence_cells
 connect_supplies
 legalize_by_domain
 
-# TIMING AFTER THE TREE
-# The constraints are read again with the tree built, so that clocks propagate and port delays
-# count from the mean arrival at the registers.
+# LATENCY BY GROUP
+# The mean clock arrival of each group of sinks, midway between early and late, at one corner:
+# the AO and SW registers, and the clock pins of each SRAM channel.
 set ::clock_tree_built 1
 setup_timing
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin 0.05
+
+proc sink_group {pin} {
+  set name [get_full_name $pin]
+  if {[regexp {^(u_octet_(ao|sw))\.g_acc\\?\[(\d+)\\?\]\.u_acc\.u_ram\.u_sram/[AB]_CLK$} $name -> octet domain bank]} {
+    return "${octet}_[expr {$bank / 4}]"
+  }
+  return [expr {[string match u_octet_sw.* $name] ? "sw_registers" : "ao_registers"}]
+}
+
+proc group_latencies {corner} {
+  set sums {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    if {$clock ne "core_clk"} {
+      continue
+    }
+    dict for {pin corners} $pins {
+      set group [sink_group $pin]
+      set time [expr {[dict get $corners $corner] * 1e9}]
+      dict lappend sums $group $time
+    }
+  }
+  set result {}
+  foreach group [lsort [dict keys $sums]] {
+    set times [dict get $sums $group]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict set result $group [list $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
+  }
+  return $result
+}
+
+proc report_latencies {title} {
+  foreach corner {slow fast} {
+    dict for {group values} [group_latencies $corner] {
+      lassign $values mean low high count
+      puts [format "latency %s %s %-16s mean %.3f min %.3f max %.3f sinks %d" $title $corner $group $mean $low $high $count]
+    }
+  }
+}
+report_latencies trunk
+
+# BALANCE
+# The SRAM clock pins see each edge 1.5 ns before the registers at the slow corner, and the AO
+# and SW registers are balanced. Delay goes into the later-starting branch after the split: the
+# register trunks near the root and the gate, the SRAM lines in the middle of their channels.
+set offset 1.5
+proc delay_points {} {
+  global ao_line_start sw_line_start branch_nets
+  set points [dict create ao_registers $ao_line_start sw_registers $sw_line_start]
+  dict for {channel net} $branch_nets {
+    dict set points $channel $net
+  }
+  return $points
+}
+set target 0.0
+dict for {group values} [group_latencies slow] {
+  set mean [lindex $values 0]
+  set target [expr {max($target, [string match *registers $group] ? $mean : $mean + $offset)}]
+}
+foreach pass {1 2} {
+  set latency [group_latencies slow]
+  set added 0
+  dict for {group net} [delay_points] {
+    set want [expr {[string match *registers $group] ? $target : $target - $offset}]
+    set delay [expr {$want - [lindex [dict get $latency $group] 0]}]
+    if {$delay < 0.05} {
+      continue
+    }
+    lassign [load_location $net] x y
+    incr added [add_delay clk_${group}_delay$pass $net $delay $x $y]
+  }
+  puts [format "balance: pass %d, target %.3f ns at the slow corner, %d delay cells" $pass $target $added]
+  join_switched_tree $sw_net
+  gather_fence_cells
+  connect_supplies
+  legalize_by_domain
+  estimate_parasitics -placement
+  report_latencies balance$pass
+}
+
+# TIMING AFTER THE TREE
+# Setup is repaired under the functional constraints, without new buffers: with them, repair
+# strung 28 buf_1 cells on one path of the event unit and then failed on it. Hold is repaired with
+# scan_en and test_mode free, so that the shift paths between scan flops get hold buffers too.
+repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,clone,split"
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 0.05
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 gather_fence_cells
 connect_supplies
 legalize_by_domain
+optimize_mirroring
 check_placement -verbose
+foreach net {VDD VDD_SW VSS} {
+  check_power_grid -net $net
+}
 
 # REPORTS
 estimate_parasitics -placement
+report_latencies final
 set report $out_dir/clock_timing.rpt
 report_clock_skew > $report
 report_worst_slack -max >> $report
 report_worst_slack -min >> $report
 report_tns >> $report
-report_checks -path_delay max -group_path_count 20 -format end >> $report
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end -corner fast >> $report
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+puts [exec head -20 $report]
 
 write_db $out_dir/clock.odb

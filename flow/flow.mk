@@ -7,17 +7,19 @@ MODES := func func_swoff scan_shift
 MODE_SDC ?= constraints/$(DESIGN)_%.sdc
 FLOW_OUT ?= build/flow
 THREADS := 4
+ROUTE_THREADS := 8
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MASTER := RM_IHPSG13_2P_512x32_c2_bm_bist
 DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
-export DESIGN HIT_BUFFER_DEPTH CLOCK_PERIOD_PS RTL_FILES SDC_FILES FLOW_OUT THREADS
+export DESIGN HIT_BUFFER_DEPTH CLOCK_PERIOD_PS RTL_FILES SDC_FILES FLOW_OUT THREADS ROUTE_THREADS
 export PLATFORM_DIR SRAM_DIR SRAM_MASTER DONT_USE
 export FLOW_DIR := flow
 export TMPDIR := /tmp
 
+PYTHON_EXE ?= python3
 YOSYS := yosys
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
@@ -45,9 +47,13 @@ $(FLOW_OUT)/placed.inputs: flow/setup.tcl flow/place.tcl $(FLOW_OUT)/global.odb 
 	$(call stamp,$(filter-out FORCE,$^),$(SETTINGS))
 $(FLOW_OUT)/clock.inputs: flow/setup.tcl flow/clock.tcl $(FLOW_OUT)/placed.odb $(SDC_INPUTS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(SETTINGS))
+$(FLOW_OUT)/route.inputs: flow/setup.tcl flow/route.tcl $(FLOW_OUT)/clock.odb $(SDC_INPUTS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(SETTINGS) $(ROUTE_THREADS))
+$(FLOW_OUT)/final.inputs: flow/setup.tcl flow/final.tcl flow/stream.py $(FLOW_OUT)/route.odb $(SDC_INPUTS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(SETTINGS))
 $(FLOW_OUT)/checks.inputs: flow/setup.tcl flow/checks.tcl $(FLOW_OUT)/global.odb $(SDC_INPUTS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(SETTINGS) $(MODES) $(MODE_SDC))
-$(FLOW_OUT)/image.inputs: flow/image.tcl $(FLOW_OUT)/placed.odb FORCE
+$(FLOW_OUT)/image.inputs: flow/image.tcl $(FLOW_OUT)/final/$(DESIGN).gds FORCE
 	$(call stamp,$(filter-out FORCE,$^),)
 
 FORCE:
@@ -61,6 +67,11 @@ $(FLOW_OUT)/synth/$(DESIGN).v: $(FLOW_OUT)/synth/synth.inputs
 $(FLOW_OUT)/%.odb: $(FLOW_OUT)/%.inputs
 	$(OPENROAD) flow/$(if $(filter placed,$*),place,$*).tcl > $(FLOW_OUT)/$*.log 2>&1 \
 	  || { tail -30 $(FLOW_OUT)/$*.log; exit 1; }
+
+# The final stage writes the database, DEF and netlists, and then streams the GDS.
+$(FLOW_OUT)/final/$(DESIGN).gds: $(FLOW_OUT)/final.inputs
+	$(OPENROAD) flow/final.tcl > $(FLOW_OUT)/final.log 2>&1 || { tail -30 $(FLOW_OUT)/final.log; exit 1; }
+	$(PYTHON_EXE) flow/stream.py > $(FLOW_OUT)/stream.log 2>&1 || { tail -30 $(FLOW_OUT)/stream.log; exit 1; }
 
 # Each mode's constraints are checked in a session of their own, and every mode is checked
 # before the target fails.
@@ -93,11 +104,11 @@ flow-ci-negative: $(FLOW_OUT)/global.odb
 	    > $(FLOW_OUT)/broken/layout.log 2>&1; then echo "checks passed a broken layout"; exit 1; fi
 	@grep "^FAIL" $(FLOW_OUT)/broken/layout.log
 
-$(FLOW_OUT)/placed.png: $(FLOW_OUT)/image.inputs
+$(FLOW_OUT)/final.png: $(FLOW_OUT)/image.inputs
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -gui -exit flow/image.tcl \
 	  > $(FLOW_OUT)/image.log 2>&1 || { tail -20 $(FLOW_OUT)/image.log; exit 1; }
 
-.PRECIOUS: $(FLOW_OUT)/%.inputs $(FLOW_OUT)/%.odb
+.PRECIOUS: $(FLOW_OUT)/%.inputs $(FLOW_OUT)/%.odb $(FLOW_OUT)/final/$(DESIGN).gds
 
 # TARGETS
 synth: $(FLOW_OUT)/synth/$(DESIGN).v
@@ -105,8 +116,10 @@ floorplan: $(FLOW_OUT)/floorplan.odb
 pdn: $(FLOW_OUT)/pdn.odb
 global: $(FLOW_OUT)/global.odb
 place: $(FLOW_OUT)/placed.odb
-image: $(FLOW_OUT)/placed.png
+image: $(FLOW_OUT)/final.png
 clock: $(FLOW_OUT)/clock.odb
+route: $(FLOW_OUT)/route.odb
+final: $(FLOW_OUT)/final/$(DESIGN).gds
 flow-ci: $(FLOW_OUT)/checks.ok
 
-.PHONY: synth floorplan pdn global place image clock flow-ci flow-ci-negative
+.PHONY: synth floorplan pdn global place image clock route final flow-ci flow-ci-negative

@@ -6,8 +6,19 @@ set sram_master $::env(SRAM_MASTER)
 set out_dir $::env(FLOW_OUT)
 
 # LIBRARIES
-read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib
+# Stages up to placement time the slow corner alone. From the clock tree on, a stage sets
+# flow_corners first, and hold is repaired at the fast corner, where the SRAM's view is
+# characterised at -55 C and the cells' at -40 C.
+if {[info exists ::flow_corners]} {
+  define_corners slow fast
+  read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty -corner slow $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib
+  read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  read_liberty -corner fast $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib
+} else {
+  read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib
+}
 
 proc setup_timing {} {
   foreach sdc $::env(SDC_FILES) {

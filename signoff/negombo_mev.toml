@@ -69,3 +69,13 @@ reason = "posted frame, held from the request until the reply and read after the
 scheme = "qualified"
 from = ["u_cdc.reply_*"]
 reason = "reply data, held from the reply until the next request and read after the synchronized reply"
+
+# SCAN
+# The flow stitches the chains after global placement. The RTL declares the scan ports, leaves
+# scan_in unread and ties scan_out low, and the SW chains leave the domain through AND clamps
+# that the flow adds.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan chains and their clamps are added by the flow after global placement"

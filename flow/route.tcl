@@ -1,0 +1,77 @@
+set ::flow_corners {slow fast}
+source $::env(FLOW_DIR)/setup.tcl
+load_stage clock
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+setup_timing
+
+# ROUTING LAYERS
+# As at placement: signals on Metal2 to TopMetal1, with Metal2 and Metal3 kept for pin access.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+
+# GLOBAL ROUTE
+# Overflow stops the stage: detailed routing starts only from a congestion-free global route.
+global_route -congestion_iterations 100 -congestion_report_file $out_dir/route_congestion.rpt -verbose
+
+# ANTENNAS
+# Diodes join the domain of the net that they protect and are legalized with it.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+gather_fence_cells
+connect_supplies
+legalize_by_domain
+check_placement -verbose
+
+# TIMING AT GLOBAL ROUTE
+estimate_parasitics -global_routing
+set report $out_dir/route_global_timing.rpt
+report_worst_slack -max > $report
+report_worst_slack -min >> $report
+report_tns >> $report
+puts [exec cat $report]
+
+# FILL
+# Plain fill cells, no decap, go in before detailed routing. Those in the fence's rows join PD_SW
+# and take VDD_SW.
+proc place_fill {} {
+  set block [ord::get_db_block]
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  set fence [lindex [[$block findRegion PD_SW] getBoundaries] 0]
+  set group [$block findGroup PD_SW]
+  set switched 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER" || [$inst getGroup] != "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
+      $group addInst $inst
+      incr switched
+    }
+  }
+  puts "fill: $switched fill cells in the fence joined PD_SW"
+  connect_supplies
+}
+place_fill
+
+# DETAILED ROUTE
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $out_dir/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 \
+  -save_guide_updates -verbose 1
+
+# A second round of antenna repair, where the routed wires still break the rule.
+if {[check_antennas] > 0} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+  gather_fence_cells
+  connect_supplies
+  legalize_by_domain
+  place_fill
+  detailed_route -output_drc $out_dir/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 \
+    -verbose 1
+  check_antennas
+}
+
+write_db $out_dir/route.odb
