@@ -1,6 +1,9 @@
-all: place image
+all: final image
 
 include flow/flow.mk
+include scripts/layout.mk
+include gatesim/scan.mk
+include gatesim/power.mk
 
 # VERIFICATION
 SIGNOFF_CONFIG := signoff/negombo_mev.toml
@@ -39,4 +42,14 @@ test-check-floorplan: $(FLOW_OUT)/placed.odb
 ci:
 	scripts/run_ci.sh
 
-.PHONY: all bench function model cases proof proof-bounded early check-floorplan test-check-floorplan ci
+# SIGN-OFF
+# The signoff command on the final layout, then the project's own checks on it. Each own check
+# has a -negative target that shows it failing on a bad input.
+signoff: final
+	scripts/run_signoff.sh
+
+signoff-negative: final
+	$(MAKE) gatesim-scan-negative gatesim-reset-negative gatesim-swoff-negative gatesim-mbist-negative \
+	  layout-checks-negative
+
+.PHONY: all signoff signoff-negative bench function model cases proof proof-bounded early check-floorplan test-check-floorplan ci

@@ -358,20 +358,27 @@ corner of the fence. The tree has three parts.
   west edge, halfway up, as the root of the SW tree. The gate drives a
   single buffer, because its output slows to 0.33 ns at 50 fF at the slow
   corner.
-- The SRAM branch. Each accumulator channel has one buffer that drives the
-  eight clock pins (``A_CLK`` and ``B_CLK``) of its four banks. The branch
-  leaves the tree before the register levels, and the SRAMs get each edge
-  about 1.5 ns earlier than the registers at the slow corner. The SW
-  channels' branch starts after the clock gate.
+- The SRAM branch. Each accumulator channel has one buffer in the middle
+  of the channel, which drives one leaf buffer for each column of two banks.
+  A single buffer for all eight clock pins (``A_CLK`` and ``B_CLK``), whose
+  two columns lie 700 um apart, gave them 0.17 ns of slew. The branch leaves
+  the tree before the register levels, and the SRAMs get each edge about
+  1.5 ns earlier than the registers at the slow corner. The SW channels'
+  branch starts after the clock gate.
 
 Every clock net drives at most eight pins, which is the fanout limit of the
-kit and binds the tree too. The register tree is built first. The SRAM clock
-pins are then hung on the branch, and delay for the offset goes into the
-register trunk after the branch leaves it, not into the branch. The SDC
-limits the slew on clock paths to 0.15 ns, which the SRAM figures below
-assume, and a script of ours measures it at all clock-tree pins at each
-corner and mode. The registers on port paths are held within 0.24 ns of the
-mean clock arrival.
+kit and binds the tree too. The register trees are built first, with the
+SRAM clock pins and the gate taken off the clock nets. Each tree buffer is
+then moved to the centre of its loads, from the leaves up, because the
+tree builder puts many branch points on the SRAMs and legalization moved
+them far from their loads. A root buffer at the port drives lines of
+buffers up the centre strip to the AO tree, the gate and the two AO SRAM
+channels. Delay cells then balance the branches: the register trunks get
+the delay behind the split, and the SRAM lines get theirs in the middle of
+their channels. The SDC limits the slew on clock paths to 0.15 ns, which the
+SRAM figures below assume, and a script of ours measures it at all
+clock-tree pins at each corner and mode. The registers on port paths are
+held within 0.24 ns of the mean clock arrival.
 
 ``ring_clk`` has a small tree of its own in the centre strip (about 130 flops,
 estimate).
@@ -916,8 +923,9 @@ channel and the north strip, with a gap at the fence edge.
 Taps stand at least 40 um apart. TopMetal2 appears only at the taps and in
 fill. Fill brings TopMetal1 and TopMetal2 to their minimum density of 25%.
 The fill keeps 5 um from any TopMetal2 shape wider than 5 um where they run
-side by side for more than 50 um (the kit's TM2.bR). A script of ours will
-measure that on the final GDS, and it is planned.
+side by side for more than 50 um (the kit's TM2.bR), which ``make
+layout-tm2`` measures on the final GDS. Metal fill is not built yet, so the
+density rules are not run.
 
 IR drop
 ~~~~~~~
@@ -1063,9 +1071,9 @@ mW/mm² (estimate), and 0.2 mV at five times that. A via stack from a rail to
 TopMetal1 takes 0.1 to 0.3 mV, and the Via4 arrays into the macros (about
 180 cuts where a strap crosses a stripe) take about 0.01 mV.
 
-The ir check reports the drop of each net. A planned script of ours will
-read the node voltages that it writes and give the drop of each segment, for
-comparison with the table above.
+The ir check reports the drop of each net. Its node file holds only the cell
+pins, so the drop of each segment cannot be read from it for comparison with
+the table above, and that comparison is open.
 
 Scan and test mode
 ------------------
@@ -1334,31 +1342,67 @@ unit's share of the 7-cycle bound), that an increment never meets a bank
 operation, and that a read and a write of one address never fall on one
 edge.
 
-Scripts of ours cover what the sign-off command does not measure. Each must
-be seen to fail once on a bad input. Only the first exists so far.
+Scripts of ours cover what the sign-off command does not measure. Each is
+seen to fail on a bad input by its ``-negative`` target, and ``make signoff``
+runs them all after the sign-off command on the final layout.
 
-- The floorplan and scan check (scripts/check_floorplan.py), run in CI on
-  the placed database (utilization, keep-outs, fence, pin sides, macro
-  orientation, chains, routing layers). tests/test_check_floorplan.sh shows
-  it fail on a moved SRAM, an SW chain that bypasses its clamp and a setting
-  that routes signals on TopMetal2.
-- Scan shift simulation through each chain on the final netlist, from
-  random flop values, with a pattern that toggles the isolation, SW reset
-  and clock enable flops, planned.
-- A four-state Icarus run in which no control output is unknown after
-  reset, planned.
-- The ``VDD_SW`` off and on simulation on the final netlist, with the
-  outputs of ``u_octet_sw`` forced unknown while off (5 us off, a gate open
-  across it), planned. No unknown may reach a block output, and detectors 1
-  to 8 must count exactly as the model predicts.
-- MBIST on the final netlist, passing on all sixteen banks, planned.
-- Clock slew at all clock-tree pins at each corner and mode, against the
-  0.15 ns limit in the SDC, planned.
-- TopMetal2 spacing (TM2.bR) on the final GDS, planned.
-- The drop of each grid segment, read from the node voltages of the ir
-  check, planned.
+.. list-table:: Own checks
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - target
+     - what it judges
+     - bad input
+   * - ``check-floorplan``
+     - the placed database: utilization, keep-outs, fence, pin sides, macro
+       orientation, chains and routing layers (CI)
+     - a moved SRAM, an SW chain past its clamp, signals on TopMetal2
+   * - ``gatesim-scan``
+     - shift through all 16 chains of the final netlist from random flop
+       values, with the isolation, SW reset, clock enable and reset
+       synchronizer flops toggled by the pattern (R3). Chains are traced
+       from the netlist.
+     - a scan data pin tied, a scan enable tied, the SW chain clamps without
+       the ``test_mode`` override
+   * - ``gatesim-reset``
+     - four-state Icarus run from unknown flops: the ready outputs,
+       ``ro_valid``, ``ring_sdo`` and ``scan_out`` known after reset
+     - the reset of the ``ro_valid`` flop tied off
+   * - ``gatesim-swoff``
+     - ``VDD_SW`` off twice for 5 us in one run, a gate open across the
+       first, every PD_SW output forced unknown and its state lost while
+       off. No unknown at any output, the readout equal to the model, banks
+       9 to 16 free of unknown words (R4, R6), and no PD_SW net into an AO
+       cell other than a clamp.
+     - a clamp enable tied high, a clamp bypassed
+   * - ``gatesim-mbist``
+     - MBIST started and read through the ring, all sixteen banks pass
+     - an SRAM data input stuck at 0
+   * - ``layout-ir``
+     - the drop of ``VDD``, ``VDD_SW`` and ``VSS`` from the sign-off run's
+       node files against 1.6%, with the current of each tap
+     - a node pulled low, a missing net
+   * - ``layout-ir-segments``
+     - the drop split by grid segment (R9)
+     - 
+   * - ``layout-tm2``
+     - TopMetal2 spacing (TM2.bR) on the final GDS, drawn and with fill
+     - a wide pair 3 um apart
+   * - ``layout-slew``
+     - clock slew at every clock-tree pin in each mode and corner against
+       the SDC's 0.15 ns
+     - an SDC with a 10 ps limit
+   * - ``layout-util``, ``layout-pins``
+     - cell and SRAM area over the core, die size, and the side and order
+       of every pin
+     - extra cells, two pins swapped
+
+The segment split of R9 cannot be read from the sign-off run's files, which
+hold only the cell pins' node voltages. ``layout-ir-segments`` therefore
+fails, and the item stays open. The gate-level runs use a copy of the kit's
+cell models, made under build/, without their specify blocks and with
+0.1 ns on every flop and latch output, so that a flop deep in the clock tree
+does not take its neighbour's new value in the same instant.
 
 Flat timing across a hierarchy does not apply, since the block is one flat
-level. The flow runs through placement so far. The first routed database
-gives the layout figures (utilization, offsets, skew, IR drop), which will be
-recorded in runs/ and replace the estimates here.
+level.

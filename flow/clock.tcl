@@ -25,6 +25,20 @@ foreach inst [$block getInsts] {
 set gate [$block findInst u_sw_clock_gate.u_cell]
 [$gate findITerm CLK] disconnect
 
+# The SW reset synchronizer is AO but runs on the gated clock. A buffer of the SW tree, on VDD_SW,
+# must not clock it, so it gets an AO branch of its own from the gate.
+set gate_net [[$gate findITerm GCLK] getNet]
+set sync_pins {}
+foreach iterm [$gate_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [$inst getGroup] == "NULL"} {
+    lappend sync_pins $iterm
+  }
+}
+foreach iterm $sync_pins {
+  $iterm disconnect
+}
+
 # REGISTER TREES
 # Buffers that land on an SRAM would be legalized up to 250 um away, so the builder avoids the
 # macros. Dummy loads are not used, since each would be a cell whose output drives nothing.
@@ -220,6 +234,22 @@ odb::dbNet_destroy $sw_tree_net
 set sw_line_start [$block findNet clk_sw_0]
 set sw_tree_net $sw_line
 
+# SYNCHRONIZER BRANCH
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm $sync_pins {
+  lassign [$iterm getAvgXY] found x y
+  set sum_x [expr {$sum_x + double($x) / $dbu}]
+  set sum_y [expr {$sum_y + double($y) / $dbu}]
+}
+set sync_x [expr {$sum_x / [llength $sync_pins]}]
+set sync_y [expr {$sum_y / [llength $sync_pins]}]
+set sync_line [buffer_line clk_sw_sync $sw_net [list [list [expr {$gate_x - 6}] $gate_y] [list $sync_x $gate_y] \
+  [list $sync_x $sync_y]] $step sg13g2_buf_4]
+foreach iterm $sync_pins {
+  $iterm connect $sync_line
+}
+
 # SRAM BRANCHES
 set branch_nets {}
 # Each channel's line ends in a buffer in the middle of the channel, which drives one leaf buffer
@@ -290,7 +320,7 @@ proc join_switched_tree {net} {
   }
   puts "fence: $joined buffers behind the clock gate joined PD_SW"
 }
-join_switched_tree $sw_net
+join_switched_tree $sw_root_net
 
 gather_fence_cells
 connect_supplies
@@ -307,6 +337,9 @@ proc sink_group {pin} {
   set name [get_full_name $pin]
   if {[regexp {^(u_octet_(ao|sw))\.g_acc\\?\[(\d+)\\?\]\.u_acc\.u_ram\.u_sram/[AB]_CLK$} $name -> octet domain bank]} {
     return "${octet}_[expr {$bank / 4}]"
+  }
+  if {[string match u_sw_reset_sync.* $name]} {
+    return sw_synchronizer
   }
   return [expr {[string match u_octet_sw.* $name] ? "sw_registers" : "ao_registers"}]
 }
@@ -348,8 +381,8 @@ report_latencies trunk
 # register trunks near the root and the gate, the SRAM lines in the middle of their channels.
 set offset 1.5
 proc delay_points {} {
-  global ao_line_start sw_line_start branch_nets
-  set points [dict create ao_registers $ao_line_start sw_registers $sw_line_start]
+  global ao_line_start sw_line_start sync_line branch_nets
+  set points [dict create ao_registers $ao_line_start sw_registers $sw_line_start sw_synchronizer $sync_line]
   dict for {channel net} $branch_nets {
     dict set points $channel $net
   }
@@ -358,13 +391,13 @@ proc delay_points {} {
 set target 0.0
 dict for {group values} [group_latencies slow] {
   set mean [lindex $values 0]
-  set target [expr {max($target, [string match *registers $group] ? $mean : $mean + $offset)}]
+  set target [expr {max($target, [string match u_octet_* $group] ? $mean + $offset : $mean)}]
 }
 foreach pass {1 2} {
   set latency [group_latencies slow]
   set added 0
   dict for {group net} [delay_points] {
-    set want [expr {[string match *registers $group] ? $target : $target - $offset}]
+    set want [expr {[string match u_octet_* $group] ? $target - $offset : $target}]
     set delay [expr {$want - [lindex [dict get $latency $group] 0]}]
     if {$delay < 0.05} {
       continue
@@ -373,7 +406,7 @@ foreach pass {1 2} {
     incr added [add_delay clk_${group}_delay$pass $net $delay $x $y]
   }
   puts [format "balance: pass %d, target %.3f ns at the slow corner, %d delay cells" $pass $target $added]
-  join_switched_tree $sw_net
+  join_switched_tree $sw_root_net
   gather_fence_cells
   connect_supplies
   legalize_by_domain

@@ -76,6 +76,13 @@ proc first_stage {inst} {
   return [expr {[info exists clock_of([$source getName])] && $clock_of([$source getName]) != $clock_of([$inst getName])}]
 }
 
+# A chain ends on a flop with a reset, so that its scan output is known after reset. The bank
+# read registers have none, and their SRAM data is unknown until the first read.
+proc reset_flop {inst} {
+  set source [driver_inst [[$inst findITerm RESET_B] getNet]]
+  return [expr {$source == "" || ![string match sg13g2_tie* [[$source getMaster] getName]]}]
+}
+
 # CHAIN COUNT
 # Each group gets enough chains to stay within the limit, and the ports left over go to the
 # groups with the longest chains.
@@ -139,11 +146,11 @@ foreach key [lsort [dict keys $chains]] {
       lappend order [lindex $member 0]
     }
     set tail [expr {[llength $order] - 1}]
-    while {$tail >= 0 && [first_stage [lindex $order $tail]]} {
+    while {$tail >= 0 && ([first_stage [lindex $order $tail]] || ![reset_flop [lindex $order $tail]])} {
       incr tail -1
     }
     if {$tail < 0} {
-      error "scan: chain $chain holds synchronizer first stages only"
+      error "scan: chain $chain has no flop with a reset that is not a synchronizer's first stage"
     }
     set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
 

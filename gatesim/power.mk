@@ -1,0 +1,47 @@
+# GATE-LEVEL SWITCH-OFF AND MEMORY TEST
+NETLIST ?= build/flow/final/negombo_mev.v
+NETLIST_PG ?= build/flow/final/negombo_mev_pg.v
+GATESIM_POWER := build/gatesim/power
+SWOFF_CASE := tests/cases/gatesim/swoff
+
+# The negative inputs: the ready clamp of detector 9 bypassed or with its enable tied high, and
+# data bit 5 of the detector 12 bank stuck at 0.
+SWOFF_BAD_CLAMP := \u_clamp_ready.g_bit[0].u_cell
+MBIST_BAD_BANK := \u_octet_sw.g_acc[3].u_acc.u_ram.u_sram
+
+gatesim-case:
+	python3 gatesim/swoff_case.py
+
+# The committed case must be what its generator writes today.
+gatesim-case-check:
+	python3 gatesim/swoff_case.py --out $(GATESIM_POWER)/case
+	cmp $(GATESIM_POWER)/case/swoff/stim.hex $(SWOFF_CASE)/stim.hex
+	cmp $(GATESIM_POWER)/case/swoff/expect.hex $(SWOFF_CASE)/expect.hex
+
+gatesim-swoff: gatesim-case-check
+	gatesim/simulate.sh power_tb $(NETLIST) $(NETLIST_PG) $(GATESIM_POWER)/swoff pass +case=$(SWOFF_CASE)
+
+# A bypassed clamp must fail the crossing rule, which is judged from the netlist alone.
+gatesim-swoff-negative: gatesim-case-check
+	python3 gatesim/mutate.py $(NETLIST) $(GATESIM_POWER)/swoff-bypass/negombo_mev.v \
+	    --instance '$(SWOFF_BAD_CLAMP)' --bypass
+	python3 gatesim/power_domain.py --netlist $(GATESIM_POWER)/swoff-bypass/negombo_mev.v --netlist-pg $(NETLIST_PG) \
+	    --models $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	    tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v --out $(GATESIM_POWER)/swoff-bypass/netlist.svh --no-crossings \
+	    >$(GATESIM_POWER)/swoff-bypass/power_domain.log; test $$? -eq 1
+	grep 'without a clamp' $(GATESIM_POWER)/swoff-bypass/power_domain.log
+	python3 gatesim/mutate.py $(NETLIST) $(GATESIM_POWER)/swoff-negative/negombo_mev.v \
+	    --instance '$(SWOFF_BAD_CLAMP)' --pin B --value 1
+	gatesim/simulate.sh power_tb $(GATESIM_POWER)/swoff-negative/negombo_mev.v $(NETLIST_PG) \
+	    $(GATESIM_POWER)/swoff-negative 'unknown at the outputs' +case=$(SWOFF_CASE)
+
+gatesim-mbist:
+	gatesim/simulate.sh mbist_tb $(NETLIST) $(NETLIST_PG) $(GATESIM_POWER)/mbist pass
+
+gatesim-mbist-negative:
+	python3 gatesim/mutate.py $(NETLIST) $(GATESIM_POWER)/mbist-negative/negombo_mev.v \
+	    --instance '$(MBIST_BAD_BANK)' --pin A_DIN --bit 5 --value 0
+	gatesim/simulate.sh mbist_tb $(GATESIM_POWER)/mbist-negative/negombo_mev.v $(NETLIST_PG) \
+	    $(GATESIM_POWER)/mbist-negative 'banks 0800 fail'
+
+.PHONY: gatesim-case gatesim-case-check gatesim-swoff gatesim-swoff-negative gatesim-mbist gatesim-mbist-negative
