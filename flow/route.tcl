@@ -62,9 +62,11 @@ proc place_fill {} {
 }
 place_fill
 
+write_db $out_dir/route_global.odb
+
 # DETAILED ROUTE
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $out_dir/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 \
+detailed_route -output_drc $out_dir/route_drc.rpt \
   -save_guide_updates -verbose 1
 
 # A second round of antenna repair, where the routed wires still break the rule.
@@ -75,7 +77,7 @@ if {[check_antennas] > 0} {
   connect_supplies
   legalize_by_domain
   place_fill
-  detailed_route -output_drc $out_dir/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 \
+  detailed_route -output_drc $out_dir/route_drc.rpt \
     -verbose 1
   check_antennas
 }

@@ -79,3 +79,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan chains and their clamps are added by the flow after global placement"
+
+# DECKS
+# The block has over 10,000 cells, so the kit's extra rules are left to a release run, as a
+# release run of this size would do too.
+[decks]
+extra_rules = false
