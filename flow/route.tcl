@@ -16,19 +16,12 @@ set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.0
 
 # GLOBAL ROUTE
-# The overflow left after 30 rounds is reported and detailed routing starts anyway: over 100
-# rounds on this placement converged too slowly to finish (one round every 30 to 60 s).
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $out_dir/route_congestion.rpt \
+# Five rounds, and then detailed routing starts from what overflow is left (258 gcells, 152 of
+# them on Metal5, where the SW channels meet the fence's west edge). Thirty rounds left 114 and
+# took 20 minutes, and the antenna repair's own rerouting after them did not finish in 30 more.
+global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $out_dir/route_congestion.rpt \
   -verbose
 write_guides $out_dir/route.guide
-
-# ANTENNAS
-# Diodes join the domain of the net that they protect and are legalized with it.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-gather_fence_cells
-connect_supplies
-legalize_by_domain
-check_placement -verbose
 
 # TIMING AT GLOBAL ROUTE
 estimate_parasitics -global_routing
@@ -69,10 +62,11 @@ set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $out_dir/route_drc.rpt \
   -save_guide_updates -verbose 1
 
-# A second round of antenna repair, where the routed wires still break the rule.
+# ANTENNAS
+# Diodes go in only where the routed wires break the rule, and those nets are routed again.
 if {[check_antennas] > 0} {
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
   gather_fence_cells
   connect_supplies
   legalize_by_domain

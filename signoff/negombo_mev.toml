@@ -48,27 +48,49 @@ input_ns = [0.0, 3.2]
 output_ns = [0.0, 3.6]
 
 # CROSSINGS
+# Synthesis names the ring's request registers and the crossing's reply registers after the
+# nets between u_ring and u_cdc.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.request"]
+from = ["ring_request_sg13g2_dfrbpq_1_Q"]
 to = ["u_cdc.u_request_sync.*"]
-reason = "ring request to the core, 4-phase handshake through a two-flop synchronizer"
+reason = "ring request to the core, four-phase handshake through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.reply"]
+from = ["core_reply_sg13g2_dfrbpq_1_Q"]
 to = ["u_ring.u_reply_sync.*"]
-reason = "core reply to the ring, 4-phase handshake through a two-flop synchronizer"
+reason = "core reply to the ring, four-phase handshake through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.request_*"]
+from = ["ring_request_address_sg*", "ring_request_data_sg*", "ring_request_write_sg*"]
 reason = "posted frame, held from the request until the reply and read after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cdc.reply_*"]
+from = ["core_reply_data_sg*"]
 reason = "reply data, held from the reply until the next request and read after the synchronized reply"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.*"]
+reason = "asserted asynchronously, released through a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.*"]
+reason = "asserted asynchronously, released through a two-flop reset synchronizer"
+
+# FRONT-END ATTRIBUTES
+[[allow]]
+what = "unread_input"
+names = ["det*_data[24]", "det*_data[25]", "det*_data[26]", "det*_data[27]", "det*_data[28]",
+         "det*_data[29]", "det*_data[30]", "muon_data[24]", "muon_data[25]", "muon_data[26]",
+         "muon_data[27]", "muon_data[28]", "muon_data[29]", "muon_data[30]"]
+reason = "bits 30 to 24 of a hit word carry front-end attributes that the block does not use"
 
 # SCAN
 # The flow stitches the chains after global placement. The RTL declares the scan ports, leaves
