@@ -6,7 +6,8 @@ S1 to S3 from a second review of the plan. Each row gives the case that fails, i
 fix that the design plan and the interface specification now carry, and the
 test, run or proof that covers it. Testbench runs are named by their +test
 argument. Model cases are named by their folder under tests/cases, and
-+test=cases plays all of them. What does not exist yet is marked planned.
++test=cases plays all of them. What does not exist yet is marked planned or
+open.
 
 .. list-table::
    :header-rows: 1
@@ -66,9 +67,9 @@ argument. Model cases are named by their folder under tests/cases, and
        ``test_mode`` by case analysis.
      - +test=resets raises ``test_mode`` with the domain ``OFF`` and checks
        that every port is ready, also across a core reset, and that ports 9
-       to 16 drop when it falls. Scan shift simulation through every chain on
-       the final netlist, from random flop values, with a pattern that
-       toggles those control flops, planned.
+       to 16 drop when it falls. ``make gatesim-scan`` shifts through all 16
+       chains of the final netlist from random flop values, with a pattern
+       that toggles the nine control flops at least 395 times each (own_1).
    * - R4
      - While ``det09_ready`` is clamped, its front end holds a word from just
        after the switch-off. Taken before the rejoin, the word lands as a
@@ -84,8 +85,10 @@ argument. Model cases are named by their folder under tests/cases, and
        tests/cases/sw_long_off (1.5 ms off), both with SW hits just after L
        and just before R that must be dropped. +test=switching holds a
        detector 9 word in its front end through 5 us off with a gate open
-       across it, and a detector 12 word through 1.6 ms off. The ``VDD_SW``
-       off and on simulation on the final netlist, planned.
+       across it, and a detector 12 word through 1.6 ms off. ``make
+       gatesim-swoff`` switches ``VDD_SW`` off twice for 5 us on the final
+       netlist, with a gate open across the first and every PD_SW output
+       unknown, and detectors 9 and 12 holding a word across each (own_1).
    * - R5
      - G = 80,000 and P = 96,000 units, muons at 0 and 90,000, a positron at
        20,000. The gate closes and the event is written before the pile-up
@@ -107,8 +110,9 @@ argument. Model cases are named by their folder under tests/cases, and
      - tests/cases/sw_off_on (switch-on in mid-run, readout after the
        SW-only clear). +test=switching releases detector 1 to 8 events from
        the ``SW_ON`` latch, paced to close while that clear runs (the bench
-       does not check the overlap). The same in the final-netlist switch
-       simulation, planned.
+       does not check the overlap). ``make gatesim-swoff`` takes 461
+       detector 1 to 8 words in the estimated window of that clear and reads
+       banks 9 to 16 back with no unknown word (own_1).
    * - R7
      - A muon shares its timestamp with a detector 3 positron, and another
        muon with a detector 11 positron. With the muon merged between the
@@ -145,9 +149,9 @@ argument. Model cases are named by their folder under tests/cases, and
        each tap has at least 100 TopVia2 cuts, and the IR run is at the slow
        corner.
      - ir check on the first routed database, with the clear window that
-       +test=workload prints as the power window, and the drop of each
-       segment read from its node voltages, planned. The flow runs through
-       placement so far.
+       +test=workload prints as the power window: 0.47% at most, on
+       ``VSS`` (signoff_1). The drop of each segment cannot be read from the
+       check's node files, which hold only cell pins, and is open.
    * - S1
      - A readout or clear requested after the stop, while the run's last
        gate is still open. With no run active and no increment in flight the

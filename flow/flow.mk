@@ -8,13 +8,14 @@ MODE_SDC ?= constraints/$(DESIGN)_%.sdc
 FLOW_OUT ?= build/flow
 THREADS := 4
 ROUTE_THREADS := 8
+ROUTE_ITERATIONS ?= 64
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MASTER := RM_IHPSG13_2P_512x32_c2_bm_bist
 DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
-export DESIGN HIT_BUFFER_DEPTH CLOCK_PERIOD_PS RTL_FILES SDC_FILES FLOW_OUT THREADS ROUTE_THREADS
+export DESIGN HIT_BUFFER_DEPTH CLOCK_PERIOD_PS RTL_FILES SDC_FILES FLOW_OUT THREADS ROUTE_THREADS ROUTE_ITERATIONS
 export PLATFORM_DIR SRAM_DIR SRAM_MASTER DONT_USE
 export FLOW_DIR := flow
 export TMPDIR := /tmp
@@ -48,7 +49,7 @@ $(FLOW_OUT)/placed.inputs: flow/setup.tcl flow/place.tcl $(FLOW_OUT)/global.odb 
 $(FLOW_OUT)/clock.inputs: flow/setup.tcl flow/clock.tcl $(FLOW_OUT)/placed.odb $(SDC_INPUTS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(SETTINGS))
 $(FLOW_OUT)/route.inputs: flow/setup.tcl flow/route.tcl $(FLOW_OUT)/clock.odb $(SDC_INPUTS) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(SETTINGS) $(ROUTE_THREADS))
+	$(call stamp,$(filter-out FORCE,$^),$(SETTINGS) $(ROUTE_THREADS) $(ROUTE_ITERATIONS))
 $(FLOW_OUT)/final.inputs: flow/setup.tcl flow/final.tcl flow/stream.py $(FLOW_OUT)/route.odb $(SDC_INPUTS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(SETTINGS))
 $(FLOW_OUT)/checks.inputs: flow/setup.tcl flow/checks.tcl $(FLOW_OUT)/global.odb $(SDC_INPUTS) FORCE
