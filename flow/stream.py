@@ -42,8 +42,8 @@ output.dbu = layout.dbu
 output.create_cell(design).copy_tree(top)
 
 # CHECKS
-# Every cell that the DEF places must have its layout, apart from the SRAM's empty bit-cell
-# helpers, and no cell may be left without a parent.
+# Every cell that the DEF places must have its layout, apart from the empty bit-cell views of
+# the SRAM, and no cell may be left without a parent.
 empty = [c.name for c in output.each_cell() if c.is_empty() and not c.name.startswith("RM_IHPSG13_2P_BITKIT")]
 orphans = [c.name for c in output.each_cell() if c.name != design and c.parent_cells() == 0]
 if empty or orphans:
