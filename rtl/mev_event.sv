@@ -51,42 +51,45 @@ module mev_event (
     return !gap[23];
   endfunction
 
-  // One restoring step of radix 4 against W, 2W and 3W, returning quotient digit and remainder.
-  function automatic logic [15:0] divide_radix4(input logic [13:0] remainder, input logic [1:0] bits,
-                                                input logic [13:0] width, input logic [15:0] triple_width);
-    logic [16:0] shifted;
-    logic [16:0] minus_single;
-    logic [16:0] minus_double;
-    logic [16:0] minus_triple;
+  // One restoring step of radix 8 against W to 7W, returning quotient digit and remainder. With the
+  // remainder below W, the digit is the largest multiple that the shifted remainder reaches.
+  function automatic logic [16:0] divide_radix8(input logic [13:0] remainder, input logic [2:0] bits,
+                                                input logic [13:0] width, input logic [15:0] triple_width,
+                                                input logic [16:0] quintuple_width,
+                                                input logic [16:0] septuple_width);
+    logic [17:0] shifted;
+    logic [17:0] minus [1:7];
     shifted = {1'b0, remainder, bits};
-    minus_single = shifted - {3'b0, width};
-    minus_double = shifted - {2'b0, width, 1'b0};
-    minus_triple = shifted - {1'b0, triple_width};
-    if (!minus_triple[16]) begin
-      return {2'd3, minus_triple[13:0]};
-    end else if (!minus_double[16]) begin
-      return {2'd2, minus_double[13:0]};
-    end else if (!minus_single[16]) begin
-      return {2'd1, minus_single[13:0]};
+    minus[1] = shifted - {4'b0, width};
+    minus[2] = shifted - {3'b0, width, 1'b0};
+    minus[3] = shifted - {2'b0, triple_width};
+    minus[4] = shifted - {2'b0, width, 2'b0};
+    minus[5] = shifted - {1'b0, quintuple_width};
+    minus[6] = shifted - {1'b0, triple_width, 1'b0};
+    minus[7] = shifted - {1'b0, septuple_width};
+    if (!minus[7][17]) begin
+      return {3'd7, minus[7][13:0]};
+    end else if (!minus[6][17]) begin
+      return {3'd6, minus[6][13:0]};
+    end else if (!minus[5][17]) begin
+      return {3'd5, minus[5][13:0]};
+    end else if (!minus[4][17]) begin
+      return {3'd4, minus[4][13:0]};
+    end else if (!minus[3][17]) begin
+      return {3'd3, minus[3][13:0]};
+    end else if (!minus[2][17]) begin
+      return {3'd2, minus[2][13:0]};
+    end else if (!minus[1][17]) begin
+      return {3'd1, minus[1][13:0]};
     end
-    return {2'd0, shifted[13:0]};
-  endfunction
-
-  function automatic logic [14:0] divide_radix2(input logic [13:0] remainder, input logic bit_in,
-                                                input logic [13:0] width);
-    logic [15:0] shifted;
-    logic [15:0] minus_single;
-    shifted = {1'b0, remainder, bit_in};
-    minus_single = shifted - {2'b0, width};
-    if (!minus_single[15]) begin
-      return {1'b1, minus_single[13:0]};
-    end
-    return {1'b0, shifted[13:0]};
+    return {3'd0, shifted[13:0]};
   endfunction
 
   // SETTINGS
   logic [13:0] bin_width;
   logic [15:0] triple_bin_width;
+  logic [16:0] quintuple_bin_width;
+  logic [16:0] septuple_bin_width;
   logic [22:0] pileup_window;
 
   assign bin_width = (cfg_bin_width == '0) ? 14'd1 : cfg_bin_width;
@@ -94,9 +97,13 @@ module mev_event (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       triple_bin_width <= '0;
+      quintuple_bin_width <= '0;
+      septuple_bin_width <= '0;
       pileup_window <= '0;
     end else begin
       triple_bin_width <= {2'b0, bin_width} + {1'b0, bin_width, 1'b0};
+      quintuple_bin_width <= {3'b0, bin_width} + {1'b0, bin_width, 2'b0};
+      septuple_bin_width <= {bin_width, 3'b0} - {3'b0, bin_width};
       pileup_window <= (cfg_pileup < cfg_gate_length) ? cfg_pileup : cfg_gate_length;
     end
   end
@@ -300,32 +307,29 @@ module mev_event (
   assign out_of_range = difference[23] || (difference[22:9] >= bin_width);
 
   // BIN DIVISION
-  logic [15:0] first_digits;
-  logic [14:0] first_step;
+  logic [16:0] first_step;
   logic [13:0] loop_remainder;
   logic [5:0]  loop_bits;
   logic [5:0]  loop_quotient;
   logic        loop_first;
   logic        loop_second;
-  logic [15:0] loop_digits;
-  logic [14:0] loop_step;
+  logic [16:0] loop_step;
   logic [8:0]  quotient;
   logic [8:0]  bin;
   logic [8:0]  bin_next;
 
-  assign first_digits = divide_radix4(difference[22:9], difference[8:7], bin_width, triple_bin_width);
-  assign first_step = divide_radix2(first_digits[13:0], difference[6], bin_width);
-
-  assign loop_digits = divide_radix4(loop_remainder, loop_bits[5:4], bin_width, triple_bin_width);
-  assign loop_step = divide_radix2(loop_digits[13:0], loop_bits[3], bin_width);
-  assign quotient = {loop_quotient, loop_digits[15:14], loop_step[14]};
+  assign first_step = divide_radix8(difference[22:9], difference[8:6], bin_width, triple_bin_width,
+                                    quintuple_bin_width, septuple_bin_width);
+  assign loop_step = divide_radix8(loop_remainder, loop_bits[5:3], bin_width, triple_bin_width,
+                                   quintuple_bin_width, septuple_bin_width);
+  assign quotient = {loop_quotient, loop_step[16:14]};
   assign bin_next = loop_second ? quotient : bin;
 
   always_ff @(posedge clk) begin
     if (first_positron) begin
       loop_remainder <= first_step[13:0];
       loop_bits <= difference[5:0];
-      loop_quotient <= {3'b0, first_digits[15:14], first_step[14]};
+      loop_quotient <= {3'b0, first_step[16:14]};
     end else begin
       loop_remainder <= loop_step[13:0];
       loop_bits <= {loop_bits[2:0], 3'b0};
