@@ -137,9 +137,10 @@ The difference d is formed as a word enters the event unit's input register,
 against the gate that the word will meet, so the division has three whole
 cycles. Let p be the cycle in which the positron is in the input register.
 The quotient must be complete at edge p + 3 (see the next section). Each
-cycle yields three quotient bits, one radix-4 step against W, 2W and 3W and
-one radix-2 step against W. 3W is registered from the setting, which cannot
-change during a run.
+cycle yields three quotient bits in one radix-8 step against W to 7W: the
+largest multiple that the shifted remainder reaches gives the digit. 3W, 5W
+and 7W are registered from the setting, which cannot change during a run;
+2W, 4W and 6W are shifts.
 
 .. list-table:: Divider stages (cycle p holds the positron word)
    :header-rows: 1
@@ -154,10 +155,13 @@ change during a run.
      - bits 2 to 0, loaded at edge p + 3 together with the increment
        register
 
-A step compares 15 to 17 bits. With a lookahead carry a radix-4 step takes
-about 1.7 ns and a radix-2 step about 1.3 ns at the slow corner (estimate),
-so a stage with clock-to-Q, setup and uncertainty needs about 4 ns of the
-8 ns.
+A step makes seven 18-bit subtractions side by side and selects one of eight
+remainders. The first layout had a radix-4 step followed by a radix-2 step in
+each cycle: two subtractions in series, 45 gates deep, which missed the slow
+corner by 0.55 ns after the clock tree and by about 0.9 ns at global route
+(the loop from the remainder register back to itself). One radix-8 step has
+one subtraction and one selection in series, at the cost of two registers
+(5W and 7W) and four more subtractors.
 
 Accumulator
 -----------
@@ -698,8 +702,9 @@ Regions
        nodes, event unit, readout, MBIST, ring and crossing, SW control, the
        clamps and the SW clock gate at the fence.
    * - PD_SW fence
-     - from 40 um west of the east half's inner SRAM column to the core's
-       east edge, between the south channel and the north strip.
+     - from 60 um west of the east half's inner SRAM column to the core's
+       east edge, between the south channel and the north strip. The 60 um
+       west of the column carry wires only.
        ``u_octet_sw`` only, arranged as the west half.
    * - north strip, PD_AO
      - full width, about 80 um high. The north VDD tap of the east edge and
@@ -717,7 +722,7 @@ SRAM stack
 
 Each half holds eight banks in two columns and four rows. Rows face each
 other in pairs, MX below and R0 above, so that the pins of both rows (all on
-the macro's bottom edge, on Metal2) face a 90 um channel between them. That
+the macro's bottom edge, on Metal2) face a 120 um channel between them. That
 channel holds the four accumulators of those banks, with the read registers
 at the pins. The two pairs stand back to back 10 um apart, the columns
 stand 20 um apart, and the stack sits against the north strip. Offsets are
@@ -732,33 +737,38 @@ rounded up to whole rows of 3.78 um.
      - banks of the octet
    * - 4
      - R0
-     - 850.5 um
+     - 910.98 um
      - 7, 8
    * - 3
      - MX
-     - 540.5 um
+     - 570.78 um
      - 5, 6
    * - 2
      - R0
-     - 310.0 um
+     - 340.2 um
      - 3, 4
    * - 1
      - MX
      - 0
      - 1, 2
 
-The stack is 1,070 um high. The first bank of each row sits in the inner
+The stack is 1,131 um high. The first bank of each row sits in the inner
 column, next to the centre strip. Channel 1 thus holds banks 1 to 4 (9 to
 12) and channel 2 banks 5 to 8 (13 to 16). Each macro has a placement
-keep-out of 10 um at its sides and 5 um above and below, which leaves 80 um
-of rows (21 rows) in a channel. The column and pair gaps lose their rows to
+keep-out of 10 um at its sides and 5 um above and below, which leaves 110 um
+of rows (29 rows) in a channel. The column and pair gaps lose their rows to
 the keep-outs and carry wires only.
 
-The four accumulators of a channel need about 76,000 um² (estimate) in about
-110,000 um², about 69%. If the first placement shows more than 70%, the
-channels grow to 110 um and the stack moves down. The stack and the lower
-band need 1,070 and about 300 um of the about 1,640 um between the south
-channel and the north strip, which leaves room.
+The four accumulators of a channel need about 76,000 um² (estimate). The
+first routed layout had 90 um channels and a 40 um strip west of the fence's
+SRAM columns. Its cells filled 70 to 75% of the channel rows near their west
+mouths and near the column gap, against about 45% elsewhere, and global
+routing overflowed there: the eight banks' read words meet at the octet's
+read register, so 128 bits cross between the two channels of a half, through
+the strip west of the columns, the column gap and TopMetal1 over the banks.
+The channels are therefore 120 um and the strip 60 um. The stack and the
+lower band need 1,131 and about 300 um of the about 1,590 um between the
+south channel and the north strip, which leaves room.
 
 Pins
 ~~~~
@@ -890,7 +900,10 @@ Grid
      - 20 x 30 um
      - over the edge straps
 
-Metal1 rails join TopMetal1 through via stacks wherever they cross. Metal5
+Rows that cross the fence's west edge are split there, 2.4 um apart. The
+cells' NWell reaches 0.24 um past their edges, so the wells of VDD and VDD_SW
+stand 1.92 um apart, above the 1.8 um of PWell that wells of different
+potential need (the kit's NW.b1). Metal1 rails join TopMetal1 through via stacks wherever they cross. Metal5
 and TopMetal1 join at each crossing. The macros' supply pins are upright
 Metal4 stripes 4.42 um wide at a 17.68 um pitch. ``VDD!`` fills the 47 um
 next to the pin edge, ``VDDARRAY!`` the rest above 53.4 um, and ``VSS!`` the

@@ -94,7 +94,7 @@ set fence_y1 [row_edge [expr {$row_count - $north_rows}]]
 set sram [[ord::get_db] findMaster $sram_master]
 set sram_width [expr {[$sram getWidth] / double($dbu)}]
 set sram_height [expr {[$sram getHeight] / double($dbu)}]
-set channel 90.0
+set channel 120.0
 set column_gap 20.0
 set pair_gap 10.0
 set half_width [expr {2 * $sram_width + $column_gap}]
@@ -151,7 +151,7 @@ if {[llength $placed] != 16} {
 # FENCE
 # The exclusive region spans the east half between the south channel and the north strip,
 # and holds u_octet_sw alone.
-set fence_margin 40.0
+set fence_margin 60.0
 set fence_x0 [expr {$core_x0 + [snap [expr {[lindex $columns(sw) 0] - $fence_margin - $core_x0}] 0.48]}]
 set region [odb::dbRegion_create $block PD_SW]
 $region setRegionType EXCLUSIVE
@@ -166,24 +166,6 @@ foreach inst [$block getInsts] {
 puts "fence: [llength [$group getInsts]] cells of u_octet_sw"
 gather_fence_cells
 puts [format "fence: x %.2f to %.2f, y %.2f to %.2f um" $fence_x0 $core_x1 $fence_y0 $fence_y1]
-
-# SW CLOCK GATE
-# The gate sits on the AO side of the fence's west edge, halfway up, as the root of the SW tree.
-set gates {}
-foreach inst [$block getInsts] {
-  if {[string match u_sw_clock_gate* [$inst getName]] && [[$inst getMaster] getName] == "sg13g2_slgcp_1"} {
-    lappend gates $inst
-  }
-}
-if {[llength $gates] != 1} {
-  error "expected one SW clock gate, found [llength $gates]"
-}
-set gate [lindex $gates 0]
-set gate_row [lindex [$block getRows] [expr {($south_rows + $row_count - $north_rows) / 2}]]
-set gate_x [snap [expr {$fence_x0 - 15.0}] 0.48]
-$gate setOrient [$gate_row getOrient]
-$gate setLocation [expr {round($gate_x * $dbu)}] [[$gate_row getBBox] yMin]
-$gate setPlacementStatus FIRM
 
 # PINS
 # The south edge carries the hit and readout ports in the front ends' detector order, spread
@@ -243,8 +225,9 @@ foreach bterm [$block getBTerms] {
 # their rows to this, so they carry wires only.
 cut_rows -halo_width_x 10 -halo_width_y 5
 
-# Rows that cross the fence's west edge are split there, two sites apart, so that every row and
-# its rails lie in one domain.
+# Rows that cross the fence's west edge are split there, so that every row and its rails lie in
+# one domain. The cells' NWell reaches 0.24 um past their edges, and the wells of VDD and VDD_SW
+# need 1.8 um of PWell between them (NW.b1), so the pieces stand five sites (2.4 um) apart.
 set split_x [expr {round($fence_x0 * $dbu)}]
 set split_count 0
 foreach row [$block getRows] {
@@ -259,7 +242,7 @@ foreach row [$block getRows] {
   set orient [$row getOrient]
   odb::dbRow_destroy $row
   odb::dbRow_create $block ${name}_ao $site [$box xMin] [$box yMin] $orient HORIZONTAL \
-    [expr {($split_x - [$box xMin]) / $site_width - 2}] $site_width
+    [expr {($split_x - [$box xMin]) / $site_width - 5}] $site_width
   odb::dbRow_create $block ${name}_sw $site $split_x [$box yMin] $orient HORIZONTAL \
     [expr {([$box xMax] - $split_x) / $site_width}] $site_width
   incr split_count
@@ -273,6 +256,42 @@ foreach row [$block getRows] {
     odb::dbRow_destroy $row
   }
 }
+
+# SW CLOCK GATE
+# The gate sits on the AO side of the fence's west edge, halfway up, as the root of the SW tree.
+# It is placed once the rows are cut, on the row piece nearest the fence's middle that reaches
+# under it, so that no row is kept whole across the SRAMs for its sake.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match u_sw_clock_gate* [$inst getName]] && [[$inst getMaster] getName] == "sg13g2_slgcp_1"} {
+    lappend gates $inst
+  }
+}
+if {[llength $gates] != 1} {
+  error "expected one SW clock gate, found [llength $gates]"
+}
+set gate [lindex $gates 0]
+set gate_x [expr {round([snap [expr {$fence_x0 - 15.0}] 0.48] * $dbu)}]
+set gate_width [[$gate getMaster] getWidth]
+set middle [expr {round(($fence_y0 + $fence_y1) / 2.0 * $dbu)}]
+set gate_row ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] > $gate_x || [$box xMax] < $gate_x + $gate_width} {
+    continue
+  }
+  if {$gate_row == "" || abs([$box yMin] - $middle) < abs([[$gate_row getBBox] yMin] - $middle)} {
+    set gate_row $row
+  }
+}
+if {$gate_row == ""} {
+  error "no row reaches the SW clock gate's place"
+}
+$gate setOrient [$gate_row getOrient]
+$gate setLocation $gate_x [[$gate_row getBBox] yMin]
+$gate setPlacementStatus FIRM
+puts [format "SW clock gate on %s at (%.2f, %.2f) um" [$gate_row getName] [expr {$gate_x / double($dbu)}] \
+  [expr {[[$gate_row getBBox] yMin] / double($dbu)}]]
 
 # SUPPLIES
 set vdd_sw [odb::dbNet_create $block VDD_SW]
