@@ -150,11 +150,12 @@ proc buffer_line {name input points step {master sg13g2_buf_16}} {
 
 # A delay in front of every load of net, placed at (x, y): delay cells of about 0.6 ns at the slow
 # corner, then buffers of about 0.1 ns, then a buffer that drives the old loads.
-proc add_delay {name net delay x y} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
+proc add_delay {name net delay x y {loads {}}} {
+  if {[llength $loads] == 0} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
     }
   }
   set cells [lrepeat [expr {int($delay / 0.6)}] sg13g2_dlygate4sd3_1]
@@ -233,6 +234,21 @@ move_loads $sw_tree_net $sw_line
 odb::dbNet_destroy $sw_tree_net
 set sw_line_start [$block findNet clk_sw_0]
 set sw_tree_net $sw_line
+
+# RING CLOCK TRUNK
+# ring_clk enters on the west edge, and the root of its tree lies at the centre of the ring's
+# registers, far from the port: the port's wire reached 0.64 ns of slew at the placement estimate.
+# A line of buffers from the port carries the clock to the root.
+set ring_port_net [$block findNet ring_clk]
+set ring_port_y [expr {double([[[lindex [$ring_port_net getBTerms] 0] getBBox] yMin]) / $dbu}]
+set ring_start_x [expr {double([$core xMin]) / $dbu + 4}]
+set ring_tree_net [new_net clk_ring_trunk]
+move_loads $ring_port_net $ring_tree_net
+set ring_root [load_location $ring_tree_net]
+set ring_line [buffer_line clk_ring $ring_port_net [list [list $ring_start_x $ring_port_y] \
+  [list [lindex $ring_root 0] $ring_port_y] $ring_root] $step]
+move_loads $ring_tree_net $ring_line
+odb::dbNet_destroy $ring_tree_net
 
 # SYNCHRONIZER BRANCH
 set sum_x 0.0
@@ -413,6 +429,92 @@ foreach pass {1 2} {
   estimate_parasitics -placement
   report_latencies balance$pass
 }
+
+# USEFUL SKEW
+# The H-tree spreads the register arrivals by about 0.4 ns at the slow corner, and the worst setup
+# paths (the event unit's bin division loop) end on registers clocked up to 0.42 ns before their
+# launch registers. A register that ends a path with less than 0.2 ns of setup slack is clocked
+# later, by a delay line between its leaf buffer and its clock pin, as far as the paths that it
+# launches (setup, all corners) and the paths that it ends (hold, all corners) allow, each with
+# 0.2 ns and 0.1 ns to spare, and at most by 0.6 ns. Registers on one leaf that want about the
+# same delay (in steps of 0.1 ns) share a line.
+proc useful_skew {pass} {
+  set block [ord::get_db_block]
+  # The path ends are read out first: a later slack query frees them.
+  set ends {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.2] {
+    set clock_pin [get_property $end endpoint_clock_pin]
+    if {$clock_pin ne "" && [get_name [get_property $end endpoint_clock]] eq "core_clk"} {
+      lappend ends [list [get_property $end endpoint] $clock_pin [get_property $end slack]]
+    }
+  }
+  set wanted [dict create]
+  foreach end $ends {
+    lassign $end pin clock_pin end_slack
+    set cell [get_cells -of_objects $pin]
+    set inst_name [get_full_name $cell]
+    set inst [sta::sta_to_db_inst $cell]
+    if {[dict exists $wanted $inst_name] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set launched 1e9
+    set hold 1e9
+    foreach cell_pin [get_pins -of_objects $cell] {
+      set direction [get_property $cell_pin direction]
+      if {$direction eq "output"} {
+        set slack [get_property $cell_pin slack_max]
+        if {$slack ne "INF" && $slack < $launched} {
+          set launched $slack
+        }
+      } elseif {$direction eq "input" && [get_full_name $cell_pin] ne [get_full_name $clock_pin]} {
+        set slack [get_property $cell_pin slack_min]
+        if {$slack ne "INF" && $slack < $hold} {
+          set hold $slack
+        }
+      }
+    }
+    set delay [expr {min(0.2 - $end_slack, $launched - 0.2, $hold - 0.1, 0.6)}]
+    set step [expr {int($delay / 0.1)}]
+    if {$step < 1} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    dict set wanted $inst_name [list $iterm $step]
+  }
+  set lines [dict create]
+  dict for {name entry} $wanted {
+    lassign $entry iterm step
+    dict lappend lines [list [[$iterm getNet] getName] $step] $iterm
+  }
+  set count 0
+  set cells 0
+  dict for {key pins} $lines {
+    lassign $key net_name step
+    set net [$block findNet $net_name]
+    set x 0.0
+    set y 0.0
+    foreach iterm $pins {
+      lassign [$iterm getAvgXY] found px py
+      set x [expr {$x + $px / [llength $pins]}]
+      set y [expr {$y + $py / [llength $pins]}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    incr cells [add_delay clk_skew${pass}_$count $net [expr {0.1 * $step}] [expr {$x / $dbu}] [expr {$y / $dbu}] $pins]
+    incr count
+  }
+  puts "useful skew: pass $pass, [dict size $wanted] registers clocked later by $count delay lines of $cells cells"
+}
+# A register's own launched paths bound its delay, so later passes move on as the registers that
+# it launches to are delayed in turn.
+foreach pass {1 2 3 4} {
+  useful_skew $pass
+  estimate_parasitics -placement
+}
+gather_fence_cells
+connect_supplies
+legalize_by_domain
+estimate_parasitics -placement
+report_worst_slack -max
 
 # TIMING AFTER THE TREE
 # Setup is repaired under the functional constraints, without new buffers: with them, repair

@@ -1,6 +1,6 @@
 set ::flow_corners {slow fast}
 source $::env(FLOW_DIR)/setup.tcl
-load_stage route
+load_stage eco
 set block [ord::get_db_block]
 set final_dir $out_dir/final
 file mkdir $final_dir

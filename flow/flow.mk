@@ -50,7 +50,9 @@ $(FLOW_OUT)/clock.inputs: flow/setup.tcl flow/clock.tcl $(FLOW_OUT)/placed.odb $
 	$(call stamp,$(filter-out FORCE,$^),$(SETTINGS))
 $(FLOW_OUT)/route.inputs: flow/setup.tcl flow/route.tcl $(FLOW_OUT)/clock.odb $(SDC_INPUTS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(SETTINGS) $(ROUTE_THREADS) $(ROUTE_ITERATIONS))
-$(FLOW_OUT)/final.inputs: flow/setup.tcl flow/final.tcl flow/stream.py $(FLOW_OUT)/route.odb $(SDC_INPUTS) FORCE
+$(FLOW_OUT)/eco.inputs: flow/setup.tcl flow/eco.tcl $(FLOW_OUT)/route.odb $(SDC_INPUTS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(SETTINGS) $(ROUTE_THREADS) $(ROUTE_ITERATIONS))
+$(FLOW_OUT)/final.inputs: flow/setup.tcl flow/final.tcl flow/stream.py $(FLOW_OUT)/eco.odb $(SDC_INPUTS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(SETTINGS))
 $(FLOW_OUT)/checks.inputs: flow/setup.tcl flow/checks.tcl $(FLOW_OUT)/global.odb $(SDC_INPUTS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(SETTINGS) $(MODES) $(MODE_SDC))
@@ -120,7 +122,8 @@ place: $(FLOW_OUT)/placed.odb
 image: $(FLOW_OUT)/final.png
 clock: $(FLOW_OUT)/clock.odb
 route: $(FLOW_OUT)/route.odb
+eco: $(FLOW_OUT)/eco.odb
 final: $(FLOW_OUT)/final/$(DESIGN).gds
 flow-ci: $(FLOW_OUT)/checks.ok
 
-.PHONY: synth floorplan pdn global place image clock route final flow-ci flow-ci-negative
+.PHONY: synth floorplan pdn global place image clock route eco final flow-ci flow-ci-negative

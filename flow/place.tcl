@@ -29,9 +29,12 @@ foreach inst [$block getInsts] {
   if {![string match rebuffer* [$inst getName]]} {
     continue
   }
+  # A run starts at a rebuffer cell unless it is the only load of a rebuffer cell before it. A
+  # run that starts behind a rebuffer cell with two loads is a run of its own.
   set head 1
   foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match rebuffer* [$driver getName]] && [single_load $driver] == $inst} {
       set head 0
     }
   }

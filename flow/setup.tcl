@@ -25,6 +25,11 @@ proc setup_timing {} {
     read_sdc $sdc
   }
   source $::env(PLATFORM_DIR)/setRC.tcl
+  # The platform's estimates take 2 ohm a via cut; the technology LEF and sign-off's extraction
+  # take 20 ohm on Via1 to Via4, 4 on TopVia1 and 2.2 on TopVia2 (values in kohm here).
+  foreach {via kohm} {Via1 20e-3 Via2 20e-3 Via3 20e-3 Via4 20e-3 TopVia1 4e-3 TopVia2 2.2e-3} {
+    set_layer_rc -via $via -resistance $kohm
+  }
   set_dont_use $::env(DONT_USE)
 }
 
@@ -213,4 +218,47 @@ proc legalize_by_domain {} {
   foreach inst $members {
     $group addInst $inst
   }
+}
+
+# FILL
+# Plain fill cells, no decap, go in before detailed routing. Those in the fence's rows join PD_SW
+# and take VDD_SW.
+proc place_fill {} {
+  set block [ord::get_db_block]
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  set fence [lindex [[$block findRegion PD_SW] getBoundaries] 0]
+  set group [$block findGroup PD_SW]
+  set switched 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER" || [$inst getGroup] != "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
+      $group addInst $inst
+      incr switched
+    }
+  }
+  puts "fill: $switched fill cells in the fence joined PD_SW"
+  connect_supplies
+}
+
+
+# DETAILED ROUTING
+# The router runs at most ROUTE_ITERATIONS rounds. Diodes then go in only where the routed wires
+# break the antenna rule, and those nets are routed again.
+proc route_with_antennas {report} {
+  set_thread_count $::env(ROUTE_THREADS)
+  detailed_route -output_drc $report -droute_end_iter $::env(ROUTE_ITERATIONS) -save_guide_updates -verbose 1
+  if {[check_antennas] > 0} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    gather_fence_cells
+    connect_supplies
+    legalize_by_domain
+    place_fill
+    detailed_route -output_drc $report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+    check_antennas
+  }
+  set_thread_count $::env(THREADS)
 }
