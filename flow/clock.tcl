@@ -41,10 +41,13 @@ foreach iterm $sync_pins {
 
 # REGISTER TREES
 # Buffers that land on an SRAM would be legalized up to 250 um away, so the builder avoids the
-# macros. Dummy loads are not used, since each would be a cell whose output drives nothing.
+# macros. Dummy loads are not used, since each would be a cell whose output drives nothing. The
+# upper tree nets get no wider rule: with it, global routing took them around the SRAM stack, and
+# the SW tree's arrivals spread by 1.1 ns (setup -1.42 ns and hold -0.45 ns at global route, against
+# -0.94 and -0.09 ns without it).
 clock_tree_synthesis -clk_nets {core_clk sw_clk ring_clk} -sink_clustering_enable -sink_clustering_size 8 \
   -sink_clustering_max_diameter 100 -distance_between_buffers 200 -obstruction_aware -dont_use_dummy_load \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 -apply_ndr none
 
 # TREE BUFFERS
 # The builder's H-tree puts many branch points on the SRAMs, and legalization then moved them up

@@ -194,7 +194,7 @@ foreach inst [$block getInsts] {
 puts "eco: [expr {$cells_after - [dict size $cells_before]}] cells more, $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
 place_fill
-route_with_antennas $out_dir/eco_drc.rpt
+route_with_antennas $out_dir/eco_drc.rpt $out_dir/eco_detailed.odb
 connect_supplies
 
 extract_routed after

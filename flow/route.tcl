@@ -37,7 +37,8 @@ write_db $out_dir/route_global.odb
 
 # DETAILED ROUTE
 # ROUTE_ITERATIONS bounds the router's rounds; each round took 7 to 12 minutes on eight threads
-# on the first placement. Antennas are then repaired (route_with_antennas in setup.tcl).
-route_with_antennas $out_dir/route_drc.rpt
+# on the first placement. The database is saved before antennas are repaired (route_with_antennas
+# in setup.tcl).
+route_with_antennas $out_dir/route_drc.rpt $out_dir/route_detailed.odb
 
 write_db $out_dir/route.odb

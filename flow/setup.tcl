@@ -66,6 +66,15 @@ proc gather_fence_cells {} {
       if {[$inst getSourceType] == "NETLIST" || [$inst getGroup] != "NULL"} {
         continue
       }
+      # A cell without outputs (an antenna diode) belongs to the domain that it lies in.
+      if {[llength [lsearch -all -inline [lmap iterm [$inst getITerms] {$iterm isOutputSignal}] 1]] == 0} {
+        lassign [$inst getLocation] x y
+        if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
+          $group addInst $inst
+          incr joined
+        }
+        continue
+      }
       set inputs 0
       set inputs_switched 1
       set loads 0
@@ -131,7 +140,7 @@ proc connect_supplies {} {
 # The detailed placer's own fence legalization packed PD_SW's cells from the fence's corners
 # (an average move of 107 um, wire length up 143%). Each domain is therefore legalized on its own
 # rows instead, with the other domain's cells held and the fence lifted meanwhile.
-proc legalize_by_domain {} {
+proc legalize_by_domain {{displacement {}}} {
   set block [ord::get_db_block]
   set region [$block findRegion PD_SW]
   set fence [lindex [$region getBoundaries] 0]
@@ -198,7 +207,7 @@ proc legalize_by_domain {} {
         lappend held $inst
       }
     }
-    detailed_placement
+    detailed_placement {*}$displacement
     foreach inst $held {
       $inst setPlacementStatus PLACED
     }
@@ -247,15 +256,26 @@ proc place_fill {} {
 # DETAILED ROUTING
 # The router runs at most ROUTE_ITERATIONS rounds. Diodes then go in only where the routed wires
 # break the antenna rule, and those nets are routed again.
-proc route_with_antennas {report} {
+proc route_with_antennas {report database} {
   set_thread_count $::env(ROUTE_THREADS)
   detailed_route -output_drc $report -droute_end_iter $::env(ROUTE_ITERATIONS) -save_guide_updates -verbose 1
+  write_db $database
   if {[check_antennas] > 0} {
     remove_fillers
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
     gather_fence_cells
     connect_supplies
-    legalize_by_domain
+    # Diodes go beside the pins that they guard, some of them in an SRAM's keep-out, so they may
+    # move up to 300 um to a free site of their domain. A diode that finds none stops the stage.
+    if {[catch {legalize_by_domain {-max_displacement {300 300}}} message]} {
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+          set group [expr {[$inst getGroup] == "NULL" ? "AO" : "PD_SW"}]
+          puts "antenna: [$inst getName] at [$inst getLocation] in $group"
+        }
+      }
+      error $message
+    }
     place_fill
     detailed_route -output_drc $report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
     check_antennas
