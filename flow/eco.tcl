@@ -11,9 +11,9 @@ setup_timing
 # Here the routed wires are extracted as sign-off extracts them (the kit's OpenRCX rules, one
 # process corner for both delay corners), repair works against that, and only the nets whose
 # pins changed are routed again.
+define_process_corner -ext_model_index 0 X
 proc extract_routed {name} {
   global out_dir
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
   write_spef $out_dir/eco_$name.spef
   foreach corner {slow fast} {
