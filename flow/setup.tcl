@@ -136,11 +136,11 @@ proc connect_supplies {} {
   puts "supply: $moved power pins of [llength [[$block findGroup PD_SW] getInsts]] PD_SW cells on VDD_SW"
 }
 
-# DETAILED PLACEMENT BY DOMAIN
-# The detailed placer's own fence legalization packed PD_SW's cells from the fence's corners
-# (an average move of 107 um, wire length up 143%). Each domain is therefore legalized on its own
-# rows instead, with the other domain's cells held and the fence lifted meanwhile.
-proc legalize_by_domain {{displacement {}}} {
+# FENCE
+# Lifting the fence takes its members out of the group and removes the region, so that a command
+# that legalizes new cells on its own (repair_antennas) can place them inside it. restore_fence
+# puts both back.
+proc lift_fence {} {
   set block [ord::get_db_block]
   set region [$block findRegion PD_SW]
   set fence [lindex [$region getBoundaries] 0]
@@ -149,10 +149,35 @@ proc legalize_by_domain {{displacement {}}} {
   set members [$group getInsts]
   foreach inst $members {
     $group removeInst $inst
-    set switched([$inst getName]) 1
   }
   odb::dbGroup_destroy $group
   odb::dbRegion_destroy $region
+  return [list $fence_box $members]
+}
+
+proc restore_fence {saved} {
+  lassign $saved fence_box members
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block PD_SW]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}$fence_box
+  set group [odb::dbGroup_create $region PD_SW]
+  foreach inst $members {
+    $group addInst $inst
+  }
+}
+
+# DETAILED PLACEMENT BY DOMAIN
+# The detailed placer's own fence legalization packed PD_SW's cells from the fence's corners
+# (an average move of 107 um, wire length up 143%). Each domain is therefore legalized on its own
+# rows instead, with the other domain's cells held and the fence lifted meanwhile.
+proc legalize_by_domain {} {
+  set block [ord::get_db_block]
+  set saved [lift_fence]
+  lassign $saved fence_box members
+  foreach inst $members {
+    set switched([$inst getName]) 1
+  }
 
   set rows(sw) {}
   set rows(ao) {}
@@ -207,7 +232,7 @@ proc legalize_by_domain {{displacement {}}} {
         lappend held $inst
       }
     }
-    detailed_placement {*}$displacement
+    detailed_placement
     foreach inst $held {
       $inst setPlacementStatus PLACED
     }
@@ -220,13 +245,7 @@ proc legalize_by_domain {{displacement {}}} {
     lassign $row name site x y orient count spacing
     odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $count $spacing
   }
-  set region [odb::dbRegion_create $block PD_SW]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region {*}$fence_box
-  set group [odb::dbGroup_create $region PD_SW]
-  foreach inst $members {
-    $group addInst $inst
-  }
+  restore_fence $saved
 }
 
 # FILL
@@ -252,33 +271,32 @@ proc place_fill {} {
   connect_supplies
 }
 
-
 # DETAILED ROUTING
-# The router runs at most ROUTE_ITERATIONS rounds. Diodes then go in only where the routed wires
-# break the antenna rule, and those nets are routed again.
+# The router runs at most ROUTE_ITERATIONS rounds, and the database is saved. Diodes then go in
+# only where the routed wires break the antenna rule, and those nets are routed again.
 proc route_with_antennas {report database} {
   set_thread_count $::env(ROUTE_THREADS)
   detailed_route -output_drc $report -droute_end_iter $::env(ROUTE_ITERATIONS) -save_guide_updates -verbose 1
   write_db $database
-  if {[check_antennas] > 0} {
-    remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-    gather_fence_cells
-    connect_supplies
-    # Diodes go beside the pins that they guard, some of them in an SRAM's keep-out, so they may
-    # move up to 300 um to a free site of their domain. A diode that finds none stops the stage.
-    if {[catch {legalize_by_domain {-max_displacement {300 300}}} message]} {
-      foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
-          set group [expr {[$inst getGroup] == "NULL" ? "AO" : "PD_SW"}]
-          puts "antenna: [$inst getName] at [$inst getLocation] in $group"
-        }
-      }
-      error $message
-    }
-    place_fill
-    detailed_route -output_drc $report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-    check_antennas
-  }
+  repair_and_route_antennas $report
   set_thread_count $::env(THREADS)
+}
+
+# repair_antennas legalizes its diodes itself, and the exclusive fence kept the diodes of PD_SW
+# nets out of the fence's rows: ten found no site within 100 rows, and the stage stopped. The
+# fence is lifted meanwhile, and each diode then joins the domain that it lies in.
+proc repair_and_route_antennas {report} {
+  if {[check_antennas] == 0} {
+    return
+  }
+  remove_fillers
+  set saved [lift_fence]
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  restore_fence $saved
+  gather_fence_cells
+  connect_supplies
+  legalize_by_domain
+  place_fill
+  detailed_route -output_drc $report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  check_antennas
 }
