@@ -9,8 +9,8 @@ setup_timing
 # Placement estimates miss the routed wires: the first routed database broke the slew and load
 # limits on nets whose wires were far longer than estimated, and missed setup at the slow corner.
 # Here the routed wires are extracted as sign-off extracts them (the kit's OpenRCX rules, one
-# process corner for both delay corners), repair works against that, and only the nets whose
-# pins changed are routed again.
+# process corner for both delay corners), repair works against that, and the block is routed
+# again.
 define_process_corner -ext_model_index 0 X
 proc extract_routed {name} {
   global out_dir
@@ -145,7 +145,6 @@ proc repair_clock_slew {} {
 # Electrical repair first, then setup without new buffers (as after the tree), then hold with the
 # scan enable and test mode free.
 remove_fillers
-global_route -start_incremental
 repair_clock_slew
 repair_electrical
 repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,clone,split"
@@ -173,17 +172,15 @@ foreach inst $locked {
 check_placement -verbose
 
 # REROUTING
+# The router cannot start from its own wires (route_detailed in setup.tcl), so every signal wire
+# goes, and the whole block is routed again from a new global route, with the stage's layers and
+# adjustments. The nets whose pins changed are counted for the report.
 set pins_after [net_pins]
-set rerouted 0
+set changed 0
 dict for {name entry} $pins_after {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] == $entry} {
-    continue
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] != $entry} {
+    incr changed
   }
-  set net [$block findNet $name]
-  if {[$net getWire] != "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
 }
 set cells_after 0
 foreach inst [$block getInsts] {
@@ -191,10 +188,20 @@ foreach inst [$block getInsts] {
     incr cells_after
   }
 }
-puts "eco: [expr {$cells_after - [dict size $cells_before]}] cells more, $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
+puts "eco: [expr {$cells_after - [dict size $cells_before]}] cells more, $changed nets with changed pins"
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.0
+global_route -congestion_iterations 30 -congestion_report_file $out_dir/eco_congestion.rpt
+repair_antennas_global
 place_fill
-route_with_antennas $out_dir/eco_drc.rpt $out_dir/eco_detailed.odb
+route_detailed $out_dir/eco_drc.rpt
 connect_supplies
 
 extract_routed after

@@ -29,16 +29,17 @@ report_worst_slack -min >> $report
 report_tns >> $report
 puts [exec cat $report]
 
-# FILL
-# Plain fill cells, no decap, go in before detailed routing (place_fill in setup.tcl).
+# ANTENNAS AND FILL
+# Diodes go in where the global routes break the antenna rule (repair_antennas_global in
+# setup.tcl), then plain fill cells, no decap, before detailed routing (place_fill).
+repair_antennas_global
 place_fill
 
 write_db $out_dir/route_global.odb
 
 # DETAILED ROUTE
-# ROUTE_ITERATIONS bounds the router's rounds; each round took 7 to 12 minutes on eight threads
-# on the first placement. The database is saved before antennas are repaired (route_with_antennas
-# in setup.tcl).
-route_with_antennas $out_dir/route_drc.rpt $out_dir/route_detailed.odb
+# ROUTE_ITERATIONS bounds the router's rounds (route_detailed in setup.tcl); on the second layout
+# the router reached no marker after 19 rounds, in 12 minutes on eight threads.
+route_detailed $out_dir/route_drc.rpt
 
 write_db $out_dir/route.odb

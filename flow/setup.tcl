@@ -271,32 +271,28 @@ proc place_fill {} {
   connect_supplies
 }
 
-# DETAILED ROUTING
-# The router runs at most ROUTE_ITERATIONS rounds, and the database is saved. Diodes then go in
-# only where the routed wires break the antenna rule, and those nets are routed again.
-proc route_with_antennas {report database} {
-  set_thread_count $::env(ROUTE_THREADS)
-  detailed_route -output_drc $report -droute_end_iter $::env(ROUTE_ITERATIONS) -save_guide_updates -verbose 1
-  write_db $database
-  repair_and_route_antennas $report
-  set_thread_count $::env(THREADS)
-}
-
+# ANTENNAS AND DETAILED ROUTING
+# The router runs once, on a database without signal wires: read back from the database, its own
+# wires stop it (DRT-1010, a non-orthogonal wire), and a second router run in a new session on
+# the first routing ended at 143,000 markers. Diodes therefore go in at global route, where the
+# global routes break the antenna rule, and the routed wires are only checked.
 # repair_antennas legalizes its diodes itself, and the exclusive fence kept the diodes of PD_SW
-# nets out of the fence's rows: ten found no site within 100 rows, and the stage stopped. The
+# nets out of the fence's rows (ten found no site within 100 rows, and the stage stopped). The
 # fence is lifted meanwhile, and each diode then joins the domain that it lies in.
-proc repair_and_route_antennas {report} {
-  if {[check_antennas] == 0} {
-    return
-  }
+proc repair_antennas_global {} {
   remove_fillers
   set saved [lift_fence]
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
   restore_fence $saved
   gather_fence_cells
   connect_supplies
   legalize_by_domain
-  place_fill
-  detailed_route -output_drc $report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-  check_antennas
+}
+
+# The router runs at most ROUTE_ITERATIONS rounds.
+proc route_detailed {report} {
+  set_thread_count $::env(ROUTE_THREADS)
+  detailed_route -output_drc $report -droute_end_iter $::env(ROUTE_ITERATIONS) -save_guide_updates -verbose 1
+  set_thread_count $::env(THREADS)
+  puts "antenna: [check_antennas] nets over the ratio after routing"
 }
