@@ -5,6 +5,13 @@ set block [ord::get_db_block]
 set final_dir $out_dir/final
 file mkdir $final_dir
 
+# FILL
+# The fill is placed anew, so that the final database holds the committed fill list whatever the
+# routing and ECO stages placed, and no fill overlaps a cell. Fill cells have no pins and only
+# the rails' shapes, so the routed wires do not change.
+remove_fillers
+place_fill
+
 # SUPPLY COUNT
 # Every cell inside the fence is on VDD_SW and every other cell on VDD, fill included.
 set fence [lindex [[$block findRegion PD_SW] getBoundaries] 0]

@@ -250,10 +250,12 @@ proc legalize_by_domain {} {
 
 # FILL
 # Plain fill cells, no decap, go in before detailed routing. Those in the fence's rows join PD_SW
-# and take VDD_SW.
+# and take VDD_SW. With sg13g2_fill_8 and fill_4 in the list, the fill overlapped 13,496 placed
+# cells on the second layout (sign-off's placement check); fill_2 and fill_1 overlapped none on
+# the first.
 proc place_fill {} {
   set block [ord::get_db_block]
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   set fence [lindex [[$block findRegion PD_SW] getBoundaries] 0]
   set group [$block findGroup PD_SW]
   set switched 0
