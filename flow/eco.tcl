@@ -12,12 +12,18 @@ setup_timing
 # process corner for both delay corners), repair works against that, and the block is routed
 # again.
 define_process_corner -ext_model_index 0 X
+# Sign-off takes the rules' capacitance times 1.12 at the slow corner and 0.88 at the fast one
+# (the rules are nominal only), so each corner gets an extraction of its own, scaled alike.
+# Extraction drops the wires' patches, so the stage's database is written before the last one.
 proc extract_routed {name} {
   global out_dir
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-  write_spef $out_dir/eco_$name.spef
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+    adjust_rc -cc_factor $factor -gndc_factor $factor
+    write_spef $out_dir/eco_${name}_$corner.spef
+  }
   foreach corner {slow fast} {
-    read_spef -corner $corner $out_dir/eco_$name.spef
+    read_spef -corner $corner $out_dir/eco_${name}_$corner.spef
   }
 }
 
@@ -142,11 +148,15 @@ proc repair_clock_slew {} {
 }
 
 # REPAIR
-# Electrical repair first, then setup without new buffers (as after the tree), then hold with the
-# scan enable and test mode free.
+# Electrical repair first, then setup: one round with new buffers, whose runs of four or more
+# are removed, and one without (as at placement), then hold with the scan enable and test mode
+# free. On the second layout, the setup paths left after a round without buffers ran on routed
+# wires that cross between channels.
 remove_fillers
 repair_clock_slew
 repair_electrical
+repair_timing -setup -setup_margin 0.05
+remove_rebuffer_chains
 repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,clone,split"
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.05
@@ -204,7 +214,6 @@ place_fill
 route_detailed $out_dir/eco_drc.rpt
 connect_supplies
 
+write_db $out_dir/eco.odb
 extract_routed after
 report_eco after
-
-write_db $out_dir/eco.odb

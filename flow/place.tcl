@@ -11,51 +11,11 @@ legalize_by_domain
 
 # TIMING REPAIR
 # repair_timing can string dozens of rebuffer cells in series on one path and then give up on it
-# (120 to 520 such cells on this design). Runs of four or more are removed, and a second pass
-# repairs without buffering. Shorter runs are kept, as they drive long wires.
-proc single_load {inst} {
-  set loads {}
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [$iterm getInst]
-    }
-  }
-  return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
-}
+# (120 to 520 such cells on this design). Runs of four or more are removed (remove_rebuffer_chains
+# in setup.tcl), and a second pass repairs without buffering.
 estimate_parasitics -placement
 repair_timing -setup
-set chained {}
-foreach inst [$block getInsts] {
-  if {![string match rebuffer* [$inst getName]]} {
-    continue
-  }
-  # A run starts at a rebuffer cell unless it is the only load of a rebuffer cell before it. A
-  # run that starts behind a rebuffer cell with two loads is a run of its own.
-  set head 1
-  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-    set driver [$iterm getInst]
-    if {[$iterm isOutputSignal] && [string match rebuffer* [$driver getName]] && [single_load $driver] == $inst} {
-      set head 0
-    }
-  }
-  if {!$head} {
-    continue
-  }
-  set run [list [$inst getName]]
-  set next [single_load $inst]
-  while {$next != "" && [string match rebuffer* [$next getName]]} {
-    lappend run [$next getName]
-    set next [single_load $next]
-  }
-  if {[llength $run] >= 4} {
-    lappend chained {*}$run
-  }
-}
-puts "repair: [llength $chained] chained rebuffer cells removed"
-# remove_buffers with no names would strip every buffer in the block.
-if {[llength $chained] > 0} {
-  remove_buffers {*}$chained
-}
+remove_rebuffer_chains
 estimate_parasitics -placement
 repair_timing -setup -sequence "unbuffer,sizeup,swap,clone,split"
 repair_electrical

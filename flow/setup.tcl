@@ -136,6 +136,55 @@ proc connect_supplies {} {
   puts "supply: $moved power pins of [llength [[$block findGroup PD_SW] getInsts]] PD_SW cells on VDD_SW"
 }
 
+# REBUFFER CHAINS
+# Runs of four or more rebuffer cells in series are removed; shorter runs are kept, as they drive
+# long wires.
+proc single_load {inst} {
+  set loads {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
+}
+
+proc remove_rebuffer_chains {} {
+  set block [ord::get_db_block]
+  set chained {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    # A run starts at a rebuffer cell unless it is the only load of a rebuffer cell before it. A
+    # run that starts behind a rebuffer cell with two loads is a run of its own.
+    set head 1
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match rebuffer* [$driver getName]] && [single_load $driver] == $inst} {
+        set head 0
+      }
+    }
+    if {!$head} {
+      continue
+    }
+    set run [list [$inst getName]]
+    set next [single_load $inst]
+    while {$next != "" && [string match rebuffer* [$next getName]]} {
+      lappend run [$next getName]
+      set next [single_load $next]
+    }
+    if {[llength $run] >= 4} {
+      lappend chained {*}$run
+    }
+  }
+  puts "repair: [llength $chained] chained rebuffer cells removed"
+  # remove_buffers with no names would strip every buffer in the block.
+  if {[llength $chained] > 0} {
+    remove_buffers {*}$chained
+  }
+}
+
 # FENCE
 # Lifting the fence takes its members out of the group and removes the region, so that a command
 # that legalizes new cells on its own (repair_antennas) can place them inside it. restore_fence
