@@ -882,36 +882,34 @@ Grid
    * - Metal5
      - horizontal
      - VDD and VSS outside the fence, VDD_SW and VSS inside
-     - 10 um
-     - alternating, one pair every 52 um, aligned to the stack
+     - 5.6 um
+     - two straps of each net every 16 rows (60.48 um), each over a rail of
+       its own net, about 18% of Metal5 for each net
    * - TopMetal1
      - vertical
      - as Metal5
      - 10 um
      - alternating, one pair every 100 um
-   * - TopMetal1
-     - vertical
-     - edge straps
-     - 20 um
-     - one per net at the west and east edges
    * - TopMetal2
-     - 
+     - horizontal
      - taps only
-     - 20 x 30 um
-     - over the edge straps
+     - 30 x 230 um
+     - at the west and east die edges, each over two TopMetal1 straps of its
+       net
 
 Rows that cross the fence's west edge are split there, 2.4 um apart. The
 cells' NWell reaches 0.24 um past their edges, so the wells of VDD and VDD_SW
 stand 1.92 um apart, above the 1.8 um of PWell that wells of different
-potential need (the kit's NW.b1). Metal1 rails join TopMetal1 through via stacks wherever they cross. Metal5
-and TopMetal1 join at each crossing. The macros' supply pins are upright
-Metal4 stripes 4.42 um wide at a 17.68 um pitch. ``VDD!`` fills the 47 um
-next to the pin edge, ``VDDARRAY!`` the rest above 53.4 um, and ``VSS!`` the
-whole height. The Metal5 pattern is offset from the macros' positions so
-that each ``VDD!`` band carries one whole strap of its supply and each
-``VDDARRAY!`` band at least two. Such an offset exists for the stack above,
-and the grid script finds it from the placed macros. Via4 arrays join the
-straps to the stripes at each crossing. In the east half the TopMetal1 and
+potential need (the kit's NW.b1).
+
+Metal1 rails join TopMetal1 through via stacks wherever they cross, and a
+rail under a Metal5 strap of its own net joins that strap. Metal5 and
+TopMetal1 join at each crossing. The macros' supply pins are upright Metal4
+stripes 4.42 um wide at a 17.68 um pitch. ``VDD!`` fills the 47 um next to
+the pin edge, ``VDDARRAY!`` the rest above 53.4 um, and ``VSS!`` the whole
+height. Via4 arrays join the Metal5 straps that cross a bank to its stripes
+of the same net. The VSS rail on the fence's south edge belongs to both
+grids; only the core grid's via stacks stand on it. In the east half the TopMetal1 and
 Metal5 straps change from VDD_SW inside the fence to VDD in the south
 channel and the north strip, with a gap at the fence edge.
 
@@ -924,14 +922,14 @@ channel and the north strip, with a gap at the fence edge.
      - VDD_SW
      - VSS
    * - west
-     - at 1/6, 1/2 and 5/6 of the core height
+     - at 1/12, 5/12 and 9/12 of the die height
      -
-     - 60 um above each VDD tap
+     - at 3/12, 7/12 and 11/12 of the die height
    * - east
-     - two in the south channel (about 80 and 180 um up), one in the north
-       strip
-     - at 1/8, 3/8, 5/8 and 7/8 of the fence height
-     - midway between neighbouring VDD_SW taps
+     - two in the south channel (at 1/4 and 3/4 of its height), one in the
+       north strip
+     - at 1/14, 5/14, 9/14 and 13/14 of the fence height
+     - at 3/14, 7/14 and 11/14 of the fence height
 
 Taps stand at least 40 um apart. TopMetal2 appears only at the taps and in
 fill. Fill brings TopMetal1 and TopMetal2 to their minimum density of 25%.
