@@ -134,4 +134,5 @@ database, byte for byte.
   nets. Routing has two TopMetal1 spacing markers and DRC one TM1.b, all at
   (725.7, 1069.7) um beside the west edge of an AO bank, which the router did
   not report. With these in signoff/pending, signoff_6 reran the whole
-  sign-off on the same database.
+  sign-off on the same database: SIGNOFF OPEN, 25 checks pass (record
+  among them), and routing, antenna, drc, slack and electrical are open.

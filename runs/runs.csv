@@ -20,3 +20,4 @@ signoff_4,703e7f3,sign-off,-2.340,-56.86,-0.015,,0,712280,eco_1 with the final s
 eco_2,7eb53ac,ECO,-2.99,-165.99,-0.01,0,0,,route_2's database: scaled extraction -3.56 before; 93 buffers and 277 resized cells; every wire routed again (0 markers after 16 rounds); 61 antenna nets after routing; flow's scaled extraction after; run by hand
 signoff_5,7eb53ac,sign-off,-2.090,-43.8,-0.011,,1,713510,eco_2 with the final stage: FAIL; routing (2 TopMetal1 spacing) and drc (1 TM1.b) at one place fail; antenna 61 nets; slack and electrical open; lvs and placement pass; figures written by --record
 own_2,7eb53ac,own checks,,,,,,,make signoff targets on eco_2's final database: gatesim-scan reset swoff mbist and layout-ir tm2 util pins pass; layout-slew fails (0.21 ns at four pins); layout-ir-segments cannot run
+signoff_6,dbb6515,sign-off,-2.090,-43.8,-0.011,,1,713510,signoff_5 again with signoff/pending: SIGNOFF OPEN; 25 pass; routing antenna drc slack electrical open

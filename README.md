@@ -18,8 +18,9 @@ doc/design_review.rst (the review findings and what covers them).
 ## Status
 
 The block is **not signed off**. The sign-off of the second layout's final
-database ends in SIGNOFF FAIL without the pending list (signoff_5); signoff_6
-runs it again with the pending list.
+database ends in SIGNOFF FAIL without the pending list (signoff_5), and in
+SIGNOFF OPEN with it (signoff_6): 25 checks pass, and routing, antenna, drc,
+slack and electrical are open.
 
 The second layout routes: global routing has no overflow, the router ends
 with no marker, LVS passes, and DRC leaves one TopMetal1 spacing marker.
