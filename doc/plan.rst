@@ -1177,8 +1177,9 @@ case's files.
 In every run the bench also follows the ring section bit by bit and compares
 ``ring_sdo`` with it. It checks that no port is ready and ``ro_valid`` is low
 during core reset, that ports 9 to 16 are not ready while the domain is off,
-that ``ro_data`` holds while a word waits for ``ro_ready``, and that no
-readout word comes unrequested. Most runs end by comparing the counters and a
+that ``ro_data`` holds while a word waits for ``ro_ready``, that at most
+eight bank models take a clock edge in a cycle while the domain is off (the
+SW clock is stopped), and that no readout word comes unrequested. Most runs end by comparing the counters and a
 full readout with the bench's model.
 
 .. list-table:: Model cases (tests/cases, played by +test=cases)
@@ -1238,6 +1239,11 @@ full readout with the bench's model.
      - SW off for 12,000,000 units (1.5 ms) in one run, SW hits just after L
        and just before R that are dropped
      - R4, S3
+   * - high_counts
+     - bins of every bank preloaded so that the next increments carry into
+       each bit from 1 to 31 and wrap past 2^32, and back-to-back increments
+       into bins near the top bits on detectors 1, 8, 9 and 16
+     -
 
 .. list-table:: Testbench runs (tb/negombo_mev_tb.sv)
    :header-rows: 1

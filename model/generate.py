@@ -8,8 +8,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from mev_model import (  # noqa: E402
     AO_DETECTORS, MUON, SW_DETECTORS, TIME_HALF, TIME_MASK, MevModel, Reg, SwState,
-    counters_entry, end_entry, hit_entry, hit_word, readout_entry, readout_length,
-    register_entry, wait_idle_entry, wait_sw_entry, write_entry)
+    WORD_MASK, counters_entry, end_entry, hit_entry, hit_word, preload_entry, readout_entry,
+    readout_length, register_entry, wait_idle_entry, wait_sw_entry, write_entry)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -129,6 +129,9 @@ class Case:
     def counters(self):
         self.command("counters")
 
+    def preload(self, bin_index, value):
+        self.command("preload", bin_index, value & WORD_MASK)
+
     def end(self):
         self.sync(at_least=self.latest() + 1)
         self.items.append(("end",))
@@ -234,6 +237,8 @@ class Case:
                 entries.append(counters_entry())
             elif kind == "register":
                 entries.append(register_entry(item[1], 0))
+            elif kind == "preload":
+                entries.append(preload_entry(item[1], item[2]))
             elif kind == "end":
                 entries.append(end_entry())
         return entries
@@ -309,6 +314,8 @@ def estimate_cycles(items):
             cycles += POLL_CYCLES + FRAME_CYCLES + item[1]
         elif kind == "counters":
             cycles += POLL_CYCLES + 7 * FRAME_CYCLES
+        elif kind == "preload":
+            cycles += 1
     return cycles
 
 
@@ -1017,10 +1024,60 @@ def case_run_edges():
     return case
 
 
+def case_high_counts():
+    case = Case("high_counts", 1414, 0x003000,
+                "preloaded counts carried into every bit and across 2^32 in every bank, "
+                "and increments two to six cycles apart into bins near the top bits")
+    case.configure(gate=48, pileup=8, offset=0, width=1)
+    case.sw_start()
+    case.clear()
+    case.wait_idle()
+
+    # Bin k of every bank starts at 2^k - 2, so its second increment carries into bit k. Bin 0
+    # starts two below the wrap.
+    for bit in range(32):
+        case.preload(bit, (1 << bit) - 2 if bit else WORD_MASK - 1)
+    bursts = dict(b=(40, 0xFFFF_FFF9), x=(41, 0x7FFF_FFFC), y=(42, 0x00FF_FFFE))
+    for bin_index, value in bursts.values():
+        case.preload(bin_index, value)
+
+    start = case.flushed + 200
+    case.start_run(start)
+    rng = case.random
+    time = start + 200
+
+    # three increments to each carry bin, in random order over the banks
+    for _ in range(3):
+        targets = [(detector, bit) for detector in ALL_DETECTORS for bit in range(32)]
+        rng.shuffle(targets)
+        for detector, bin_index in targets:
+            case.muon(time)
+            case.positron(detector, time + bin_index)
+            time += case.gate
+
+    # back-to-back gates, so the counts pass the forward mux while they cross bits 24, 31 and 32
+    for detector in (1, 8, 9, 16):
+        for pattern in ("bbbbbbbb", "bxyb", "bxb", "b-b", "b--b", "xxxx", "yxyx", "xyxy"):
+            for symbol in pattern:
+                case.muon(time)
+                if symbol in bursts:
+                    case.positron(detector, time + bursts[symbol][0])
+                time += case.gate
+            time += rng.randint(100, 300)
+
+    case.sync()
+    case.stop_run(case.flushed + 100)
+    case.finish_run()
+    case.readout()
+    case.counters()
+    case.end()
+    return case
+
+
 CASE_BUILDERS = [
     case_basic, case_r1_same_bin, case_r2_clear_edges, case_r5_pileup, case_r7_coincidence,
     case_r8_bins, case_run_wrap, case_sw_off_on, case_sw_long_off, case_review5_gate_at_stop,
-    case_clear_late, case_run_edges,
+    case_clear_late, case_run_edges, case_high_counts,
 ]
 
 

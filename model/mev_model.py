@@ -25,6 +25,7 @@ class Kind(IntEnum):
     READOUT = 4
     COUNTERS = 5
     REGISTER = 6
+    PRELOAD = 7
     END = 15
 
 
@@ -122,6 +123,10 @@ def counters_entry():
 
 def register_entry(address, value):
     return (Kind.REGISTER << 60) | (address << 32) | (value & WORD_MASK)
+
+
+def preload_entry(bin_index, value):
+    return (Kind.PRELOAD << 60) | (bin_index << 32) | (value & WORD_MASK)
 
 
 def end_entry():
@@ -253,6 +258,8 @@ class MevModel:
             elif kind == Kind.REGISTER:
                 self.pass_frames(2)
                 self.registers.append((index, self.read(address)))
+            elif kind == Kind.PRELOAD:
+                self.preload((entry >> 32) & 0x1FF, data)
             elif kind == Kind.END:
                 break
             else:
@@ -469,6 +476,18 @@ class MevModel:
         if self.operation is not None:
             self.try_start_operation()
             self.retire_operation()
+
+    # The testbench sets one bin of every bank through the bank model, outside the ports.
+    def preload(self, bin_index, value):
+        if self.run_active or self.start_time is not None or self.stop_time is not None:
+            raise StimulusError("a preload needs idle banks, but a run is active or armed")
+        if self.gate is not None or self.operation is not None:
+            raise StimulusError("a preload needs idle banks, but a gate or a bank operation is pending")
+        if bin_index >= BINS:
+            raise StimulusError(f"preload of bin {bin_index}")
+        for bank in self.banks:
+            if bank is not None:
+                bank[bin_index] = value & WORD_MASK
 
     def present_banks(self):
         return BANKS if self.sw_state == SwState.ON else len(AO_DETECTORS)

@@ -8,7 +8,7 @@ import generate  # noqa: E402
 from mev_model import (  # noqa: E402
     BANK_WORDS, BINS, CLEAR_LATE, CMD_REFUSED, HEADER, MUON, RUN_ACTIVE, START_ARMED, STOP_ARMED,
     MevModel, Reg, StimulusError, SwState, TimingAmbiguity, counters_entry, end_entry, hit_entry,
-    hit_word, readout_entry, register_entry, wait_idle_entry, wait_sw_entry, write_entry)
+    hit_word, preload_entry, readout_entry, register_entry, wait_idle_entry, wait_sw_entry, write_entry)
 
 COUNTER_INDEX = dict(accepted=0, pileup=1, multiple=2, empty=3, out_of_range=4, deadtime=5)
 
@@ -160,6 +160,21 @@ class EventTests(unittest.TestCase):
         result = stimulus.run()
         self.assertEqual(sum(result.expect[:8 * BANK_WORDS]) - sum(HEADER + k for k in range(1, 9)), 1)
         self.assertEqual(sum(result.expect[8 * BANK_WORDS:]) - sum(HEADER + k for k in range(1, 9)), 0)
+
+    def test_preloaded_counts_carry_and_wrap(self):
+        stimulus = Stimulus().markers(0x10).configure(1000, 400)
+        stimulus.write(Reg.CLEAR).add(wait_idle_entry())
+        stimulus.add(preload_entry(0x10, 0xFFFF_FFFF)).add(preload_entry(0x11, 0x00FF_FFFF))
+        stimulus.write(Reg.RUN_START, 0x100).hits((MUON, 0x200), (3, 0x210), (MUON, 0x600), (3, 0x611))
+        result = finished(stimulus, 0x800, 0x1000)
+        self.assertEqual(bank(result, 3)[0x10], 0)
+        self.assertEqual(bank(result, 3)[0x11], 0x0100_0000)
+        self.assertEqual(bank(result, 1)[0x10], 0xFFFF_FFFF)
+        self.assertEqual(bank(result, 1)[0x12], 0)
+
+    def test_preload_with_run_armed_is_refused(self):
+        with self.assertRaises(StimulusError):
+            prepared().add(preload_entry(0, 1)).run()
 
     def test_clear_zeroes_counters(self):
         stimulus = prepared().hits((MUON, 0x200), (5, 0x300))

@@ -294,6 +294,38 @@ module negombo_mev_tb;
     ro_data_held = ro_data;
   end
 
+  // SWITCHED CLOCK
+  // The bench expects ports 9 to 16 not ready exactly while it knows the SW state to be OFF, and
+  // that state also stops the SW clock. Banks 9 to 16 must then take no clock edge, so in such a
+  // cycle at most eight of the sixteen bank models may count one. The check starts once the core
+  // reset has ended and test_mode has been low for two cycles, since test_mode opens the SW clock.
+  localparam int SW_CLOCK_SETTLE = 2;
+  longint unsigned bank_edges_seen [32];
+  int core_reset_ended = 0;         // cycles since the core reset ended
+  int test_mode_low = 0;            // cycles since test_mode was last high
+  longint sw_still_cycles = 0;      // cycles judged by this check
+
+  always @(negedge core_clk) begin
+    int clocked;
+    clocked = 0;
+    for (int i = 0; i < 32; i++) begin
+      if (mev_bank_hook::clock_edges[i] != bank_edges_seen[i])
+        clocked++;
+      bank_edges_seen[i] = mev_bank_hook::clock_edges[i];
+    end
+    core_reset_ended = core_rst_n !== 1'b1 ? 0 : core_reset_ended + 1;
+    test_mode_low = test_mode !== 1'b0 ? 0 : test_mode_low + 1;
+    if (checks_on && expect_not_ready == SW_PORTS && core_reset_ended > 2 + SW_CLOCK_SETTLE &&
+        test_mode_low > SW_CLOCK_SETTLE) begin
+      sw_still_cycles++;
+      if (mev_bank_hook::banks != BANKS)
+        fail($sformatf("bench: %0d bank models, expected %0d", mev_bank_hook::banks, BANKS));
+      if (clocked > 8)
+        fail($sformatf("%0d banks took a clock edge in one cycle while the SW state is OFF, so the SW clock runs",
+                       clocked));
+    end
+  end
+
   // REGISTER RING
   bit [39:0] ring_frames [$];
   bit [39:0] ring_returns [$];
@@ -435,7 +467,8 @@ module negombo_mev_tb;
 
   // CASES FROM THE REFERENCE MODEL
   string case_names [$] = '{"basic", "clear_late", "r1_same_bin", "r2_clear_edges", "r5_pileup", "r7_coincidence",
-                            "r8_bins", "review5_gate_at_stop", "run_edges", "run_wrap", "sw_long_off", "sw_off_on"};
+                            "r8_bins", "review5_gate_at_stop", "run_edges", "run_wrap", "sw_long_off", "sw_off_on",
+                            "high_counts"};
   bit [63:0] case_stim [0:65535];
   bit [31:0] case_expect [0:262143];
 
@@ -453,6 +486,8 @@ module negombo_mev_tb;
     task pass();
       if (finished)
         return;
+      if (sw_still_cycles == 0)
+        fail("bench: no cycle with the SW state OFF was judged for a still SW clock");
       $display("FIGURE cycles %0d", cycle);
       $display("BENCH PASS");
       finished = 1'b1;
@@ -1254,6 +1289,15 @@ module negombo_mev_tb;
           4'd6: begin
             barrier(what);
             expect_register(address, entry[31:0], what);
+          end
+          // The bank models react to a change of the serial, so two preloads in one time step would
+          // look like one. Each waits a cycle.
+          4'd7: begin
+            barrier(what);
+            mev_bank_hook::preload_bin = entry[40:32];
+            mev_bank_hook::preload_value = entry[31:0];
+            mev_bank_hook::preload_serial++;
+            @(negedge core_clk);
           end
           4'd15: begin
             if (next != expect_count)

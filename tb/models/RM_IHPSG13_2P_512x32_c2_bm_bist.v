@@ -1,4 +1,22 @@
 // Bank model of the two-port SRAM: one-cycle reads, undefined data where the two ports meet.
+
+// TEST HOOKS
+// The testbench sees the banks only through these variables, never by a path into the design.
+// It counts each bank's clock edges to tell a still clock, and it can set one bin of every bank
+// to a given count while the banks are idle, to reach counts that no short run can.
+package mev_bank_hook;
+    int unsigned banks = 0;
+    longint unsigned clock_edges [32];
+    int unsigned preload_serial = 0;
+    bit [8:0] preload_bin = '0;
+    bit [31:0] preload_value = '0;
+
+    function automatic int unsigned enrol();
+        enrol = banks;
+        banks = banks + 1;
+    endfunction
+endpackage
+
 module RM_IHPSG13_2P_512x32_c2_bm_bist (
     input         A_CLK,
     input         A_MEN,
@@ -110,6 +128,19 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
             for (index = 0; index < 512; index = index + 1)
                 memory[index] <= 32'bx;
     end
+
+    // TEST HOOKS
+    // Icarus writes package variables only through an import.
+    import mev_bank_hook::*;
+
+    int unsigned hook_index;
+    initial hook_index = enrol();
+
+    always @(posedge A_CLK)
+        clock_edges[hook_index] = clock_edges[hook_index] + 1;
+
+    always @(preload_serial)
+        memory[preload_bin] = preload_value;
 
     // TIE-OFFS
     always @(posedge A_CLK) begin
