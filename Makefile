@@ -4,6 +4,7 @@ include flow/flow.mk
 include scripts/layout.mk
 include gatesim/scan.mk
 include gatesim/power.mk
+include scripts/views.mk
 
 # VERIFICATION
 SIGNOFF_CONFIG := signoff/negombo_mev.toml
@@ -50,6 +51,6 @@ signoff: final
 
 signoff-negative: final
 	$(MAKE) gatesim-scan-negative gatesim-reset-negative gatesim-swoff-negative gatesim-mbist-negative \
-	  layout-checks-negative
+	  layout-checks-negative views-negative
 
 .PHONY: all signoff signoff-negative bench function model cases proof proof-bounded early check-floorplan test-check-floorplan ci

@@ -1,0 +1,763 @@
+Negombo-MEV integration notes
+=============================
+
+Negombo-MEV is the muon decay event validator and histogrammer of the muSR
+timing ASIC. It is one flat hard block, ``negombo_mev``, in IHP SG13G2 at
+125 MHz, with sixteen RM_IHPSG13_2P_512x32_c2_bm_bist SRAMs. The die is
+3,144 x 1,965 um (6.18 mm²). Hit and readout ports sit on the south edge,
+the register ring and scan ports on the west edge, and the supply taps on
+the west and east edges. Detectors 9 to 16 and their logic and banks sit in
+a switched domain on ``VDD_SW``, which the board turns off on the small
+instrument.
+
+We give here what the chip needs to place, connect, time and power the
+block. Port behaviour and the registers are specified in the interface
+specification (Negombo-MEV interface), and the reasons behind the numbers
+in the design plan (Negombo-MEV design plan). Neither is repeated here.
+
+The block is not signed off. Its best routed layout misses setup at the
+slow corner by 2.09 ns (run signoff_5), and the other open items are listed
+under Open items at hand-off. Figures below name the run that made them.
+signoff_5 is the sign-off of the current final database (from eco_2), and
+own_2 is our own layout and gate-level checks on that same database.
+Figures from both will change with the run that closes the block.
+
+Hand-off views
+--------------
+
+``make views`` builds the views that the block hands over, into
+build/flow/views/. These notes were written from the final database and
+sign-off's outputs, not from the views themselves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - view
+     - contents
+   * - ``negombo_mev.lef``
+     - abstract with pins, taps and obstructions
+   * - ``negombo_mev_slow.lib``, ``negombo_mev_typ.lib``,
+       ``negombo_mev_fast.lib``
+     - timing model at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C
+   * - ``negombo_mev_slow.spef``, ``negombo_mev_typ.spef``,
+       ``negombo_mev_fast.spef``
+     - extracted parasitics for each corner
+   * - ``negombo_mev.v``, ``negombo_mev_pg.v``
+     - flat netlist, without and with supply connections
+   * - ``negombo_mev.gds``
+     - layout, without metal fill
+   * - ``negombo_mev_func.sdc``, ``negombo_mev_func_swoff.sdc``,
+       ``negombo_mev_scan_shift.sdc``
+     - constraints of the three modes
+   * - ``negombo_mev.upf``
+     - power intent
+
+The netlist is flat, one module. The UPF names ``u_octet_sw`` as the only
+element of PD_SW and ``u_sw_control/sw_iso`` as the isolation signal, which
+are names of the RTL hierarchy. In the flat netlist the PD_SW cells are
+those whose supply pin joins ``VDD_SW`` in ``negombo_mev_pg.v`` (the
+instances named ``u_octet_sw.*`` and the buffers of the SW clock tree), and
+the clamps are enabled by the net ``sw_iso_n``, active low. A tool that
+reads the UPF with the flat netlist must be given this mapping.
+
+Ports
+-----
+
+Every port has a maximum budget from the table below and a minimum budget
+of 0. Budgets count from the mean clock arrival at the block's own
+registers, not from its clock pin. Inputs are timed with an sg13g2_buf_4
+driving the pin and outputs into 10 fF. The slack columns are sign-off's
+worst path of each endpoint that starts or ends at one of the ports, at the
+slow corner for setup and the fast corner for hold, in ``func``
+(``func_swoff`` is the same or better). A dash means that no endpoint has
+its worst path from that port, so sign-off lists no figure for it.
+
+.. list-table:: Port budgets and slack (ns, signoff_5)
+   :header-rows: 1
+   :widths: 16 26 6 14 14 12 12
+
+   * - interface
+     - ports
+     - dir
+     - edge, layer
+     - budget
+     - setup slack
+     - hold slack
+   * - positron hits
+     - ``detNN_data[31:0]``, ``detNN_valid`` (NN = 01 to 16)
+     - in
+     - south, Metal2
+     - 3.2 of ``core_clk``
+     - 0.14 (valid)
+     - 0.06 (data), 0.07 (valid)
+   * -
+     - ``detNN_ready``
+     - out
+     - south, Metal2
+     - 3.6
+     - 1.52
+     - 0.16
+   * - muon hits
+     - ``muon_data[31:0]``, ``muon_valid``
+     - in
+     - south, Metal2
+     - 3.2
+     - 1.97 (valid)
+     - 0.05 (data), 0.07 (valid)
+   * -
+     - ``muon_ready``
+     - out
+     - south, Metal2
+     - 3.6
+     - 3.63
+     - 0.14
+   * - readout
+     - ``ro_data[31:0]``, ``ro_valid``
+     - out
+     - south, Metal2
+     - 4.4
+     - 1.37 (data), 2.66 (valid)
+     - 0.13 (data), 0.19 (valid)
+   * -
+     - ``ro_ready``
+     - in
+     - south, Metal2
+     - 4.0
+     - 0.18
+     - 0.22
+   * - register ring
+     - ``ring_sdi``, ``ring_latch``
+     - in
+     - west, Metal3
+     - 16 of ``ring_clk``
+     - 18.69
+     - 
+   * -
+     - ``ring_sdo``
+     - out
+     - west, Metal3
+     - 16
+     - 22.37
+     - 0.37
+   * - resets
+     - ``core_rst_n``
+     - in
+     - south, Metal2
+     - asynchronous, 8 ns wire to its synchronizer
+     - 3.33 (recovery)
+     -
+   * -
+     - ``ring_rst_n``
+     - in
+     - west, Metal3
+     - 16 of ``ring_clk``, 40 ns wire to its synchronizer
+     - 21.95 (recovery)
+     -
+   * - scan
+     - ``scan_in[15:0]``
+     - in
+     - west, Metal3
+     - 3.2 (core chains), 16 (ring chain), 16 in ``scan_shift``
+     - 2.44
+     - 0.07
+   * -
+     - ``scan_out[15:0]``
+     - out
+     - west, Metal3
+     - 3.6 (core chains), 16 (ring chain), 16 in ``scan_shift``
+     - 0.86
+     - 0.40
+   * - test control
+     - ``scan_en``, ``test_mode``
+     - in
+     - west, Metal3
+     - constant, 0 in function and 1 in ``scan_shift``
+     -
+     -
+   * - clocks
+     - ``core_clk``, ``ring_clk``
+     - in
+     - south and west
+     - see Clocks
+     -
+     -
+
+The south edge holds 614 pins at a pitch of 4.80 to 5.28 um, in the front
+ends' order that the design plan gives under Floorplan, Pins. The west edge
+holds 39 pins at about 50 um. Both orders were checked on the final
+database (own_2, ``layout-pins``). Pin shapes are 0.2 x 1.0 um at the die
+edge.
+
+Bits 30 to 24 of each hit word are front-end attributes that the block does
+not read. Their 119 pins drive nothing inside the block. ``scan_en`` and
+``test_mode`` must be held low in function, because the functional modes
+are timed with both at 0.
+
+The block meets every port budget at all three corners in signoff_5, but
+the setup slack of ``detNN_valid`` (0.14 ns) and ``ro_ready`` (0.18 ns) at
+the slow corner is thin. A late front end or readout sink will show there
+first.
+
+Clocks
+------
+
+.. list-table:: Clocks (mean register arrival from signoff_5, ns)
+   :header-rows: 1
+   :widths: 14 14 26 16 10 10 10
+
+   * - clock
+     - period
+     - pin
+     - uncertainty (setup, hold)
+     - slow
+     - typical
+     - fast
+   * - ``core_clk``
+     - 8.0 ns (125 MHz)
+     - south edge at x = 1,740.5 um
+     - 0.25, 0.05
+     - 3.51
+     - 2.22
+     - 1.52
+   * - ``ring_clk``
+     - 40.0 ns (25 MHz)
+     - west edge at y = 32.3 um
+     - 0.25, 0.05
+     - 1.02
+     - 0.65
+     - 0.45
+
+``core_clk`` is the front ends' coarse-count clock. ``ring_clk`` clocks the
+daisy-chained register ring and has no phase relation to ``core_clk``. The
+two cross only inside ``mev_cdc`` and ``mev_ring``, through four-phase
+handshakes with two-flop synchronizers. The block's constraints bound each
+crossing wire to one period of the receiving clock with clock latency left
+out and drop its hold check. The chip must treat the two clocks as
+asynchronous and time no path between them at the block's pins.
+
+Each clock pin drives one sg13g2_buf_16 (15.9 fF at its input in the slow
+Liberty). The SW branch of ``core_clk`` passes one clock gate
+(``u_sw_clock_gate``, sg13g2_slgcp_1) at its root, placed in the always-on
+domain. The block has no other gated or divided clock.
+
+The mean arrival in the table is the block's insertion delay. Because the
+port budgets count from it, the chip's clock tree should deliver
+``core_clk`` to the block's pin earlier than to the front ends' registers by
+about this delay, and likewise ``ring_clk`` against the neighbouring
+sections of the ring. The registers on port paths lie within 0.20 ns of
+the mean arrival at the slow corner in ``func`` (signoff_5).
+
+In ``scan_shift`` the tester drives both clocks at 40 ns. Chains never mix
+clocks, so no shift path crosses between them.
+
+SRAM clock offset
+~~~~~~~~~~~~~~~~~
+
+Inside the block the SRAM clock pins (``A_CLK``, ``B_CLK``) are clocked
+earlier than the accumulator registers by design. The SRAM branch leaves
+the tree before the register levels, and delay cells balance the branches
+to an offset of 1.5 ns at the slow corner (flow/clock.tcl). The
+offset covers the SRAM input hold without hold buffers on about 830 SRAM
+inputs and stays below the fast read access, so the read register holds.
+The design plan derives it under Clocks, SRAM clock offset, and accepts
+1.2 to 1.8 ns at the slow corner.
+
+.. list-table:: Offset and the paths it serves
+   :header-rows: 1
+   :widths: 50 17 17 16
+
+   * - figure
+     - slow
+     - fast
+     - run
+   * - SRAM clock offset, four channels (placement parasitics, estimate)
+     - 1.40 to 1.52 ns
+     - 0.66 to 0.72 ns
+     - clock_4
+   * - SRAM input hold slack, worst of 832 pins
+     - 0.65 ns
+     - 0.27 ns
+     - signoff_5
+   * - SRAM input setup slack, worst
+     - 4.27 ns
+     - 
+     - signoff_5
+   * - read data to read register, setup slack
+     - 1.62 ns
+     - 
+     - signoff_5
+   * - read data to read register, hold slack
+     - 
+     - 1.28 ns
+     - signoff_5
+
+We have not read the offset itself again on the routed database. The
+offset is internal and needs nothing from the chip except a clock within
+the slew limit below, since the SRAM figures behind it are taken at that
+slew.
+
+Slew and load at the pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SDC limits the slew on clock paths to 0.15 ns, from the clock pins on.
+With the sg13g2_buf_4 driver of the SDC, the slew at the ``core_clk`` pin is
+0.058 ns and at the ``ring_clk`` pin 0.054 ns at the slow corner (own_2).
+Inside the block, four tree pins of the SW branch already exceed the limit
+(0.21 ns at the slow corner, own_2), so the chip must not add to the slew
+at the clock pins.
+
+Each used data input drives one cell (sg13g2_buf_1, sg13g2_buf_2 or a hold
+delay cell sg13g2_dlygate4sd3_1, 1.4 to 2.5 fF at its input in the slow
+Liberty). Each output leaves through an sg13g2_buf_1 and was timed into
+10 fF. A chip wire much longer than that load needs a buffer close to the
+pin, and a weaker driver than sg13g2_buf_4 needs the same at an input.
+
+Margins the chip must leave
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block keeps little hold slack at its inputs, so the chip carries its
+own hold margin. The table gives what each side provides, referred to the
+block's mean register arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - check
+     - the chip provides
+     - the block keeps (signoff_5)
+   * - input hold
+     - data changes no earlier than the block's mean arrival, that is 1.52
+       ns after the edge at the ``core_clk`` pin at the fast corner (0.45 ns
+       for ``ring_clk``), with its own skew and OCV covered by its own delay
+     - 0.05 ns (``muon_data``) to 0.22 ns (``ro_ready``) at the fast corner
+   * - input setup
+     - data valid within the budget after the mean arrival, 6.71 ns after
+       the edge at the ``core_clk`` pin for a hit input at the slow corner
+     - 0.14 ns (``detNN_valid``) and 0.18 ns (``ro_ready``) at the slow
+       corner
+   * - output hold
+     - the capture register's hold time and its clock lateness against the
+       block's mean arrival, covered by the chip's own path delay
+     - 0.13 ns (``ro_data``) at the fast corner
+   * - output setup
+     - at most 3.6 ns (ready) or 4.4 ns (readout) for its wire, the capture
+       register's setup and its clock skew
+     - 1.37 ns (``ro_data``) at the slow corner
+   * - slew at clock pins
+     - at most that of sg13g2_buf_4 at the pin, and within 0.15 ns
+     - already over 0.15 ns at four internal tree pins
+   * - load at outputs
+     - 10 fF or a buffer near the pin
+     -
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously
+and released through two-flop synchronizers. Each must stay low for at
+least 4 cycles of its own clock, with that clock running (32 ns and 160
+ns). The interface specification gives what each reset clears under
+Resets. A core reset puts the switched domain in ``OFF`` (isolation set,
+clock stopped, SW reset asserted), whether ``VDD_SW`` is on or off. Until
+``core_rst_n`` has been low, the isolation and SW control flops hold no
+known value, so ``core_rst_n`` must be low while ``VDD`` comes up.
+
+In ``scan_shift`` the tester holds both resets high, and they are timed
+there as ordinary inputs with 16 ns budgets.
+
+Supplies and taps
+-----------------
+
+The block has three supply nets, ``VDD`` for the always-on domain,
+``VDD_SW`` for the switched domain and ``VSS`` shared by both. The nominal
+supply is 1.2 V. Each supply enters at TopMetal2 taps of 30 x 230 um at the die edge,
+each over at least 100 TopVia2 cuts, and TopMetal2 is used nowhere else in
+the block. The grid below the taps is TopMetal1 (10 um straps, upright,
+one every 100 um) and Metal5 (5.6 um straps, across), down to the Metal1
+rails (flow/pdn.tcl). The SRAMs' ``VDD!`` and ``VDDARRAY!`` join the supply of
+their own domain.
+
+.. list-table:: Taps and their current (own_2, from the currents of signoff_5's IR run)
+   :header-rows: 1
+   :widths: 14 14 24 24
+
+   * - edge
+     - net
+     - tap centre, y (um)
+     - current (mA)
+   * - west
+     - ``VDD``
+     - 164
+     - 4.94
+   * - west
+     - ``VSS``
+     - 491
+     - 11.51
+   * - west
+     - ``VDD``
+     - 819
+     - 21.62
+   * - west
+     - ``VSS``
+     - 1,146
+     - 23.14
+   * - west
+     - ``VDD``
+     - 1,474
+     - 25.34
+   * - west
+     - ``VSS``
+     - 1,801
+     - 16.60
+   * - east
+     - ``VDD``
+     - 85
+     - 1.84
+   * - east
+     - ``VDD``
+     - 210
+     - 1.60
+   * - east
+     - ``VDD_SW``
+     - 386
+     - 3.11
+   * - east
+     - ``VSS``
+     - 612
+     - 11.63
+   * - east
+     - ``VDD_SW``
+     - 839
+     - 13.81
+   * - east
+     - ``VSS``
+     - 1,066
+     - 17.02
+   * - east
+     - ``VDD_SW``
+     - 1,293
+     - 13.48
+   * - east
+     - ``VSS``
+     - 1,520
+     - 18.56
+   * - east
+     - ``VDD_SW``
+     - 1,746
+     - 12.45
+   * - east
+     - ``VDD``
+     - 1,899
+     - 0.28
+
+West taps span x = 0 to 230 um and east taps x = 2,914 to 3,144 um. The east
+``VDD`` taps feed only the south channel and the north strip around the
+fence, so the west ``VDD`` taps carry 93% of the ``VDD`` current. ``VDD_SW``
+enters only at the four east taps, which are meant for the board's second
+regulator.
+
+The load is the heaviest case that the specification names, the run-start
+clear writing all sixteen banks every cycle while hits merge at full rate.
+Sign-off measured it in ``func`` at the slow corner, over the clear window of
+the testbench's workload run (26.41 to 29.87 us). The activity comes from a
+simulation without cell delays, so glitch power is left out.
+
+.. list-table:: Rails at the workload's power (slow corner, 1.08 V)
+   :header-rows: 1
+   :widths: 12 10 16 14 20 28
+
+   * - net
+     - taps
+     - power (signoff_5)
+     - current (own_2)
+     - worst drop (signoff_5)
+     - drop at 1.25 times the load (derived)
+   * - ``VDD``
+     - 6
+     - 60.1 mW
+     - 55.6 mA
+     - 4.42 mV (0.41%)
+     - 5.53 mV (0.51%)
+   * - ``VDD_SW``
+     - 4
+     - 46.3 mW
+     - 42.8 mA
+     - 3.05 mV (0.28%)
+     - 3.81 mV (0.35%)
+   * - ``VSS``
+     - 6
+     - 106.3 mW
+     - 98.5 mA
+     - 5.16 mV (0.48%)
+     - 6.45 mV (0.60%)
+
+Of the 106.3 mW, the SRAMs take 49.9 mW, the clock network 28.4 mW and
+leakage 0.07 mW (signoff_5). The specification's limit is 2% at 1.25 times
+this load, which the block checks as 1.6% at the load itself. The IR run
+holds each tap at its ideal voltage, so the chip's grid up to the taps adds
+its own drop on top of the figures above. If the chip holds the sum to the
+same 2%, its grid may drop at most 16.1 mV on ``VDD``, 17.8 mV on
+``VDD_SW`` and 15.1 mV on ``VSS`` at 1.25 times the block's load, and the
+taps must then share the current about as in the table. The block's drop
+has not been split by grid segment, and current density at the taps and
+straps has not been judged (own_2). The largest current in one grid segment
+is 5.22 mA, on a TopMetal1 strap of ``VSS`` (signoff_5).
+
+Power domains and switching
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - domain
+     - supplies
+     - contents
+   * - PD_AO
+     - ``VDD``, ``VSS``
+     - everything but ``u_octet_sw``, including the 85 clamps, the SW clock
+       gate and ``mev_sw_control``
+   * - PD_SW
+     - ``VDD_SW``, ``VSS``
+     - ``u_octet_sw`` (landings, merge subtree, accumulators and banks of
+       detectors 9 to 16) and the SW clock tree
+
+The block has no power switch. The board switches ``VDD_SW``, and the
+block sets isolation, stops the SW clock and holds the SW reset before it
+may do so. Each signal that leaves PD_SW passes an AND clamp to 0 in PD_AO
+(79 from the RTL and one on each of the six SW scan outputs). Signals into
+PD_SW are not clamped. The UPF declares the two domains, the on and off
+states of ``VDD_SW``, and the isolation on the existing clamps, so no tool
+inserts cells of its own. In ``func_swoff`` the constraints hold every
+clamp enable and the clock gate's enable at 0.
+
+Ring commands start both sequences. The interface specification gives the
+rules for the times L and R and for the front ends under Switched domain.
+
+.. list-table:: Switch-off
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - step
+     - by
+     - action
+   * - 1
+     - ring
+     - ``SW_OFF`` with time L, from state ``ON``. The state is ``LEAVING``,
+       and SW words before L are still merged.
+   * - 2
+     - block
+     - waits until every SW word before L is merged, no open gate holds an
+       SW positron, no SW increment is in flight and no bank operation is
+       requested or running
+   * - 3
+     - block
+     - sets isolation, one cycle later closes the SW clock gate, one cycle
+       later asserts the SW reset. The state is ``OFF``.
+   * - 4
+     - ring, board
+     - ``STATUS`` bits 10:8 read 0, then the board may remove ``VDD_SW``
+
+.. list-table:: Switch-on and rejoin
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - step
+     - by
+     - action
+   * - 1
+     - board
+     - applies ``VDD_SW`` and lets it settle
+   * - 2
+     - ring
+     - ``SW_ON``, from state ``OFF``. The state is ``WAKING``.
+   * - 3
+     - block
+     - opens the SW clock gate, releases the SW reset through its
+       synchronizer on the running clock, clears banks 9 to 16 (512 cycles)
+       with isolation still set. Landings 9 to 16 accept and drop every word.
+   * - 4
+     - block
+     - releases isolation. Ports 9 to 16 become ready and the drain
+       begins (state ``DRAIN``).
+   * - 5
+     - ring
+     - ``SW_REJOIN`` with time R, at least 16 core cycles after the drain
+       began. SW words at or after R are merged (state ``ON``).
+
+The block cannot see ``VDD_SW``. The board must have it at its level before
+the ring writes ``SW_ON``, and must keep it until the ring has read
+``OFF``. The chip must bring ``VDD_SW`` from its own pad or bump to the four
+east taps on a net of its own, never joined to ``VDD``.
+
+A gate-level run on the final netlist turned ``VDD_SW`` off twice for 5 us
+with every PD_SW net forced unknown. No output went unknown, the readout of
+8,208 words matched the reference model, and banks 9 to 16 held no unknown
+word (own_2, ``gatesim-swoff``).
+
+Register ring and memory test
+-----------------------------
+
+The block is one 40-bit section of the daisy-chained register ring. Each
+rising edge of ``ring_clk`` with ``ring_latch`` low shifts the section by
+one bit, ``ring_sdi`` into bit 0 and bit 39 out on ``ring_sdo``, which comes
+straight from a flop. An edge with ``ring_latch`` high executes the frame
+in the section, and two latches must lie at least 40 ring cycles apart. The
+chip places the section in its ring between its neighbours, with the
+budgets above. The frame, the registers and the commands are in the
+interface specification under Register ring. ``ID`` (address 0x00) reads
+``0x4D45_5601``.
+
+The macros' own BIST ports are tied inactive inside the block and are not
+brought out. The memory test is ``mev_mbist``, a March C- over the
+functional ports of all present banks at once, started and read through
+the ring.
+
+- Write ``MBIST`` (address 0x14). The request waits until no run is
+  active, no gate is open and no increment is in flight (interface
+  specification, Readout and clears).
+- Poll ``STATUS`` until bit 12 (done) is set, at most 6,000 core cycles
+  (48 us at 125 MHz) after the start. Bit 13 is set when all tested banks
+  passed.
+- Read ``MBIST_RESULT`` (address 0x21). Bits 31:16 give the tested banks
+  and bits 15:0 the failing ones, bit 0 for bank 1.
+
+Banks 9 to 16 are tested only while the SW state is ``ON``. The test leaves
+every tested bank at zero. On the final netlist it tested sixteen banks and
+found none failing (own_2, ``gatesim-mbist``).
+
+Scan and test mode
+------------------
+
+All 6,076 flops are scan flops, stitched by flow/scan.tcl after global
+placement into 16 chains. Chains never mix clocks or power domains, and
+the SW chains leave PD_SW through clamps like every other SW output.
+
+.. list-table:: Chains (final netlist, own_2)
+   :header-rows: 1
+   :widths: 18 20 16 22 24
+
+   * - ports
+     - clock
+     - domain
+     - flops a chain
+     - scan output
+   * - ``scan_in`` and ``scan_out`` 0 to 8
+     - ``core_clk``
+     - PD_AO
+     - 401 to 402
+     - direct
+   * - ``scan_in`` and ``scan_out`` 9
+     - ``ring_clk``
+     - PD_AO
+     - 116
+     - direct
+   * - ``scan_in`` and ``scan_out`` 10 to 15
+     - ``core_clk`` after the SW gate
+     - PD_SW
+     - 391 to 392
+     - through an AND clamp
+
+``scan_shift`` is defined with ``VDD_SW`` on, ``scan_en`` and ``test_mode``
+high, both clocks at 40 ns, both resets held high, and 16 ns budgets on
+every port each way (constraints/negombo_mev_scan_shift.sdc). While
+``test_mode`` is high, the SW clock gate is open, isolation and the SW reset
+are released, and every reset synchronizer follows its pin, so that shifting
+through the control flops never clamps a chain or resets a domain. In
+functional modes each scan port is timed with the budgets of its chain's
+clock (3.2 and 3.6 ns for the core chains, 16 ns for the ring chain).
+
+A shift of all 16 chains on the final netlist from random flop values, with
+the nine control flops toggled by the pattern, read every bit back with none
+wrong or unknown (own_2, ``gatesim-scan``).
+
+Note that only shift is constrained. No capture mode with ``test_mode``
+high has been timed, no ATPG patterns were generated and no fault coverage
+is known. Sign-off compared the netlists for equivalence with ``scan_en`` and
+``test_mode`` at 0, which leaves the scan outputs uncompared.
+
+What the chip must add
+----------------------
+
+- Metal fill and density. The block's GDS holds filler cells and no metal,
+  Activ or GatPoly fill, and the kit's density deck was not run on it. The
+  chip adds fill over the block to that deck's rules, among them 35 to 60%
+  global on Metal1 to Metal5 (M1.j, Mn.j and their upper bounds), 25 to 75%
+  in any 800 x 800 um window on Metal1 to Metal5 (MFil.h, MFil.k), 25 to 70%
+  global on TopMetal1 and TopMetal2 (TM1.c, TM2.c), 35 to 55% global on Activ
+  (AFil.g), 15% on GatPoly (GFil.g), and the slit rule for metal plates over
+  35 x 35 um (Slt.i). We have not looked at whether fill may be placed
+  over the SRAMs.
+- TopMetal2 spacing. Fill and chip wires on TopMetal2 must keep 5 um from
+  each 30 um tap where they run beside it for over 50 um (the kit's
+  TM2.bR). Our check found no such pair in the block's own layout, without
+  fill (own_2, ``layout-tm2``).
+- TopMetal2 at the taps only. The block uses Metal1 to TopMetal1 for signals
+  and TopMetal2 only for its 16 taps. The chip connects its supplies there,
+  and the block leaves TopMetal2 free over the rest of its area.
+- The kit's extra rules. The block's sign-off runs the kit's main DRC
+  rules and leaves out its extra rule set, which the sign-off configuration
+  allows for a block of over 10,000 cells. The chip's DRC must run them on
+  the whole die.
+- The supplies to the taps as described above, with ``VDD_SW`` on a net of
+  its own from the board's second regulator.
+- The block's SRAMs are the kit's macros and are black boxes in sign-off's
+  DRC and LVS.
+
+Open items at hand-off
+----------------------
+
+The block still misses the following on its current database. All but
+the last row stand in signoff/pending with their cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - item
+     - figure
+     - run
+   * - setup at the slow corner
+     - -2.09 ns in ``func`` (145 endpoints, TNS -43.8 ns) and -1.90 ns in
+       ``func_swoff``. Setup is met at typical (+1.58 ns) and fast (+2.34
+       ns), and in ``scan_shift``. The misses lie on the read requests of
+       the accumulators, the read-word registers of the octets and the
+       MBIST compare. As it stands, the layout would need a ``core_clk``
+       period of about 10.1 ns at the slow corner (derived).
+     - signoff_5
+   * - hold at the fast corner
+     - -0.011 ns at worst, on four endpoints in the SW octet's accumulators
+       and read register, in ``func`` and ``scan_shift``. Three are scan data
+       paths, and one is a functional path (-0.003 ns).
+     - signoff_5
+   * - slew and load
+     - 56 pins over the slow corner's slew limit (worst 3.18 ns against
+       2.51 ns), 17 pins over 300 fF (worst 509 fF), on the same nets as
+       the setup misses
+     - signoff_5
+   * - clock slew
+     - 0.21 ns against 0.15 ns at four tree pins of the SW branch (slow),
+       0.163 ns at one (fast)
+     - own_2
+   * - antennas
+     - 61 nets over the ratio
+     - signoff_5
+   * - DRC and routing
+     - one TM1.b marker and two TopMetal1 spacing markers at (725.7,
+       1069.7) um, beside the west edge of an AO bank
+     - signoff_5
+   * - IR drop by grid segment
+     - not measured, because sign-off's node files hold only Metal1 nodes.
+       The total of each rail passes.
+     - own_2
+   * - metal fill, density, extra rules
+     - not built and not run
+     -
+
+LVS passes, and so do the testbench on the RTL and both netlists, the
+equivalence and crossing checks, and the IR drop of every rail
+(signoff_5). The whole flow has not been rerun from a clean checkout at
+the commit of the current database, whose stages were run one by one with
+the committed scripts.
