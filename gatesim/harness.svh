@@ -128,19 +128,15 @@
 
   // UNKNOWN AT THE PORTS
   // Every output is watched on every change and sampled at every falling core clock edge.
-  // ro_data counts only while ro_valid is high. A scan_out bit in scan_exempt is counted, not
-  // failed: a testbench sets it only where the chain ends on a powered flop without reset.
+  // ro_data counts only while ro_valid is high.
   reg checks_on = 1'b0;
   integer port_samples = 0;
-  reg  [15:0] scan_exempt = 16'h0;
-  integer exempt_samples = 0;
   wire [18:0] control_outputs = {hit_ready, ro_valid, ring_sdo};
-  wire [15:0] scan_output = scan_out & ~scan_exempt;
   wire [31:0] readout_output = ro_valid ? ro_data : 32'h0;
 
   task check_ports;
     begin
-      if (checks_on && ((^control_outputs) === 1'bx || (^scan_output) === 1'bx || (^readout_output) === 1'bx))
+      if (checks_on && ((^control_outputs) === 1'bx || (^scan_out) === 1'bx || (^readout_output) === 1'bx))
         fail($sformatf("unknown at the outputs: ready %b ro_valid %b ring_sdo %b scan_out %b ro_data %h",
                        hit_ready, ro_valid, ring_sdo, scan_out, ro_data));
     end
@@ -149,35 +145,47 @@
   // A change is judged 1 ps later, once its time step has settled, so that ro_valid and ro_data
   // changing on one edge are never seen half way.
   always begin
-    @(control_outputs or scan_output or readout_output);
+    @(control_outputs or scan_out or readout_output);
     #0.001;
     check_ports;
   end
 
   always @(negedge core_clk) begin
     check_ports;
-    if (checks_on) begin
+    if (checks_on)
       port_samples = port_samples + 1;
-      if ((^(scan_out & scan_exempt)) === 1'bx)
-        exempt_samples = exempt_samples + 1;
-    end
   end
 
   // START STATE
   // Flops without reset are loaded through the scan chains before the first reset, and the
   // SRAMs are filled with random words, so that the block starts known, as silicon does. Both
-  // resets are held during the shift, so flops with reset pass 0 down their chain and the SRAM
-  // enables stay low. Both clocks run at 40 ns, as in scan shift, for 700 cycles, more than the
-  // longest chain.
+  // clocks run at 40 ns, as in scan shift, for 700 cycles, more than the longest chain. With
+  // the resets held, flops with reset pass 0 down their chain and the SRAM enables stay low.
+  // With the resets released, every flop takes a random value, the reset synchronizers too,
+  // since test_mode makes them follow their pins. The RTL has no chains, so its registers are
+  // written directly.
   always @(negedge core_clk)
     if (scan_en)
       scan_in = $random;
 
-  task start_state;
+`ifdef RTL
+  `include "rtl_state.svh"
+
+  task load_random_state(input resets_held);
+    begin
+      core_rst_n = !resets_held;
+      ring_rst_n = !resets_held;
+      @(negedge core_clk);
+      memories_random;
+      rtl_state_random;
+    end
+  endtask
+`else
+  task load_random_state(input resets_held);
     begin
       memories_random;
-      core_rst_n = 1'b0;
-      ring_rst_n = 1'b0;
+      core_rst_n = !resets_held;
+      ring_rst_n = !resets_held;
       core_half = RING_PERIOD / 2.0;
       test_mode = 1'b1;
       scan_en = 1'b1;
@@ -187,7 +195,13 @@
       test_mode = 1'b0;
       scan_in = 16'h0;
       core_half = CORE_PERIOD / 2.0;
+      memories_random;
     end
+  endtask
+`endif
+
+  task start_state;
+    load_random_state(1'b1);
   endtask
 
   // RESETS

@@ -26,9 +26,22 @@ module mbist_tb;
   integer request_cycle;
   integer done_cycle;
 
+  // A stuck bit in one bank's model: +stuck_bank=N +stuck_word=W +stuck_bit=B +stuck_value=V
+  integer stuck_bank = 0;
+  integer stuck_word = 0;
+  integer stuck_bit = 0;
+  integer stuck_value = 0;
+  string  stuck = "";
+
   initial begin
     if (!$value$plusargs("cycle_limit=%d", cycle_limit))
       cycle_limit = 40000;
+    if ($value$plusargs("stuck_bank=%d", stuck_bank)) begin
+      if (!$value$plusargs("stuck_word=%d", stuck_word) || !$value$plusargs("stuck_bit=%d", stuck_bit) ||
+          !$value$plusargs("stuck_value=%d", stuck_value))
+        fail("a stuck bit needs its bank, word, bit and value");
+      stuck = $sformatf(", bank %0d word %0d bit %0d stuck at %0d", stuck_bank, stuck_word, stuck_bit, stuck_value);
+    end
 
     // all sixteen banks present
     phase = "switch-on";
@@ -44,6 +57,10 @@ module mbist_tb;
 
     // memory test
     phase = "memory test";
+    if (stuck_bank != 0)
+      fork
+        memory_stuck_bit(stuck_bank, stuck_word, stuck_bit, stuck_value[0]);
+      join_none
     ring_write(ADDR_MBIST, 32'h0);
     request_cycle = cycle;
     poll_status(STATUS_MBIST_DONE | STATUS_BANK_BUSY, STATUS_MBIST_DONE, 60, status);
@@ -57,7 +74,7 @@ module mbist_tb;
     if (result[31:16] != 16'hFFFF)
       fail($sformatf("MBIST_RESULT %h: tested banks %h, not all sixteen", result, result[31:16]));
     if (result[15:0] != 16'h0)
-      fail($sformatf("MBIST_RESULT %h: banks %h fail", result, result[15:0]));
+      fail($sformatf("MBIST_RESULT %h: banks %h fail%0s", result, result[15:0], stuck));
     if ((status & (STATUS_MBIST_DONE | STATUS_MBIST_PASS)) != (STATUS_MBIST_DONE | STATUS_MBIST_PASS))
       fail($sformatf("STATUS %h does not show done and pass", status));
 

@@ -1,27 +1,35 @@
 # GATE-LEVEL SWITCH-OFF AND MEMORY TEST
 NETLIST ?= build/flow/final/negombo_mev.v
 NETLIST_PG ?= build/flow/final/negombo_mev_pg.v
-GATESIM_POWER := build/gatesim/power
-SWOFF_CASE := tests/cases/gatesim/swoff
+GATESIM_POWER ?= build/gatesim/power
+SWOFF_CASES := tests/cases/gatesim
 
-# The negative inputs: the ready clamp of detector 9 bypassed or with its enable tied high, and
-# data bit 5 of the detector 12 bank stuck at 0.
+# The negative inputs: the ready clamp of detector 9 removed or with its enable tied high, one
+# stuck cell in the model of bank 5, and data bit 5 of the detector 12 bank stuck at 0.
 SWOFF_BAD_CLAMP := \u_clamp_ready.g_bit[0].u_cell
+MBIST_STUCK := +stuck_bank=5 +stuck_word=300 +stuck_bit=17 +stuck_value=1
 MBIST_BAD_BANK := \u_octet_sw.g_acc[3].u_acc.u_ram.u_sram
 
 gatesim-case:
 	python3 gatesim/swoff_case.py
 
-# The committed case must be what its generator writes today.
+# The committed cases must be what their generator writes today.
 gatesim-case-check:
 	python3 gatesim/swoff_case.py --out $(GATESIM_POWER)/case
-	cmp $(GATESIM_POWER)/case/swoff/stim.hex $(SWOFF_CASE)/stim.hex
-	cmp $(GATESIM_POWER)/case/swoff/expect.hex $(SWOFF_CASE)/expect.hex
+	for name in swoff swoff_long; do \
+	  cmp $(GATESIM_POWER)/case/$$name/stim.hex $(SWOFF_CASES)/$$name/stim.hex || exit 1; \
+	  cmp $(GATESIM_POWER)/case/$$name/expect.hex $(SWOFF_CASES)/$$name/expect.hex || exit 1; \
+	done
 
+# Two short off periods with a gate open across the first, then one off period of more than
+# 2^23 units with traffic on every always-on port through it.
 gatesim-swoff: gatesim-case-check
-	gatesim/simulate.sh power_tb $(NETLIST) $(NETLIST_PG) $(GATESIM_POWER)/swoff pass +case=$(SWOFF_CASE)
+	gatesim/simulate.sh power_tb $(NETLIST) $(NETLIST_PG) $(GATESIM_POWER)/swoff pass +case=$(SWOFF_CASES)/swoff
+	gatesim/simulate.sh power_tb $(NETLIST) $(NETLIST_PG) $(GATESIM_POWER)/swoff_long pass \
+	    +case=$(SWOFF_CASES)/swoff_long +acceptance +cycle_limit=400000
 
-# A bypassed clamp must fail the crossing rule, which is judged from the netlist alone.
+# A removed clamp must fail the crossing rule, which is judged from the netlist alone, and the
+# simulation, as must a clamp whose enable is tied high.
 gatesim-swoff-negative: gatesim-case-check
 	python3 gatesim/mutate.py $(NETLIST) $(GATESIM_POWER)/swoff-bypass/negombo_mev.v \
 	    --instance '$(SWOFF_BAD_CLAMP)' --bypass
@@ -30,15 +38,18 @@ gatesim-swoff-negative: gatesim-case-check
 	    tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v --out $(GATESIM_POWER)/swoff-bypass/netlist.svh --no-crossings \
 	    >$(GATESIM_POWER)/swoff-bypass/power_domain.log; test $$? -eq 1
 	grep 'without a clamp' $(GATESIM_POWER)/swoff-bypass/power_domain.log
+	gatesim/simulate.sh power_tb $(GATESIM_POWER)/swoff-bypass/negombo_mev.v $(NETLIST_PG) \
+	    $(GATESIM_POWER)/swoff-bypass 'unknown at the outputs' +case=$(SWOFF_CASES)/swoff
 	python3 gatesim/mutate.py $(NETLIST) $(GATESIM_POWER)/swoff-negative/negombo_mev.v \
 	    --instance '$(SWOFF_BAD_CLAMP)' --pin B --value 1
 	gatesim/simulate.sh power_tb $(GATESIM_POWER)/swoff-negative/negombo_mev.v $(NETLIST_PG) \
-	    $(GATESIM_POWER)/swoff-negative 'unknown at the outputs' +case=$(SWOFF_CASE)
+	    $(GATESIM_POWER)/swoff-negative 'unknown at the outputs' +case=$(SWOFF_CASES)/swoff
 
 gatesim-mbist:
 	gatesim/simulate.sh mbist_tb $(NETLIST) $(NETLIST_PG) $(GATESIM_POWER)/mbist pass
 
 gatesim-mbist-negative:
+	gatesim/simulate.sh mbist_tb $(NETLIST) $(NETLIST_PG) $(GATESIM_POWER)/mbist-stuck 'banks 0010 fail' $(MBIST_STUCK)
 	python3 gatesim/mutate.py $(NETLIST) $(GATESIM_POWER)/mbist-negative/negombo_mev.v \
 	    --instance '$(MBIST_BAD_BANK)' --pin A_DIN --bit 5 --value 0
 	gatesim/simulate.sh mbist_tb $(GATESIM_POWER)/mbist-negative/negombo_mev.v $(NETLIST_PG) \

@@ -1,157 +1,604 @@
-`timescale 1ns/10ps
+`timescale 1ns/1ps
 
 module reset_tb;
 
-  `include "dut.svh"
+  string test_name = "gatesim-reset";
 
-  localparam real CORE_PERIOD = 8.0;
-  localparam real RING_PERIOD = 40.0;
-  localparam int RESET_RING_CYCLES = 4;     // the specified minimum of both resets
-  localparam int IDLE_CORE_CYCLES = 200;
-  localparam int OUTPUTS = 35;
+  `include "harness.svh"
+  `include "netlist.svh"
 
-  // CONTROL OUTPUTS
-  // Ready and valid decide transfers, ring_sdo feeds the next section of the ring, and scan_out
-  // leaves the block too. ro_data counts only while ro_valid is high.
-  wire [34:0] control_outputs = {scan_out, ring_sdo, ro_valid, muon_ready, det_ready};
+  localparam [16:0] AO_PORTS = 17'h001FF;
+  localparam [16:0] SW_PORTS = 17'h1FE00;
+  localparam integer CORE_RESET_CYCLES = 4;
+  localparam integer RING_RESET_CYCLES = 4;
+  localparam [6:0] ADDR_GATE_LENGTH = 7'h01;
+  localparam [6:0] ADDR_PILEUP_WINDOW = 7'h02;
+  localparam [6:0] ADDR_BIN_OFFSET = 7'h03;
+  localparam [6:0] ADDR_BIN_WIDTH = 7'h04;
+  localparam [6:0] ADDR_RUN_START = 7'h10;
+  localparam [6:0] ADDR_RUN_STOP = 7'h11;
+  localparam [6:0] ADDR_MERGED_TIME = 7'h22;
+  localparam [6:0] ADDR_EVENTS_PILEUP = 7'h25;
+  localparam [31:0] STATUS_SW_STATE = 32'h700;
+  localparam [31:0] STATUS_ERRORS = 32'h70000;
 
-  int   core_samples;
-  int   unknown_samples;
-  int   ready_in_reset;
-  int   data_unknown_idle;
-  int   data_unknown_valid;
-  logic [34:0] ever_unknown;
-  logic [34:0] unknown_in_reset;
-  bit   in_reset;
-  bit   after_reset;
-  int   core_edges_since_release;
-  int   ring_edges_since_release;
+  // FRONT ENDS
+  // Every port that is on offers a word at every cycle. The ports step in lockstep: word n of
+  // every port has time BASE + n * STEP. Port 0 sends a muon every 16 words, and one of
+  // detectors 1 to 8 in turn a positron one word later, and all other words are markers. A word
+  // is taken at a rising edge where its valid and ready are both high, and the next one is
+  // offered at the falling edge. A port offers no word past limit, which only rises while a
+  // word is offered, so a source never withdraws a word.
+  localparam [23:0] BASE = 24'h000100;
+  localparam [23:0] STEP = 24'd16;
+  localparam integer MUON_EVERY = 16;
 
-  // CLOCKS
-  initial begin
-    core_clk = 1'b0;
-    forever #(CORE_PERIOD / 2) core_clk = !core_clk;
-  end
+  reg  [16:0] ports_on = 17'h0;
+  reg  [16:0] ports_held = 17'h0;   // ports that hold their word and are never served
+  integer     word_index [0:16];
+  reg  [23:0] limit = 24'hFFFFFF;
+  reg  [16:0] taken = 17'h0;
+  integer     words_taken = 0;
 
-  initial begin
-    ring_clk = 1'b0;
-    forever #(RING_PERIOD / 2) ring_clk = !ring_clk;
-  end
+  integer p;
+  initial
+    for (p = 0; p <= 16; p = p + 1) begin
+      word_index[p] = 0;
+      hit_data[p] = 32'h0;
+    end
 
-  function automatic string output_name(input int bit_index);
-    if (bit_index < 16)
-      return $sformatf("det%02d_ready", bit_index + 1);
-    if (bit_index == 16)
-      return "muon_ready";
-    if (bit_index == 17)
-      return "ro_valid";
-    if (bit_index == 18)
-      return "ring_sdo";
-    return $sformatf("scan_out[%0d]", bit_index - 19);
+  function [23:0] word_time(input integer index);
+    word_time = BASE + index * STEP;
   endfunction
 
-  // SAMPLING
-  // Outputs are sampled in the middle of each core cycle. Every control output must be known
-  // once both resets have ended, the second rising edge of each clock after the pins rise. While
-  // the resets are asserted no port may be ready and ro_valid must be low.
-  always @(negedge core_clk) begin
-    if (in_reset) begin
-      for (int i = 0; i < OUTPUTS; i++)
-        if (control_outputs[i] === 1'bx || control_outputs[i] === 1'bz)
-          unknown_in_reset[i] = 1'b1;
-      if ({muon_ready, det_ready, ro_valid} !== '0)
-        ready_in_reset++;
+  function [31:0] word_of(input integer port, input integer index);
+    reg hit;
+    begin
+      if (port == 0)
+        hit = index % MUON_EVERY == 0;
+      else if (port <= 8)
+        hit = index % MUON_EVERY == 1 && (index / MUON_EVERY) % 8 + 1 == port;
+      else
+        hit = 1'b0;
+      word_of = {!hit, 7'h0, word_time(index)};
     end
-    if (after_reset) begin
-      core_samples++;
-      for (int i = 0; i < OUTPUTS; i++)
-        if (control_outputs[i] === 1'bx || control_outputs[i] === 1'bz)
-          ever_unknown[i] = 1'b1;
-      if (^control_outputs === 1'bx)
-        unknown_samples++;
-      if (^ro_data === 1'bx) begin
-        if (ro_valid === 1'b1)
-          data_unknown_valid++;
-        else
-          data_unknown_idle++;
-      end
-    end
-  end
+  endfunction
 
   always @(posedge core_clk)
-    core_edges_since_release++;
+    taken = hit_valid & hit_ready;
 
-  always @(posedge ring_clk)
-    ring_edges_since_release++;
+  always @(negedge core_clk) begin : front_ends
+    integer port;
+    for (port = 0; port <= 16; port = port + 1) begin
+      if (hit_valid[port] && taken[port] === 1'b1) begin
+        if (ports_held[port])
+          fail($sformatf("port %0d took the word that it holds while the SW domain is off", port));
+        word_index[port] = word_index[port] + 1;
+        words_taken = words_taken + 1;
+      end
+      if (ports_held[port]) begin
+        hit_valid[port] = 1'b1;
+        hit_data[port] = word_of(port, word_index[port]);
+      end else if (ports_on[port] && word_time(word_index[port]) <= limit) begin
+        hit_valid[port] = 1'b1;
+        hit_data[port] = word_of(port, word_index[port]);
+      end else begin
+        hit_valid[port] = 1'b0;
+        hit_data[port] = $random;
+      end
+    end
+  end
 
+  task traffic_start(input [16:0] ports);
+    integer port;
+    begin
+      for (port = 0; port <= 16; port = port + 1)
+        if (ports[port] && !ports_on[port])
+          word_index[port] = word_index[1];
+      limit = 24'hFFFFFF;
+      ports_on = ports_on | ports;
+    end
+  endtask
+
+  // Lets every port that is on run up to the latest word offered, and waits until all are taken.
+  task traffic_flush(input [16:0] ports, output [23:0] last);
+    integer port;
+    integer count;
+    reg busy;
+    begin
+      last = 24'h0;
+      for (port = 0; port <= 16; port = port + 1)
+        if (ports[port] && word_time(word_index[port]) > last)
+          last = word_time(word_index[port]);
+      limit = last;
+      busy = 1'b1;
+      count = 0;
+      while (busy) begin
+        @(negedge core_clk);
+        busy = 1'b0;
+        for (port = 0; port <= 16; port = port + 1)
+          if (ports[port] && word_time(word_index[port]) <= limit)
+            busy = 1'b1;
+        count = count + 1;
+        if (count > 20000)
+          fail("hit words not taken within 20,000 cycles");
+      end
+    end
+  endtask
+
+  // RESET WINDOWS
+  // A reset runs from the fall of its pin to the second rising edge of its clock after the pin
+  // rises, where it has ended. At no edge inside the core reset may a port take a word or
+  // ro_valid be high. The SW ports may be ready only from SW_ON to the next core reset. The
+  // rising edge that carries the first word after each core reset is recorded. Since ready is
+  // driven from a flop that leaves reset at the second edge, the first word is due by the fourth.
+  reg     core_in_reset = 1'b0;
+  integer core_edges = -1;
+  reg     core_waiting = 1'b0;
+  integer core_resets = 0;
+  integer first_edge_least = 1000;
+  integer first_edge_most = 0;
+  reg     ring_in_reset = 1'b0;
+  integer ring_edges = -1;
+  integer ring_resets = 0;
+  reg     sw_ready_allowed = 1'b0;
+
+  always @(negedge core_rst_n) begin
+    core_in_reset = 1'b1;
+    core_edges = -1;
+    sw_ready_allowed = 1'b0;
+    if (core_waiting)
+      fail("a core reset came before any port took a word after the last one");
+    core_waiting = 1'b0;
+  end
+
+  always @(posedge core_rst_n)
+    core_edges = 0;
+
+  always @(posedge core_clk) begin
+    if (core_edges >= 0)
+      core_edges = core_edges + 1;
+    if (checks_on && core_in_reset) begin
+      if ((hit_valid & hit_ready) !== 17'h0)
+        fail($sformatf("ports %b take a word while the core is in reset", hit_valid & hit_ready));
+      if (ro_valid !== 1'b0)
+        fail("ro_valid is not low while the core is in reset");
+    end
+    if (core_in_reset && core_edges == 2) begin
+      core_in_reset = 1'b0;
+      core_waiting = 1'b1;
+    end else if (core_waiting && (hit_valid & hit_ready & AO_PORTS) != 17'h0) begin
+      core_waiting = 1'b0;
+      if (core_edges < first_edge_least)
+        first_edge_least = core_edges;
+      if (core_edges > first_edge_most)
+        first_edge_most = core_edges;
+    end
+  end
+
+  always @(negedge ring_rst_n) begin
+    ring_in_reset = 1'b1;
+    ring_edges = -1;
+  end
+
+  always @(posedge ring_rst_n)
+    ring_edges = 0;
+
+  always @(posedge ring_clk) begin
+    if (ring_edges >= 0)
+      ring_edges = ring_edges + 1;
+    if (ring_in_reset && ring_edges == 2)
+      ring_in_reset = 1'b0;
+  end
+
+  // A change is judged after the flops' output delay, since the core reset clears the
+  // isolation flop asynchronously.
+  always begin
+    @(hit_ready or sw_ready_allowed);
+    #0.5;
+    if (checks_on && !sw_ready_allowed && (hit_ready & SW_PORTS) !== 17'h0)
+      fail($sformatf("SW ports ready %b while the domain is off", hit_ready[16:9]));
+  end
+
+  // Each reset is asserted a quarter period after a rising edge of its clock and held for
+  // exactly its minimum length.
+  task core_reset;
+    begin
+      @(posedge core_clk);
+      #(CORE_PERIOD / 4.0);
+      core_rst_n = 1'b0;
+      core_resets = core_resets + 1;
+      #(CORE_PERIOD * CORE_RESET_CYCLES);
+      core_rst_n = 1'b1;
+    end
+  endtask
+
+  task ring_reset;
+    begin
+      @(posedge ring_clk);
+      #(RING_PERIOD / 4.0);
+      ring_rst_n = 1'b0;
+      ring_resets = ring_resets + 1;
+      #(RING_PERIOD * RING_RESET_CYCLES);
+      ring_rst_n = 1'b1;
+    end
+  endtask
+
+  // Both pins fall together and each rises after its own minimum.
+  task both_resets;
+    begin
+      @(posedge ring_clk);
+      #(RING_PERIOD / 4.0);
+      core_rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      core_resets = core_resets + 1;
+      ring_resets = ring_resets + 1;
+      #(CORE_PERIOD * CORE_RESET_CYCLES);
+      core_rst_n = 1'b1;
+      #(RING_PERIOD * RING_RESET_CYCLES - CORE_PERIOD * CORE_RESET_CYCLES);
+      ring_rst_n = 1'b1;
+    end
+  endtask
+
+  // The next frame shifts its first bit at the first ring edge after the ring reset has ended.
+  task after_ring_reset;
+    begin
+      while (ring_edges < 2)
+        @(posedge ring_clk);
+    end
+  endtask
+
+  task wait_until(input realtime moment);
+    begin
+      while ($realtime < moment)
+        @(negedge core_clk);
+    end
+  endtask
+
+  task expect_register(input [6:0] address, input [31:0] value, input string what);
+    reg [31:0] read;
+    begin
+      ring_read(address, read);
+      if (read !== value)
+        fail($sformatf("%0s: register 0x%02h reads %h, expected %h", what, address, read, value));
+    end
+  endtask
+
+  // SETTINGS
+  // The event settings follow each core reset back to their reset values.
+  task expect_reset_settings(input string what);
+    begin
+      expect_register(ADDR_GATE_LENGTH, 80000, what);
+      expect_register(ADDR_PILEUP_WINDOW, 80000, what);
+      expect_register(ADDR_BIN_WIDTH, 156, what);
+    end
+  endtask
+
+  // Ends traffic, reads the merged time, and starts the same ports again.
+  task check_merge(input string what);
+    reg [16:0] ports;
+    reg [23:0] last;
+    begin
+      ports = ports_on;
+      traffic_flush(ports, last);
+      repeat (20)
+        @(negedge core_clk);
+      expect_register(ADDR_MERGED_TIME, {8'h0, last}, what);
+      traffic_start(ports);
+    end
+  endtask
+
+  // WRITE TRANSFER SWEEPS
+  // A write of BIN_OFFSET crosses from the ring to the core while a reset falls in turn in each
+  // cycle of the crossing. The latch edge lies 41 ring cycles after the rising edge at which the
+  // frame starts. A core reset that begins before the latch must leave the write applied, since
+  // a write in flight is applied after the reset, and a later one may also leave the reset value
+  // 0. A ring reset alone may leave the old value or the new one. Both resets together must
+  // leave 0, since no write is applied.
+  localparam integer CORE_ONLY = 0;
+  localparam integer RING_ONLY = 1;
+  localparam integer BOTH = 2;
+  reg  [31:0] offset_value = 32'h0;
+  string      outcomes;
+
+  task write_with_reset(input integer kind, input integer offset, input [31:0] value);
+    realtime latch;
+    realtime asserted;
+    reg [31:0] read;
+    begin
+      @(posedge ring_clk);
+      latch = $realtime + 41 * RING_PERIOD;
+      fork
+        ring_write(ADDR_BIN_OFFSET, value);
+        begin
+          if (kind == CORE_ONLY) begin
+            wait_until(latch + (offset - 1) * CORE_PERIOD);
+            core_reset;
+            asserted = $realtime - CORE_PERIOD * CORE_RESET_CYCLES;
+          end else begin
+            while ($realtime < latch + (offset - 1) * RING_PERIOD)
+              @(posedge ring_clk);
+            if (kind == RING_ONLY)
+              ring_reset;
+            else
+              both_resets;
+          end
+        end
+      join
+      if (kind != CORE_ONLY)
+        after_ring_reset;
+      ring_read(ADDR_BIN_OFFSET, read);
+      if (kind == CORE_ONLY && !(read === value || (read === 32'h0 && asserted > latch)))
+        fail($sformatf("core reset %0d cycles from the latch of a write: BIN_OFFSET reads %h, not %h", offset,
+                       read, value));
+      if (kind == RING_ONLY && read !== value && read !== offset_value)
+        fail($sformatf("ring reset %0d cycles after the latch of a write: BIN_OFFSET reads %h, neither %h nor %h",
+                       offset, read, value, offset_value));
+      if (kind == BOTH && read !== 32'h0)
+        fail($sformatf("both resets %0d ring cycles after the latch of a write: BIN_OFFSET reads %h, not 0", offset,
+                       read));
+      outcomes = {outcomes, read === value ? "W" : "-"};
+      offset_value = read;
+    end
+  endtask
+
+  // A read of STATUS crosses and its result returns, while a reset falls in each cycle of the
+  // crossing. The ring must then read ID and BIN_OFFSET again.
+  task read_with_reset(input integer kind, input integer offset);
+    realtime latch;
+    reg [39:0] returned;
+    begin
+      @(posedge ring_clk);
+      latch = $realtime + 41 * RING_PERIOD;
+      fork
+        ring_frame({1'b0, ADDR_STATUS, 32'h0}, returned);
+        begin
+          if (kind == CORE_ONLY) begin
+            wait_until(latch + (offset - 1) * CORE_PERIOD);
+            core_reset;
+          end else begin
+            while ($realtime < latch + (offset - 1) * RING_PERIOD)
+              @(posedge ring_clk);
+            if (kind == RING_ONLY)
+              ring_reset;
+            else
+              both_resets;
+          end
+        end
+      join
+      if (kind != CORE_ONLY)
+        after_ring_reset;
+      if (kind != RING_ONLY)
+        offset_value = 32'h0;
+      expect_register(ADDR_ID, ID_VALUE, $sformatf("read after a reset %0d cycles into a read", offset));
+      expect_register(ADDR_BIN_OFFSET, offset_value, $sformatf("read after a reset %0d cycles into a read", offset));
+    end
+  endtask
+
+  // RUN
+  integer     k;
+  integer     sweeps = 0;
+  reg [23:0]  last;
+  reg [31:0]  status;
+  reg [31:0]  value;
+  integer     expected_events;
+  reg [23:0]  run_start;
+  reg [23:0]  run_stop;
+  string      phases = "";
   initial begin
-    ever_unknown = '0;
-    unknown_in_reset = '0;
-    test_mode = 1'b0;
-    scan_en = 1'b0;
-    scan_in = '0;
-    ring_sdi = 1'b0;
-    ring_latch = 1'b0;
-    det_data = '0;
-    det_valid = '0;
-    muon_data = '0;
-    muon_valid = 1'b0;
-    ro_ready = 1'b0;
+    if (!$value$plusargs("cycle_limit=%d", cycle_limit))
+      cycle_limit = 400000;
 
-    // RESET
-    // Both resets are asserted at power-up, with every flop unknown, and held for the minimum
-    // length of the slower clock.
+    // POWER-UP
+    // Every flop starts unknown, and both resets fall before the first clock edge and are held
+    // for their minimum lengths. The ports offer words throughout, and the first frame shifts
+    // from the first ring edge after the ring reset has ended.
+    phase = "power-up";
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    #1 in_reset = 1'b1;
-    repeat (RESET_RING_CYCLES) @(posedge ring_clk);
-    #(RING_PERIOD / 4);
-    in_reset = 1'b0;
-    core_rst_n = 1'b1;
-    ring_rst_n = 1'b1;
-    core_edges_since_release = 0;
-    ring_edges_since_release = 0;
-    wait (core_edges_since_release >= 2 && ring_edges_since_release >= 2);
-    #0.5;
-    after_reset = 1'b1;
-
-    // IDLE
-    repeat (IDLE_CORE_CYCLES) @(posedge core_clk);
+    core_resets = 1;
+    ring_resets = 1;
     #1;
-    report();
-    $finish;
-  end
-
-  initial begin
-    #(RING_PERIOD * RESET_RING_CYCLES + CORE_PERIOD * (IDLE_CORE_CYCLES + 100));
-    $display("FAIL reset: watchdog expired");
-    $finish;
-  end
-
-  // REPORT
-  task automatic report;
-    int unknown_outputs;
-    unknown_outputs = 0;
-    for (int i = 0; i < OUTPUTS; i++) begin
-      if (ever_unknown[i]) begin
-        $display("MISS  %s unknown after reset", output_name(i));
-        unknown_outputs++;
+    checks_on = 1'b1;
+    traffic_start(AO_PORTS);
+    fork
+      begin
+        #(CORE_PERIOD * CORE_RESET_CYCLES - 1);
+        core_rst_n = 1'b1;
       end
-      if (unknown_in_reset[i])
-        $display("note  %s unknown while the resets were asserted", output_name(i));
+      begin
+        #(RING_PERIOD * RING_RESET_CYCLES - 1);
+        ring_rst_n = 1'b1;
+      end
+    join
+    after_ring_reset;
+    ring_write(ADDR_GATE_LENGTH, 1000);
+    expect_register(ADDR_GATE_LENGTH, 1000, "write from the first ring edge after power-up");
+    expect_register(ADDR_ID, ID_VALUE, "after power-up");
+    check_merge("merge after power-up");
+    phases = {phases, " power-up"};
+
+    // RANDOM START STATES
+    // Every flop is loaded with a random value, then the resets fall at their minimum lengths:
+    // both together, the core first and then the ring, the ring first and then the core.
+    for (k = 0; k < 3; k = k + 1) begin
+      phase = $sformatf("random start %0d", k);
+      traffic_flush(ports_on, last);
+      ports_on = 17'h0;
+      repeat (2)
+        @(negedge core_clk);
+      checks_on = 1'b0;
+      load_random_state(1'b0);
+      traffic_start(AO_PORTS);
+      if (k == 0) begin
+        fork
+          both_resets;
+          begin
+            wait (core_rst_n === 1'b0);
+            #1;
+            checks_on = 1'b1;
+          end
+        join
+      end else if (k == 1) begin
+        @(posedge core_clk);
+        #(CORE_PERIOD / 4.0);
+        core_rst_n = 1'b0;
+        core_resets = core_resets + 1;
+        #1;
+        checks_on = 1'b1;
+        #(CORE_PERIOD * CORE_RESET_CYCLES - 1);
+        core_rst_n = 1'b1;
+        repeat (10)
+          @(posedge core_clk);
+        ring_reset;
+      end else begin
+        @(posedge ring_clk);
+        #(RING_PERIOD / 4.0);
+        ring_rst_n = 1'b0;
+        ring_resets = ring_resets + 1;
+        #1;
+        checks_on = 1'b1;
+        #(RING_PERIOD * RING_RESET_CYCLES - 1);
+        ring_rst_n = 1'b1;
+        repeat (3)
+          @(posedge ring_clk);
+        core_reset;
+      end
+      after_ring_reset;
+      expect_register(ADDR_ID, ID_VALUE, phase);
+      expect_reset_settings(phase);
+      expect_register(ADDR_BIN_OFFSET, 0, phase);
+      check_merge(phase);
     end
-    $display("values at the end: ready %b, muon_ready %b, ro_valid %b, ring_sdo %b, scan_out %b",
-             det_ready, muon_ready, ro_valid, ring_sdo, scan_out);
-    $display("ro_data unknown in %0d of %0d samples with ro_valid low (allowed), %0d with ro_valid high",
-             data_unknown_idle, core_samples, data_unknown_valid);
-    if (ready_in_reset)
-      $display("MISS  a port ready or ro_valid not low in %0d samples during reset", ready_in_reset);
-    if (unknown_outputs == 0 && ready_in_reset == 0 && data_unknown_valid == 0 && core_samples >= IDLE_CORE_CYCLES)
-      $display("PASS reset: %0d control outputs known in %0d core cycles after reset, none ready in reset",
-               OUTPUTS, core_samples);
-    else
-      $display("FAIL reset: %0d of %0d control outputs unknown in %0d of %0d core cycles after reset, %0d samples ready in reset",
-               unknown_outputs, OUTPUTS, unknown_samples, core_samples, ready_in_reset);
-  endtask
+    phases = {phases, ", 3 random start states"};
+
+    // EACH RESET ALONE IN MID-TRAFFIC
+    // A core reset while words merge and a write waits in the ring: the ring keeps its frame.
+    phase = "core reset in mid-traffic";
+    ring_write(ADDR_BIN_OFFSET, 32'h55);
+    repeat (50)
+      @(negedge core_clk);
+    core_reset;
+    expect_register(ADDR_BIN_OFFSET, 0, phase);
+    ring_write(ADDR_GATE_LENGTH, 2000);
+    expect_register(ADDR_GATE_LENGTH, 2000, phase);
+    check_merge(phase);
+
+    // A ring reset in the middle of a frame, while words merge: the settings stay.
+    phase = "ring reset in mid-traffic";
+    fork
+      ring_write(ADDR_PILEUP_WINDOW, 32'h0000_0123);
+      begin
+        repeat (20)
+          @(posedge ring_clk);
+        ring_reset;
+      end
+    join
+    after_ring_reset;
+    expect_register(ADDR_GATE_LENGTH, 2000, phase);
+    check_merge(phase);
+
+    // The SW domain running with traffic on all seventeen ports, through a ring reset and then a
+    // core reset, which must set it OFF and drop its ready at once.
+    phase = "SW domain on";
+    ring_write(ADDR_SW_ON, 32'h0);
+    sw_ready_allowed = 1'b1;
+    poll_status(STATUS_SW_STATE, 32'h200, 40, status);
+    traffic_start(SW_PORTS);
+    repeat (200)
+      @(negedge core_clk);
+    ring_write(ADDR_SW_REJOIN, {8'h0, word_time(word_index[1]) + 24'd3000});
+    poll_status(STATUS_SW_STATE, 32'h300, 40, status);
+    repeat (300)
+      @(negedge core_clk);
+    phase = "ring reset with the SW domain on";
+    ring_reset;
+    after_ring_reset;
+    poll_status(STATUS_SW_STATE, 32'h300, 2, status);
+    check_merge(phase);
+    phase = "core reset with the SW domain on";
+    core_reset;
+    repeat (10)
+      @(negedge core_clk);
+    ring_read(ADDR_STATUS, status);
+    if ((status & STATUS_SW_STATE) !== 32'h0)
+      fail($sformatf("STATUS %h after a core reset with the SW domain on", status));
+    ports_held = SW_PORTS;
+    ports_on = ports_on & ~SW_PORTS;
+    check_merge(phase);
+    phases = {phases, ", each alone in mid-traffic with the SW domain off and on"};
+
+    // TRANSFER SWEEPS
+    phase = "core reset in each cycle of a write";
+    outcomes = "";
+    for (k = -3; k <= 30; k = k + 1) begin
+      write_with_reset(CORE_ONLY, k, 32'h100 + k + 3);
+      sweeps = sweeps + 1;
+    end
+    $display("core reset from 3 cycles before to 30 after the latch of a write: %0s (W: the write stands)", outcomes);
+    phase = "ring reset in each cycle of a write";
+    outcomes = "";
+    for (k = -1; k <= 9; k = k + 1) begin
+      write_with_reset(RING_ONLY, k, 32'h200 + k + 1);
+      sweeps = sweeps + 1;
+    end
+    $display("ring reset from 1 ring cycle before to 9 after the latch of a write: %0s", outcomes);
+    phase = "both resets in each cycle of a write";
+    outcomes = "";
+    for (k = -1; k <= 9; k = k + 1) begin
+      write_with_reset(BOTH, k, 32'h300 + k + 1);
+      sweeps = sweeps + 1;
+    end
+    $display("both resets from 1 ring cycle before to 9 after the latch of a write: %0s", outcomes);
+    phase = "resets in each cycle of a read";
+    for (k = 0; k <= 24; k = k + 2) begin
+      read_with_reset(CORE_ONLY, k);
+      sweeps = sweeps + 1;
+    end
+    for (k = 0; k <= 7; k = k + 1) begin
+      read_with_reset(RING_ONLY, k);
+      read_with_reset(BOTH, k);
+      sweeps = sweeps + 2;
+    end
+    check_merge("after the transfer sweeps");
+    phases = {phases, $sformatf(", %0d resets across ring transfers", sweeps)};
+
+    // A RUN AFTER ALL RESETS
+    // Each muon opens a gate of 8 words with one positron 1 word after it, so every muon in
+    // the run makes one accepted event.
+    phase = "run after the resets";
+    ring_write(ADDR_GATE_LENGTH, 8 * STEP);
+    ring_write(ADDR_PILEUP_WINDOW, 2 * STEP);
+    ring_write(ADDR_BIN_OFFSET, 0);
+    ring_write(ADDR_BIN_WIDTH, 1);
+    run_start = word_time(word_index[1]) + 24'd3000 + 24'd5;
+    run_stop = run_start + 24'd8000;
+    ring_write(ADDR_RUN_START, {8'h0, run_start});
+    ring_write(ADDR_RUN_STOP, {8'h0, run_stop});
+    while (word_time(word_index[1]) < run_stop + 24'd1000)
+      @(negedge core_clk);
+    traffic_flush(ports_on, last);
+    repeat (20)
+      @(negedge core_clk);
+    expected_events = 0;
+    for (k = 0; word_time(k) < run_stop; k = k + MUON_EVERY)
+      if (word_time(k) >= run_start)
+        expected_events = expected_events + 1;
+    expect_register(ADDR_EVENTS_ACCEPTED, expected_events, phase);
+    expect_register(ADDR_EVENTS_PILEUP, 0, phase);
+    ring_read(ADDR_STATUS, status);
+    if ((status & STATUS_ERRORS) !== 32'h0 || status[0] !== 1'b0)
+      fail($sformatf("STATUS %h after the run", status));
+    phases = {phases, $sformatf(", a run of %0d events after them", expected_events)};
+
+    if (first_edge_least < 3 || first_edge_most > 4)
+      fail($sformatf("the first word after a core reset was taken at rising edge %0d to %0d after core_rst_n rose",
+                     first_edge_least, first_edge_most));
+    $display("PASS gatesim-reset: %0d core and %0d ring resets at their minimum lengths (%0s), first word taken at rising edge %0d to %0d after core_rst_n rose, %0d hit words, outputs unknown at 0 of %0d cycles, %0d cycles",
+             core_resets, ring_resets, phases.substr(1, phases.len() - 1), first_edge_least, first_edge_most,
+             words_taken, port_samples, cycle);
+    finished = 1'b1;
+    $finish;
+  end
 
 endmodule

@@ -209,6 +209,7 @@ def write_include(folder, chains, control, flop_index):
         lines.append(f"  chain_port[{c}] = {chain['bit']};")
         lines.append(f"  chain_length[{c}] = {len(chain['flops'])};")
         lines.append(f"  chain_ring[{c}] = {1 if clock.startswith('ring_clk') else 0};")
+        lines.append(f"  chain_switched[{c}] = {1 if chain['domains'] == ['SW'] else 0};")
         lines.append(f"  chain_first[{c}] = {position};")
 
         # Inversions from each flop's Q to the port, and from scan_in to the port

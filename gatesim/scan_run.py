@@ -54,7 +54,7 @@ def simulate(image, folder, name, plusargs):
 
 
 # DESIGN INSTANCE
-# Both benches include this. It is written here because each detector port is connected by name.
+# The scan bench includes this. It is written here because each detector port is connected by name.
 DUT_SIGNALS = """logic              core_clk;
 logic              core_rst_n;
 logic              ring_clk;
@@ -124,18 +124,8 @@ def scan_check(netlist, folder, seed):
     return line, passed, shown + more
 
 
-def reset_check(netlist, folder):
-    try:
-        prepare(netlist, folder)
-        image = compile_bench("reset_tb", netlist, folder)
-        code, lines, errors = simulate(image, folder, "reset", [])
-    except CheckError as error:
-        return f"FAIL reset: {error}", False, []
-    return verdict("reset", code, lines, errors)
-
-
 def verdict(name, code, lines, errors):
-    shown = [line for line in lines if line.startswith(("chain", "MISS", "note", "values", "ro_data", "  control"))]
+    shown = [line for line in lines if line.startswith(("chain", "domain", "MISS", "  control"))]
     results = [line for line in lines if line.startswith((f"PASS {name}:", f"FAIL {name}:"))]
     if code != 0 or len(results) != 1:
         return f"FAIL {name}: simulation ended without one result line (exit {code})", False, shown
@@ -170,7 +160,7 @@ def scan_negative(netlist, folder, seed):
     kinds = ("scd_tied", "sce_tied", "clamp_from_flop")
     bad = {kind: mutant(kind, netlist, os.path.join(folder, kind), chains) for kind in kinds}
 
-    with ThreadPoolExecutor(max_workers=3) as pool:
+    with ThreadPoolExecutor(max_workers=2) as pool:
         futures = {kind: pool.submit(scan_check, bad[kind], os.path.join(folder, kind), seed) for kind in kinds}
         results = {kind: future.result() for kind, future in futures.items()}
 
@@ -184,13 +174,6 @@ def scan_negative(netlist, folder, seed):
         "clamp_from_flop": lambda log: wrong_chains(log) == clamped,
     }
     return negative_verdict("scan", results, expected)
-
-
-def reset_negative(netlist, folder, port="ro_valid"):
-    bad = mutant("reset_lost", netlist, os.path.join(folder, "reset_lost"), extra=["--port", port])
-    results = {"reset_lost": reset_check(bad, os.path.join(folder, "reset_lost"))}
-    expected = {"reset_lost": lambda log: f"MISS  {port} unknown after reset" in log}
-    return negative_verdict("reset", results, expected)
 
 
 def wrong_chains(log):
@@ -219,7 +202,7 @@ def negative_verdict(name, results, expected):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("check", choices=["scan", "reset", "scan-negative", "reset-negative"])
+    parser.add_argument("check", choices=["scan", "scan-negative"])
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
@@ -230,13 +213,8 @@ def main():
         if args.check == "scan":
             line, passed, shown = scan_check(args.netlist, args.out, args.seed)
             print("\n".join(shown))
-        elif args.check == "reset":
-            line, passed, shown = reset_check(args.netlist, args.out)
-            print("\n".join(shown))
-        elif args.check == "scan-negative":
-            line, passed = scan_negative(args.netlist, args.out, args.seed)
         else:
-            line, passed = reset_negative(args.netlist, args.out)
+            line, passed = scan_negative(args.netlist, args.out, args.seed)
     except CheckError as error:
         line, passed = f"FAIL {args.check}: {error}", False
     print(f"{line} ({time.time() - started:.0f} s)")

@@ -13,6 +13,7 @@ module scan_tb;
   int                 chain_port [CHAINS];
   int                 chain_length [CHAINS];
   bit                 chain_ring [CHAINS];
+  bit                 chain_switched [CHAINS];   // chain of PD_SW flops
   int                 chain_first [CHAINS];
   bit                 chain_inverted [CHAINS];
   int                 position_flop [FLOPS];
@@ -149,6 +150,12 @@ module scan_tb;
   end
 
   // REPORT
+  function automatic string domain_name(input int domain);
+    return domain == 0 ? "core_clk PD_AO" : domain == 1 ? "core_clk PD_SW" : "ring_clk PD_AO";
+  endfunction
+
+  string domain_summary;
+
   task automatic report;
     int failed;
     int total;
@@ -182,9 +189,30 @@ module scan_tb;
     if (least_toggles < 16 || CONTROLS == 0)
       $display("MISS control flops: least toggles %0d, 16 required", least_toggles);
 
+    // DOMAINS
+    // Each clock and power domain is listed with its chains and wrong bits, and must have chains.
+    domain_summary = "";
+    for (int d = 0; d < 3; d++) begin
+      int chains_in = 0;
+      int flops_in = 0;
+      int wrong_in = 0;
+      for (int c = 0; c < CHAINS; c++)
+        if ((d == 2) == chain_ring[c] && (d == 1) == chain_switched[c]) begin
+          chains_in++;
+          flops_in += chain_length[c];
+          wrong_in += mismatches[c];
+        end
+      $display("domain %s: %0d chains, %0d flops, %0d wrong bits", domain_name(d), chains_in, flops_in, wrong_in);
+      if (d > 0)
+        domain_summary = {domain_summary, ", "};
+      domain_summary = {domain_summary, $sformatf("%s %0d (%0d flops)", domain_name(d), chains_in, flops_in)};
+      if (chains_in == 0)
+        failed++;
+    end
+
     if (failed == 0 && least_toggles >= 16 && CONTROLS > 0 && domains_done == 2)
-      $display("PASS scan: %0d chains, %0d flops, lengths %0d to %0d, %0d shifts, %0d control flops toggled at least %0d times, seed %0d",
-               CHAINS, total, shortest, longest, SHIFTS, CONTROLS, least_toggles, first_seed);
+      $display("PASS scan: %0d chains, %0d flops, chains by domain %0s, lengths %0d to %0d, %0d shifts, %0d control flops toggled at least %0d times, seed %0d",
+               CHAINS, total, domain_summary, shortest, longest, SHIFTS, CONTROLS, least_toggles, first_seed);
     else
       $display("FAIL scan: %0d of %0d chains wrong, %0d flops, control flops toggled at least %0d times, seed %0d",
                failed, CHAINS, total, least_toggles, first_seed);

@@ -1,8 +1,9 @@
 #!/bin/bash
 set -u
 
+# NETLIST rtl simulates the RTL, which has no supply pins, so NETLIST_PG is then not read.
 if [ $# -lt 5 ]; then
-    echo "usage: gatesim/simulate.sh TOP NETLIST NETLIST_PG FOLDER pass|FAILURE_PATTERN [PLUSARG...]"
+    echo "usage: gatesim/simulate.sh TOP NETLIST|rtl NETLIST_PG FOLDER pass|FAILURE_PATTERN [PLUSARG...]"
     exit 2
 fi
 top=$1
@@ -15,8 +16,16 @@ cells=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 case $top in
     power_tb) name=gatesim-swoff ;;
     mbist_tb) name=gatesim-mbist ;;
+    reset_tb) name=gatesim-reset ;;
     *) name=$top ;;
 esac
+if [ "$netlist" = rtl ]; then
+    sources="-DRTL $(ls rtl/*.sv)"
+    inputs="rtl/negombo_mev.sv"
+else
+    sources=$netlist
+    inputs="$netlist $netlist_pg"
+fi
 
 stop() {
     echo "FAIL $name: $1"
@@ -24,11 +33,11 @@ stop() {
 }
 
 # INPUTS
-for file in "$netlist" "$netlist_pg" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
+for file in $inputs "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
     tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v gatesim/$top.sv gatesim/harness.svh; do
     [ -f "$file" ] || stop "missing input $file"
 done
-for tool in iverilog vvp python3 timeout; do
+for tool in iverilog vvp python3 timeout yosys; do
     command -v $tool >/dev/null || stop "missing tool $tool"
 done
 mkdir -p "$folder"
@@ -37,14 +46,19 @@ mkdir -p "$folder"
 python3 gatesim/cells.py --q-delay "${GATESIM_Q_DELAY:-0.1}" "$cells/sg13g2_stdcell.v" "$folder/sg13g2_cells.v" \
     >"$folder/cells.log" 2>&1 \
     || stop "gatesim/cells.py failed, see $folder/cells.log"
-python3 gatesim/power_domain.py --netlist "$netlist" --netlist-pg "$netlist_pg" \
-    --models "$cells/sg13g2_stdcell.v" tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
-    --out "$folder/netlist.svh" >"$folder/power_domain.log" 2>&1 \
-    || stop "gatesim/power_domain.py failed, see $folder/power_domain.log"
+if [ "$netlist" = rtl ]; then
+    python3 gatesim/rtl_state.py --out "$folder/rtl_state.svh" >"$folder/rtl_state.log" 2>&1 \
+        || stop "gatesim/rtl_state.py failed, see $folder/rtl_state.log"
+    python3 gatesim/power_domain.py --rtl --out "$folder/netlist.svh" >"$folder/power_domain.log" 2>&1
+else
+    python3 gatesim/power_domain.py --netlist "$netlist" --netlist-pg "$netlist_pg" \
+        --models "$cells/sg13g2_stdcell.v" tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+        --out "$folder/netlist.svh" >"$folder/power_domain.log" 2>&1
+fi || stop "gatesim/power_domain.py failed, see $folder/power_domain.log"
 
 # BUILD AND RUN
 rm -f "$folder/$top.vvp" "$folder/$top.log"
-timeout 600 iverilog -g2012 -o "$folder/$top.vvp" -I gatesim -I "$folder" -s $top gatesim/$top.sv "$netlist" \
+timeout 600 iverilog -g2012 -o "$folder/$top.vvp" -I gatesim -I "$folder" -s $top gatesim/$top.sv $sources \
     "$folder/sg13g2_cells.v" "$cells/sg13g2_udp.v" tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
     >"$folder/compile.log" 2>&1 || stop "iverilog failed or timed out, see $folder/compile.log"
 start=$(date +%s)
