@@ -1,6 +1,7 @@
 import argparse
 import csv
 import glob
+import heapq
 import json
 import math
 import os
@@ -13,7 +14,6 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 SUPPLY_VOLTS = 1.08
 SUPPLY_NETS = {"VDD": SUPPLY_VOLTS, "VDD_SW": SUPPLY_VOLTS, "VSS": 0.0}
 IR_LIMIT_PCT = 1.6            # 2% at 1.25 times the heaviest load, measured at that load
-SEGMENT_LIMITS_MV = [("taps and TopMetal1", 3.46), ("Metal5", 12.10), ("vias and rails", 1.73)]
 VOLTAGE_HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 CURRENT_HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
                   "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
@@ -175,28 +175,319 @@ def run_ir(args):
 
 
 # IR DROP BY SEGMENT
-# The split needs the voltage of the nodes where one segment hands over to the next, on TopMetal2,
-# TopMetal1 and Metal5. The check lists the layers that the voltage files hold and stays a miss
-# while those three are not among them.
+# scripts/ir_segments.tcl solves each rail with the flow's grid analysis and keeps the solver's
+# dump, since its voltage file holds the cell pins alone. The plan's segments are taps and
+# TopMetal1 (TopMetal2, TopVia2, TopMetal1, TopVia1), Metal5, and vias and rails (Via4 down to
+# the cell pins).
+SEGMENT_SHARES = [("taps and TopMetal1", 0.4), ("Metal5", 1.4), ("vias and rails", 0.2)]
+SEGMENT_ITEMS = ("TopMetal1", "Metal5", "vias")
+HEAVIEST_SCALE = 1.25         # the limit holds at 1.25 times the heaviest load
+HEAVIEST_LIMIT_PCT = 2.0
+NEEDED_LAYERS = ("TopMetal2", "TopMetal1", "Metal5", "Metal1")
+TAP_COUNTS = {"VDD": 6, "VDD_SW": 4, "VSS": 6}
+VIA_NAMES = {("Metal1", "Metal2"): "Via1", ("Metal2", "Metal3"): "Via2", ("Metal3", "Metal4"): "Via3",
+             ("Metal4", "Metal5"): "Via4", ("Metal5", "TopMetal1"): "TopVia1", ("TopMetal1", "TopMetal2"): "TopVia2"}
+NODE_LINE = re.compile(r"(\d+): ((Node|ITerm Node|BPin Node|Source Node): \(([-0-9.]+), ([-0-9.]+)\) on (\w+)(?:: (\S+))?)")
+VOLTAGE_LINE = re.compile(r"V\[(\d+)\] = (\S+)")
+REPORT_LINE = re.compile(r"(Net|Total power|Worstcase IR drop)\s*: (\S+)(?: [VW])?")
+RESISTANCE_LINE = re.compile(r"  (\w+): (\S+) Ohm per (square|cut)")
+KIT_LINE = re.compile(r"resistance: (\w+)\s+database (\S+), kit (\S+)")
+ROOT_VOLTS = 1e-9
+LAYER_RANK = {"Metal1": 1, "Metal2": 2, "Metal3": 3, "Metal4": 4, "Metal5": 5, "TopMetal1": 6, "TopMetal2": 7}
+GRID_RANK = 5
+
+
+def grid_log(path):
+    if not os.path.isfile(path):
+        raise CannotRun(f"no log {path}")
+    kit = {}
+    used = {}
+    reports = {}
+    net = None
+    with open(path) as stream:
+        for line in stream:
+            line = line.rstrip("\n")
+            if line.startswith("Error"):
+                raise CannotRun(f"{path}: {line}")
+            match = KIT_LINE.fullmatch(line)
+            if match:
+                kit[match.group(1)] = float(match.group(3))
+                continue
+            match = RESISTANCE_LINE.fullmatch(line)
+            if match:
+                used.setdefault(match.group(1), set()).add(float(match.group(2)))
+                continue
+            match = REPORT_LINE.fullmatch(line.strip())
+            if match and match.group(1) == "Net":
+                net = match.group(2)
+                reports[net] = {}
+            elif match and net:
+                reports[net][match.group(1)] = number(path, 0, match.group(2))
+    return kit, used, reports
+
+
+def grid_dump(folder, net, supply):
+    nodes = os.path.join(folder, net, "psm_nodes.txt")
+    voltages = os.path.join(folder, net, "psm_V.txt")
+    connections = os.path.join(folder, net, "psm_cond.txt")
+    for path in (nodes, voltages, connections):
+        if not os.path.isfile(path):
+            raise CannotRun(f"no solver dump {path}")
+
+    index = {}
+    kinds = []
+    layers = []
+    points = []
+    names = []
+    with open(nodes) as stream:
+        for line, text in enumerate(stream, 1):
+            match = NODE_LINE.fullmatch(text.rstrip("\n"))
+            if not match or int(match.group(1)) != len(kinds):
+                raise CannotRun(f"{nodes}:{line} cannot be read")
+            if match.group(3) != "Source Node":
+                index[match.group(2)] = len(kinds)
+            kinds.append(match.group(3))
+            layers.append(match.group(6))
+            points.append((float(match.group(4)), float(match.group(5))))
+            names.append(match.group(7))
+    count = len(kinds)
+    drops = [0.0] * count
+    with open(voltages) as stream:
+        for line, text in enumerate(stream, 1):
+            match = VOLTAGE_LINE.fullmatch(text.rstrip("\n"))
+            if not match or int(match.group(1)) != line - 1 or line > count:
+                raise CannotRun(f"{voltages}:{line} cannot be read")
+            value = number(voltages, line, match.group(2))
+            # A source's entry is the current that it delivers, not a voltage.
+            drops[line - 1] = value if kinds[line - 1] == "Source Node" else abs(supply - value)
+    if line != count:
+        raise CannotRun(f"{voltages} holds {line} values for {count} nodes")
+
+    neighbours = [[] for _ in range(count)]
+    with open(connections) as stream:
+        for line, text in enumerate(stream, 1):
+            ends, _, value = text.rstrip("\n").rpartition(": ")
+            first, _, second = ends.partition(" -> ")
+            if first not in index or second not in index:
+                raise CannotRun(f"{connections}:{line} names a node that {nodes} does not hold")
+            conductance = number(connections, line, value)
+            a, b = index[first], index[second]
+            neighbours[a].append((b, conductance))
+            neighbours[b].append((a, conductance))
+    return kinds, layers, points, names, drops, neighbours
+
+
+def step_name(kinds, layers, a, b):
+    if "ITerm Node" in (kinds[a], kinds[b]):
+        return "pin"
+    if layers[a] == layers[b]:
+        return layers[a]
+    return VIA_NAMES.get((layers[a], layers[b])) or VIA_NAMES.get((layers[b], layers[a])) or f"{layers[a]} to {layers[b]}"
+
+
+def segment_of_step(step):
+    if step in ("TopMetal2", "TopVia2", "TopMetal1", "TopVia1"):
+        return 0
+    if step == "Metal5":
+        return 1
+    return 2
+
+
+# The rails run beside the Metal5 straps and carry part of the current across the die too, so a
+# path from a cell to a tap could run along a rail for a millimetre. The split therefore keeps the
+# plan's chain apart. On the grid (Metal5 and above) each node follows the grid connection that
+# brings it the most current, back to a tap. Below it, a node belongs to the grid node of least
+# resistance from it, and its drop over that node's drop is vias and rails. A node without
+# current, such as the end of a rail under fill cells, can sit a few picovolts below all of its
+# neighbours. Such nodes are reached last from a neighbour already split. Each node's three parts
+# add up to its drop exactly.
+def split_drops(kinds, layers, drops, neighbours):
+    count = len(kinds)
+    grid = [kind in ("Node", "BPin Node") and LAYER_RANK.get(layer, 0) >= GRID_RANK for kind, layer in zip(kinds, layers)]
+    parent = [-1] * count
+    parts = [None] * count
+
+    def attach(node):
+        best = None
+        for other, conductance in neighbours[node]:
+            if grid[other] and parts[other] is not None:
+                current = (drops[node] - drops[other]) * conductance
+                if best is None or current > best[0]:
+                    best = (current, other)
+        if best is None:
+            return False
+        other = best[1]
+        parent[node] = other
+        split = list(parts[other])
+        split[segment_of_step(step_name(kinds, layers, node, other))] += drops[node] - drops[other]
+        parts[node] = tuple(split)
+        return True
+
+    deferred = []
+    for node in sorted((node for node in range(count) if grid[node]), key=drops.__getitem__):
+        if drops[node] <= ROOT_VOLTS:
+            parts[node] = (0.0, 0.0, 0.0)
+        elif not attach(node):
+            deferred.append(node)
+    queue = [node for node in deferred if any(grid[other] and parts[other] is not None for other, _ in neighbours[node])]
+    while queue:
+        node = queue.pop()
+        if parts[node] is None and attach(node):
+            queue.extend(other for other, _ in neighbours[node] if grid[other] and parts[other] is None)
+
+    # Below the grid
+    distance = [math.inf] * count
+    top = [-1] * count
+    heap = []
+    for node in range(count):
+        if grid[node] and parts[node] is not None:
+            distance[node] = 0.0
+            top[node] = node
+            heap.append((0.0, node))
+    heapq.heapify(heap)
+    while heap:
+        ohms, node = heapq.heappop(heap)
+        if ohms > distance[node]:
+            continue
+        for other, conductance in neighbours[node]:
+            if grid[other] or kinds[other] == "Source Node":
+                continue
+            if conductance <= 0:
+                raise CannotRun(f"a connection on {layers[node]} has a conductance of {conductance}")
+            reach = ohms + 1 / conductance
+            if reach < distance[other]:
+                distance[other] = reach
+                parent[other] = node
+                top[other] = top[node]
+                heapq.heappush(heap, (reach, other))
+    for node in range(count):
+        if not grid[node] and top[node] >= 0:
+            parts[node] = (parts[top[node]][0], parts[top[node]][1], drops[node] - drops[top[node]])
+    stranded = [node for node in range(count) if kinds[node] != "Source Node" and parts[node] is None]
+    return grid, parent, parts, stranded
+
+
+def taps_of(kinds, points, drops):
+    sources = [(points[node], -drops[node]) for node in range(len(kinds)) if kinds[node] == "Source Node"]
+    xs = [x for x, _ in (point for point, _ in sources)]
+    middle = (min(xs) + max(xs)) / 2 if xs and max(xs) - min(xs) > 1000 else None
+    taps = []
+    for (x, y), current in sorted(sources, key=lambda source: (source[0][0] > (middle or 0), source[0][1])):
+        side = "east" if middle is None or x > middle else "west"
+        if taps and taps[-1][0] == side and y - taps[-1][2] <= 35:
+            taps[-1][2] = y
+            taps[-1][3] += current
+            taps[-1][4] += 1
+        else:
+            taps.append([side, y, y, current, 1])
+    return taps
+
+
+def place(node, names, layers, points):
+    return f"{names[node] or layers[node]} ({points[node][0]:.1f}, {points[node][1]:.1f}) um"
+
+
 def run_ir_segments(args):
     report = Report("ir-segments")
-    folder = os.path.join(args.signoff_out, "ir")
-    print(f"sign-off output {args.signoff_out}; budget " + ", ".join(f"{name} {mv} mV" for name, mv in SEGMENT_LIMITS_MV))
-    needed = {"TopMetal2", "TopMetal1", "Metal5"}
-    missing = set()
-    for net in SUPPLY_NETS:
-        path = os.path.join(folder, f"{net}.voltage.csv")
-        layers = {}
-        for _, row in read_table(path, VOLTAGE_HEADER):
-            layers[row[2]] = layers.get(row[2], 0) + 1
-        missing |= needed - set(layers)
-        report.check(f"nodes {net}", needed <= set(layers),
-                     "voltages on " + ", ".join(f"{layer} ({count} nodes)" for layer, count in sorted(layers.items()))
-                     + (f"; none on {', '.join(sorted(needed - set(layers)))}" if not needed <= set(layers) else ""))
-    if missing:
-        return report.finish(f"drop by segment not measured, since the voltage files hold no node on {', '.join(sorted(missing))}")
-    report.check("split", False, "the voltage files now hold strap nodes, and the split is not written yet")
-    return report.finish("drop by segment not measured")
+    folder = args.folder
+    kit, used, reports = grid_log(os.path.join(folder, "ir_segments.log"))
+    load_path = os.path.join(folder, "load.tsv")
+    if not os.path.isfile(load_path):
+        raise CannotRun(f"no file {load_path}")
+    with open(load_path) as stream:
+        rows = [line.rstrip("\n").split("\t") for line in stream]
+    if len(rows) != 2 or rows[0] != ["scale", "instances", "total_w", "macro_w", "powers", "database"] or len(rows[1]) != 6:
+        raise CannotRun(f"{load_path} is not one row of scale, instances, total_w, macro_w, powers and database")
+    row = rows[1]
+    scale = number(load_path, 2, row[0])
+    factor = HEAVIEST_SCALE / scale
+    limit_mv = 10 * SUPPLY_VOLTS * HEAVIEST_LIMIT_PCT
+    shares_mv = [(name, 10 * SUPPLY_VOLTS * points) for name, points in SEGMENT_SHARES]
+    print(f"grid analysis {folder} on {row[5]}, load {row[4]} times {scale:g}; figures at {HEAVIEST_SCALE} times "
+          f"the load, limit {limit_mv:.2f} mV ({HEAVIEST_LIMIT_PCT}% of {SUPPLY_VOLTS} V), shares "
+          + ", ".join(f"{name} {mv:.2f} mV" for name, mv in shares_mv))
+    report.info("load", f"{int(number(load_path, 2, row[1]))} instances, {1e3 * number(load_path, 2, row[2]):.2f} mW "
+                f"({1e3 * number(load_path, 2, row[3]):.2f} mW in SRAMs) at {scale:g} times sign-off's power")
+
+    wrong = [f"{layer} {sorted(values)} against {kit.get(layer)}" for layer, values in sorted(used.items())
+             if layer in kit and values != {kit[layer]}]
+    if not kit or not used:
+        raise CannotRun("the log lists no layer resistance of the kit or of the solver")
+    report.check("resistance", not wrong, "the solver used the kit's figures: "
+                 + ", ".join(f"{layer} {kit[layer]:g}" for layer in kit)
+                 + (f"; differing: {'; '.join(wrong)}" if wrong else ""))
+
+    figures = []
+    for net, supply in SUPPLY_NETS.items():
+        if net not in reports or "Worstcase IR drop" not in reports[net]:
+            raise CannotRun(f"the log holds no IR report for {net}")
+        kinds, layers, points, names, drops, neighbours = grid_dump(folder, net, supply)
+
+        # Layers
+        by_layer = {}
+        for node, kind in enumerate(kinds):
+            if kind == "Node":
+                count, worst = by_layer.get(layers[node], (0, 0.0))
+                by_layer[layers[node]] = (count + 1, max(worst, drops[node]))
+        missing = [layer for layer in NEEDED_LAYERS if layer not in by_layer]
+        report.check(f"nodes {net}", not missing, ", ".join(f"{layer} {count} ({1e3 * factor * worst:.2f} mV)"
+                                                           for layer, (count, worst) in by_layer.items())
+                     + (f"; no node on {', '.join(missing)}" if missing else ""))
+
+        # Taps
+        taps = taps_of(kinds, points, drops)
+        delivered = sum(tap[3] for tap in taps)
+        drawn = reports[net].get("Total power", 0.0) / SUPPLY_VOLTS
+        report.check(f"sources {net}", len(taps) == TAP_COUNTS[net] and abs(abs(delivered) - drawn) <= 0.01 * drawn,
+                     ", ".join(f"{side} y {(low + high) / 2:.0f} {1e3 * abs(current) * factor:.2f} mA ({nodes} nodes)"
+                               for side, low, high, current, nodes in taps)
+                     + f"; {1e3 * abs(delivered) * factor:.2f} mA in all for a load of {1e3 * drawn * factor:.2f} mA")
+
+        # Worst pin against the solver's own report
+        grid_worst = max((drops[node] for node, kind in enumerate(kinds) if kind == "Node"), default=None)
+        pin_worst = max((node for node, kind in enumerate(kinds) if kind == "ITerm Node"), key=drops.__getitem__, default=None)
+        if grid_worst is None or pin_worst is None:
+            raise CannotRun(f"the dump of {net} holds no grid node or no cell pin")
+        logged = reports[net]["Worstcase IR drop"]
+        pin_file = max((abs(supply - number(os.path.join(folder, f"{net}.voltage.csv"), line, row[5]))
+                        for line, row in read_table(os.path.join(folder, f"{net}.voltage.csv"), VOLTAGE_HEADER)), default=None)
+        agree = abs(grid_worst - logged) <= 0.006 * logged + 1e-6 and pin_file is not None and abs(pin_file - drops[pin_worst]) <= 2e-6
+        report.check(f"dump {net}", agree, f"worst grid node {1e3 * grid_worst:.3f} mV (solver's report {1e3 * logged:.3f} mV), "
+                     f"worst pin {1e3 * drops[pin_worst]:.3f} mV (voltage file {1e3 * (pin_file or 0):.3f} mV), at {scale:g} times")
+
+        # Split
+        grid, parent, parts, stranded = split_drops(kinds, layers, drops, neighbours)
+        if stranded:
+            node = stranded[0]
+            raise CannotRun(f"{len(stranded)} nodes of {net} reach no tap, first {kinds[node]} "
+                            f"({points[node][0]}, {points[node][1]}) on {layers[node]}")
+        worst = max((node for node, kind in enumerate(kinds) if kind in ("Node", "ITerm Node")), key=drops.__getitem__)
+        total_mv = 1e3 * factor * drops[worst]
+        report.check(f"drop {net}", total_mv <= limit_mv,
+                     f"{total_mv:.2f} mV ({100 * total_mv / (1e3 * SUPPLY_VOLTS):.2f}%) at {place(worst, names, layers, points)} "
+                     f"(limit {limit_mv:.2f} mV)")
+        steps = {}
+        node = worst
+        while parent[node] >= 0:
+            step = step_name(kinds, layers, node, parent[node])
+            steps[step] = steps.get(step, 0.0) + drops[node] - drops[parent[node]]
+            node = parent[node]
+        report.info(f"split {net}", "at that node " + ", ".join(f"{name} {1e3 * factor * part:.2f}"
+                                                                for (name, _), part in zip(SEGMENT_SHARES, parts[worst]))
+                    + " mV; by step " + ", ".join(f"{step} {1e3 * factor * drop:.3f}" for step, drop in steps.items())
+                    + f" mV, from the tap at ({points[node][0]:.1f}, {points[node][1]:.1f}) um")
+        segment_figures = []
+        for position, (name, share_mv) in enumerate(shares_mv):
+            top = max((node for node in range(len(kinds)) if parts[node] is not None), key=lambda node: parts[node][position])
+            part_mv = 1e3 * factor * parts[top][position]
+            report.check(f"{SEGMENT_ITEMS[position]} {net}", part_mv <= share_mv,
+                         f"{name} up to {part_mv:.2f} mV at {place(top, names, layers, points)} (share {share_mv:.2f} mV, "
+                         f"{SEGMENT_SHARES[position][1]} of the {HEAVIEST_LIMIT_PCT:g}%), {part_mv / HEAVIEST_SCALE:.2f} mV "
+                         f"at the workload's own power")
+            segment_figures.append(f"{part_mv:.2f}")
+        figures.append(f"{net} {total_mv:.2f} mV ({'/'.join(segment_figures)})")
+    return report.finish(", ".join(figures) + f" at {HEAVIEST_SCALE} times the load against {limit_mv:.2f} mV "
+                         f"(largest taps and TopMetal1/Metal5/vias and rails parts)")
 
 
 # TOPMETAL2 SPACING
@@ -512,7 +803,7 @@ def main():
     command = commands.add_parser("ir")
     command.add_argument("signoff_out")
     command = commands.add_parser("ir-segments")
-    command.add_argument("signoff_out")
+    command.add_argument("folder")
     command = commands.add_parser("tm2")
     command.add_argument("gds")
     command = commands.add_parser("util")

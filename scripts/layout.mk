@@ -19,8 +19,18 @@ SLEW_RUNS := $(foreach corner,$(SLEW_CORNERS),$(foreach mode,$(SLEW_MODES),$(cor
 layout-ir:
 	python3 $(LAYOUT_CHECK) ir $(SIGNOFF_OUT)
 
+# The grid is solved at 1.25 times sign-off's power over the clear window, and the GUI draws
+# the drop maps offscreen.
+IR_SEGMENTS_OUT ?= $(LAYOUT_OUT)/ir_segments
+
 layout-ir-segments:
-	python3 $(LAYOUT_CHECK) ir-segments $(SIGNOFF_OUT)
+	@rm -rf $(IR_SEGMENTS_OUT)
+	@mkdir -p $(IR_SEGMENTS_OUT)
+	@IR_ODB=$(ODB) IR_POWER=$(SIGNOFF_OUT)/power/instances.tsv IR_SCALE=1.25 IR_OUT=$(IR_SEGMENTS_OUT) \
+	  QT_QPA_PLATFORM=offscreen $(LAYOUT_TIMEOUT) openroad -no_init -no_splash -threads 2 -gui -exit \
+	  scripts/ir_segments.tcl > $(IR_SEGMENTS_OUT)/ir_segments.log 2>&1 \
+	  || { tail -3 $(IR_SEGMENTS_OUT)/ir_segments.log; echo "FAIL ir-segments: the grid analysis did not finish"; exit 1; }
+	python3 $(LAYOUT_CHECK) ir-segments $(IR_SEGMENTS_OUT)
 
 layout-tm2:
 	$(LAYOUT_TIMEOUT) $(PYTHON_EXE) $(LAYOUT_CHECK) tm2 $(GDS)

@@ -86,6 +86,26 @@ status=$?
 expect $([ $status -eq 2 ] && grep -q "no file .*VSS.voltage.csv" "$work/ir_missing.log" && echo yes || echo no) \
   "a missing VSS voltage file stops the ir check (exit $status)"
 
+# IR DROP BY SEGMENT
+python3 $cases/make_ir_grid.py "$work/ir_grid" > "$work/ir_grid_cases.log" 2>&1
+python3 $check ir-segments "$work/ir_grid/good" > "$work/ir_grid_good.log" 2>&1
+status=$?
+expect $([ $status -eq 0 ] && echo yes || echo no) "the ir-segments check passes on a chain within every share (exit $status)"
+python3 $check ir-segments "$work/ir_grid/metal5_over" > "$work/ir_grid_metal5_over.log" 2>&1
+status=$?
+expect $(fails $status) "16 mV on Metal5 fails the ir-segments check (exit $status)"
+grep -q "^MISS  Metal5 VDD .*up to 16.00 mV" "$work/ir_grid_metal5_over.log"
+expect $([ $? -eq 0 ] && echo yes || echo no) "the Metal5 part is reported over its share of 15.12 mV"
+python3 $check ir-segments "$work/ir_grid/no_metal5" > "$work/ir_grid_no_metal5.log" 2>&1
+status=$?
+expect $([ $status -eq 1 ] && grep -q "^MISS  nodes VDD .*no node on Metal5" "$work/ir_grid_no_metal5.log" && echo yes || echo no) \
+  "a grid without Metal5 nodes fails the ir-segments check (exit $status)"
+rm "$work/ir_grid/good/VSS/psm_V.txt"
+python3 $check ir-segments "$work/ir_grid/good" > "$work/ir_grid_no_dump.log" 2>&1
+status=$?
+expect $([ $status -eq 2 ] && grep -q "no solver dump .*VSS/psm_V.txt" "$work/ir_grid_no_dump.log" && echo yes || echo no) \
+  "a missing VSS dump stops the ir-segments check (exit $status)"
+
 # CLOCK SLEW
 mkdir -p "$work/slew"
 SLEW_ODB=$database SLEW_CORNER=slow SLEW_MODE=func SLEW_SDC=$cases/clock_slew_low.sdc SLEW_PARASITICS=$parasitics \

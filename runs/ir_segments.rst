@@ -1,0 +1,146 @@
+Static IR drop by grid segment
+==============================
+
+The plan splits the specification's 2% limit on each rail into three
+segments: 0.4 points for the taps and TopMetal1, 1.4 for Metal5 and 0.2 for
+the vias and rails (design plan, IR drop). Sign-off's ir check writes node
+voltages for the Metal1 cell pins alone, so the split could not be read from
+it, and ``own:layout-ir-segments`` stood open. In run ir_seg_1 we measured it
+with the flow's own grid analysis on the database of signoff_5
+(build/flow8e/final), with ``make layout-ir-segments
+ODB=build/flow8e/final/negombo_mev.odb``.
+
+Method
+------
+
+``scripts/ir_segments.tcl`` runs ``analyze_power_grid`` on each rail in one
+OpenROAD session on two threads. The sources are the design's own block
+pins, six TopMetal2 taps for ``VDD`` and ``VSS`` and four for ``VDD_SW``,
+and ``set_pdnsim_net_voltage`` sets 1.08 V, 1.08 V and 0 V. The layer
+resistances are the kit's technology LEF figures (Metal5 0.103 ohm a square,
+Via1 to Via4 20 ohm a cut), as in the plan's budget. The database itself
+holds the platform's correlated wire figures (Metal1 1.37, Metal5 0.137 ohm a
+square), so the script replaces them, and the check reads the solver's own
+resistance table from the log.
+
+The load is sign-off's power run (signoff_5): the power of each instance in
+``power/instances.tsv``, taken over the run-start clear that
+``+test=workload`` prints (26,413.4 to 29,869.4 ns, slow corner, ``func``,
+extracted parasitics), times 1.25. The script sets each instance to that
+figure with ``psm::set_inst_power`` and reads no Liberty, so no instance is
+counted twice. That is 132.93 mW in all, of which 62.35 mW in the SRAMs.
+
+The solver's voltage file holds cell pins only, and this OpenROAD build has
+no node file. Its solution dump (``set_debug_level PSM dump 2``) lists every
+node with its voltage and every connection with its conductance, and the
+check splits each node's drop from that. On Metal5 and above each node
+follows the connection that brings it the most current back to a tap, and
+each step is booked to its segment (TopMetal2, TopVia2, TopMetal1 and TopVia1
+to the taps and TopMetal1, Metal5 wires to Metal5). Below Metal5 a node
+belongs to the grid node of least resistance from it, and the difference is
+vias and rails. The three parts of a node add up to its drop exactly. Each
+segment is judged by its largest part over all nodes, and the total by the
+worst node.
+
+Results
+-------
+
+All figures are at 1.25 times the clear window's power (ir_seg_1). The
+segment rows give each segment's largest part anywhere on the rail, so they
+do not add up to the total.
+
+.. list-table:: Drop by segment at 1.25 times the heaviest load (mV)
+   :header-rows: 1
+
+   * - segment
+     - share
+     - VDD
+     - VDD_SW
+     - VSS
+   * - taps and TopMetal1
+     - 4.32
+     - 2.17
+     - 1.28
+     - 4.23
+   * - Metal5
+     - 15.12
+     - 5.18
+     - 3.26
+     - 5.30
+   * - vias and rails
+     - 2.16
+     - 0.81
+     - 0.79
+     - 1.58
+   * - total, worst cell pin
+     - 21.60
+     - 5.53 (0.51%)
+     - 3.81 (0.35%)
+     - 6.44 (0.60%)
+
+The worst totals are 1.25 times sign-off's ir figures of signoff_5 (4.42,
+3.05 and 5.16 mV). The check compares the dump with the solver's report and
+with its voltage file, and the worst pins agree to the microvolt. At the worst
+node of each rail the split reads::
+
+    PASS  drop VDD       5.53 mV (0.51%) at u_octet_ao._23968_/VDD (1731.9, 33.6) um (limit 21.60 mV)
+    INFO  split VDD      at that node taps and TopMetal1 0.18, Metal5 5.03, vias and rails 0.32 mV; ...
+    PASS  drop VSS       6.44 mV (0.60%) at u_octet_sw.g_landing\[1\].u_landing.entry\[0\]_sg13g2_dfrbpq_1_Q_3/VSS (1681.4, 544.0) um (limit 21.60 mV)
+    INFO  split VSS      at that node taps and TopMetal1 0.43, Metal5 4.52, vias and rails 1.49 mV; ...
+    PASS  TopMetal1 VSS  taps and TopMetal1 up to 4.23 mV at Metal1 (1573.7, 105.8) um (share 4.32 mV, 0.4 of the 2%), 3.38 mV at the workload's own power
+    PASS ir-segments: VDD 5.53 mV (2.17/5.18/0.81), VDD_SW 3.81 mV (1.28/3.26/0.79), VSS 6.44 mV (4.23/5.30/1.58) at 1.25 times the load against 21.60 mV
+
+Metal5 takes most of each worst drop, as the plan expected, but at less than
+half of the plan's estimate (10.9 mV for the west half of ``VDD`` at the
+workload's power, against 4.15 mV measured). The west taps carry 65 of the
+70 mA of ``VDD``, and the east taps of the south channel 4.3 mA. The worst
+nodes lie where the two halves meet, at x = 1,680 to 1,730 um in the lower
+third of the die.
+
+``VSS`` uses 98% of the share of the taps and TopMetal1 at a node of the
+south channel near x = 1,570 um. Its path runs from the east tap at
+y = 1,520 um up TopMetal1 to the north strip, west along Metal5 and down a
+TopMetal1 strap over the whole core height. The budget assumed that
+TopMetal1 carries current only a short way.
+
+.. figure:: ir_VDD.png
+
+   ``VDD`` on Metal1, ir_seg_1 (0 to 5.53 mV)
+
+.. figure:: ir_VDD_SW.png
+
+   ``VDD_SW`` on Metal1, ir_seg_1 (0 to 3.81 mV)
+
+.. figure:: ir_VSS.png
+
+   ``VSS`` on Metal1, ir_seg_1 (0 to 6.44 mV)
+
+The make target took 3 min 21 s and 3 min 58 s in two runs on two threads,
+of which the check took about 32 s and 1.3 GB of memory.
+
+Sensitivity
+-----------
+
+Sign-off's power gives 49.9 mW to the SRAMs over the window, where the plan
+estimates 70.1 mW for sixteen writes a cycle (35.05 pJ at the slow corner).
+In run ir_seg_sram we set each SRAM to 35.05 pJ x 125 MHz and kept every
+other instance: 158.2 mW in all at 1.25 times. The totals rose to 5.89, 4.22 and
+7.08 mV. The largest taps and TopMetal1 part of ``VSS`` fell to 3.54 mV,
+because the path of most current from that south channel node now runs
+another way.
+
+Not covered
+-----------
+
+- The split follows one path for each node. Where two paths carry similar
+  currents, as in the centre of the south channel, a small change of load
+  moves a part between segments (4.23 against 3.54 mV above). The totals do
+  not depend on it.
+- The solver ties every TopMetal2 node under a tap to the ideal supply, so
+  the taps' own TopMetal2 is not counted.
+- The LEF resistances carry no temperature, so the drop at 125 C is higher
+  than these figures.
+- With the database's own layer figures instead of the kit's, ``VDD_SW``
+  read 7.21 mV at sign-off's power, against 3.05 mV (one trial session).
+- The split reads a debug dump of the solver. A change of its format stops
+  the check, which then reports that it could not run.
