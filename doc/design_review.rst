@@ -85,10 +85,13 @@ open.
        tests/cases/sw_long_off (1.5 ms off), both with SW hits just after L
        and just before R that must be dropped. +test=switching holds a
        detector 9 word in its front end through 5 us off with a gate open
-       across it, and a detector 12 word through 1.6 ms off. ``make
-       gatesim-swoff`` switches ``VDD_SW`` off twice for 5 us on the final
-       netlist, with a gate open across the first and every PD_SW output
-       unknown, and detectors 9 and 12 holding a word across each (own_1).
+       across it, and a detector 12 word through 1.6 ms off. Both cases of
+       ``make gatesim-swoff`` pass on eco_2's final netlist with every PD_SW
+       output unknown while off. ``swoff`` keeps a gate open across the
+       first of two short off periods. ``swoff_long`` is off for 8,587,751
+       units across the timestamp wrap with detectors 9 to 16 holding valid
+       for all 19,954 cycles, their words are dropped, and every bin of
+       banks 1 to 16 equals the model (acceptance runs, runs/acceptance.rst).
    * - R5
      - G = 80,000 and P = 96,000 units, muons at 0 and 90,000, a positron at
        20,000. The gate closes and the event is written before the pile-up
@@ -110,9 +113,12 @@ open.
      - tests/cases/sw_off_on (switch-on in mid-run, readout after the
        SW-only clear). +test=switching releases detector 1 to 8 events from
        the ``SW_ON`` latch, paced to close while that clear runs (the bench
-       does not check the overlap). ``make gatesim-swoff`` takes 461
-       detector 1 to 8 words in the estimated window of that clear and reads
-       banks 9 to 16 back with no unknown word (own_1).
+       does not check the overlap). The case ``swoff_long`` of ``make
+       gatesim-swoff`` on eco_2's final netlist takes 460 muon and detector 1
+       to 8 words from 40 to 500 cycles after the ``SW_ON`` latch, which
+       the switch-on sequence places inside that clear, and every bin of
+       banks 1 to 16 then equals the model with no unknown word (acceptance
+       runs, runs/acceptance.rst).
    * - R7
      - A muon shares its timestamp with a detector 3 positron, and another
        muon with a detector 11 positron. With the muon merged between the
@@ -150,8 +156,10 @@ open.
        corner.
      - ir check on the first routed database, with the clear window that
        +test=workload prints as the power window: 0.47% at most, on
-       ``VSS`` (signoff_1). The drop of each segment cannot be read from the
-       check's node files, which hold only cell pins, and is open.
+       ``VSS`` (signoff_1). ``make layout-ir-segments`` splits the drop by
+       segment on eco_2's final database at 1.25 times that window's load in
+       signoff_5. Every segment is within its share, the closest being the
+       taps and TopMetal1 of ``VSS`` at 4.23 against 4.32 mV (ir_seg_1).
    * - S1
      - A readout or clear requested after the stop, while the run's last
        gate is still open. With no run active and no increment in flight the

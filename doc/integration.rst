@@ -473,7 +473,7 @@ simulation without cell delays, so glitch power is left out.
      - power (signoff_5)
      - current (own_2)
      - worst drop (signoff_5)
-     - drop at 1.25 times the load (derived)
+     - drop at 1.25 times the load (ir_seg_1)
    * - ``VDD``
      - 6
      - 60.1 mW
@@ -491,7 +491,7 @@ simulation without cell delays, so glitch power is left out.
      - 106.3 mW
      - 98.5 mA
      - 5.16 mV (0.48%)
-     - 6.45 mV (0.60%)
+     - 6.44 mV (0.60%)
 
 Of the 106.3 mW, the SRAMs take 49.9 mW, the clock network 28.4 mW and
 leakage 0.07 mW (signoff_5). The specification's limit is 2% at 1.25 times
@@ -499,11 +499,14 @@ this load, which the block checks as 1.6% at the load itself. The IR run
 holds each tap at its ideal voltage, so the chip's grid up to the taps adds
 its own drop on top of the figures above. If the chip holds the sum to the
 same 2%, its grid may drop at most 16.1 mV on ``VDD``, 17.8 mV on
-``VDD_SW`` and 15.1 mV on ``VSS`` at 1.25 times the block's load, and the
-taps must then share the current about as in the table. The block's drop
-has not been split by grid segment, and current density at the taps and
-straps has not been judged (own_2). The largest current in one grid segment
-is 5.22 mA, on a TopMetal1 strap of ``VSS`` (signoff_5).
+``VDD_SW`` and 15.2 mV on ``VSS`` at 1.25 times the block's load, and the
+taps must then share the current about as in the table. Split by grid
+segment at 1.25 times the load, every part is within its share of the 2%
+(ir_seg_1). The closest is the taps and TopMetal1 of ``VSS``, 4.23 mV
+against 4.32 mV, at a south channel node fed down a TopMetal1 strap over the
+whole core height. Current density at the taps and straps has not been
+judged (own_2). The largest current in one grid segment is 5.22 mA, on a
+TopMetal1 strap of ``VSS`` (signoff_5).
 
 Power domains and switching
 ---------------------------
@@ -592,10 +595,16 @@ the ring writes ``SW_ON``, and must keep it until the ring has read
 ``OFF``. The chip must bring ``VDD_SW`` from its own pad or bump to the four
 east taps on a net of its own, never joined to ``VDD``.
 
-A gate-level run on the final netlist turned ``VDD_SW`` off twice for 5 us
-with every PD_SW net forced unknown. No output went unknown, the readout of
-8,208 words matched the reference model, and banks 9 to 16 held no unknown
-word (own_2, ``gatesim-swoff``).
+Gate-level runs on the final netlist forced every PD_SW net unknown while
+``VDD_SW`` was off. One turned it off twice for at least 5 us with a gate
+open across the first. The other kept it off for 8,587,751 units across the
+timestamp wrap, with detectors 9 to 16 holding valid throughout and hits on
+the muon port and detectors 1 to 8 while off, during the SW-only clear and
+around the rejoin. No output went unknown, the readout of 8,208 words
+matched the reference model bin by bin, and banks 9 to 16 held no unknown
+word (acceptance runs on eco_2's final netlist, ``gatesim-swoff``). The
+long off period lasted only 19,954 cycles (160 us), because each always-on
+port sent a marker every 4,096 units.
 
 Register ring and memory test
 -----------------------------
@@ -748,16 +757,12 @@ the last row stand in signoff/pending with their cause.
      - one TM1.b marker and two TopMetal1 spacing markers at (725.7,
        1069.7) um, beside the west edge of an AO bank
      - signoff_5
-   * - IR drop by grid segment
-     - not measured, because sign-off's node files hold only Metal1 nodes.
-       The total of each rail passes.
-     - own_2
    * - metal fill, density, extra rules
      - not built and not run
      -
 
 LVS passes, and so do the testbench on the RTL and both netlists, the
-equivalence and crossing checks, and the IR drop of every rail
-(signoff_5). The whole flow has not been rerun from a clean checkout at
-the commit of the current database, whose stages were run one by one with
-the committed scripts.
+equivalence and crossing checks, the IR drop of every rail (signoff_5) and
+its split by grid segment (ir_seg_1). The whole flow has not been rerun
+from a clean checkout at the commit of the current database, whose stages
+were run one by one with the committed scripts.

@@ -540,8 +540,10 @@ because the release passes a two-stage synchronizer. A reset of one domain
 alone leaves the other running. A ring write that is in
 flight when the core is reset is applied after the core reset ends, or not at
 all if the ring is reset too. Both resets may be asserted and released in any
-order. The first rising edge after each reset has ended (the third after the pin
-rises) may already carry a transfer.
+order. The ring may transfer at the first rising edge after its reset has
+ended (the third after the pin rises). The hit ports raise ready at the first
+rising edge after the core reset has ended, so they take their first word at
+the next one (the fourth after the pin rises).
 
 Where requests meet
 -------------------

@@ -560,8 +560,9 @@ clock edge of a reset, and an increment in flight is either written whole or
 not at all.
 
 The domain leaves reset on the second or third edge after its pin rises.
-Ports stay not ready until then, and the first edge after that may carry a
-transfer. In ``test_mode`` each reset synchronizer follows its pin (see
+Ports stay not ready until then. The ring may transfer at the first edge
+after that, and the hit ports, whose ready comes from a register, take their
+first word at the next one. In ``test_mode`` each reset synchronizer follows its pin (see
 Scan and test mode).
 
 The SW domain has a separate ``mev_reset_sync`` on the gated clock. Its input
@@ -1083,8 +1084,47 @@ TopMetal1 takes 0.1 to 0.3 mV, and the Via4 arrays into the macros (about
 180 cuts where a strap crosses a stripe) take about 0.01 mV.
 
 The ir check reports the drop of each net. Its node file holds only the cell
-pins, so the drop of each segment cannot be read from it for comparison with
-the table above, and that comparison is open.
+pins, so ``make layout-ir-segments`` measures the split. It solves each rail
+in OpenROAD's grid analysis with every instance at 1.25 times its power over
+the clear window of sign-off's power run, follows each node's drop back to
+the taps, and holds the largest part of each segment to its share of the 2%
+(4.32, 15.12 and 2.16 mV). On eco_2's final database every segment is within
+its share (run ir_seg_1).
+
+.. list-table:: Largest part of each segment at 1.25 times the load (mV, ir_seg_1)
+   :header-rows: 1
+
+   * - segment
+     - share
+     - VDD
+     - VDD_SW
+     - VSS
+   * - taps and TopMetal1
+     - 4.32
+     - 2.17
+     - 1.28
+     - 4.23
+   * - Metal5
+     - 15.12
+     - 5.18
+     - 3.26
+     - 5.30
+   * - vias and rails
+     - 2.16
+     - 0.81
+     - 0.79
+     - 1.58
+
+Metal5 takes most of each worst drop, but less than half of the estimate
+above (4.15 mV on ``VDD`` at the workload's own power, against 10.9 mV).
+The taps and TopMetal1 of ``VSS`` use 98% of their share, at a south
+channel node whose current runs down a TopMetal1 strap over the whole core
+height, where the estimate assumed that TopMetal1 carries current only a
+short way. The split follows one path for each node, so where two paths
+carry similar currents a small change of load moves a part between
+segments. With each SRAM at the write energy of the table above, that part
+fell to 3.54 mV (run ir_seg_sram). The worst totals do not depend on the
+split and are 5.53, 3.81 and 6.44 mV (0.51, 0.35 and 0.60%, ir_seg_1).
 
 Scan and test mode
 ------------------
@@ -1319,7 +1359,8 @@ full readout with the bench's model.
 at their 4-cycle minimum with traffic on the ports. A ring frame shifted from
 the first edge after the ring reset has ended must be applied, and one
 shifted from the edge before must lose its first bit. The time from the core
-reset's release to the first hit transfer is printed, not checked. Each reset
+reset's release to the first hit transfer is printed here, and gatesim-reset
+checks it. Each reset
 is then applied alone in mid-traffic (the core reset with a write latched
 during it, the ring reset in mid-frame during a run) and both together with
 a write in the crossing. The ring reset falls in each of 8 ring cycles after
@@ -1378,30 +1419,48 @@ runs them all after the sign-off command on the final layout.
      - shift through all 16 chains of the final netlist from random flop
        values, with the isolation, SW reset, clock enable and reset
        synchronizer flops toggled by the pattern (R3). Chains are traced
-       from the netlist.
+       from the netlist, and wrong bits are reported for each clock and
+       power domain, every one of which must hold a chain.
      - a scan data pin tied, a scan enable tied, the SW chain clamps without
        the ``test_mode`` override
    * - ``gatesim-reset``
-     - four-state Icarus run from unknown flops: the ready outputs,
-       ``ro_valid``, ``ring_sdo`` and ``scan_out`` known after reset
+     - one four-state Icarus bench on the RTL and on the netlist, from
+       unknown flops and from random states loaded through the chains, each
+       reset at its minimum length, alone, together and in each cycle of a
+       ring transfer. No output is ever unknown, no port takes a word and
+       ``ro_valid`` stays low up to the second rising edge after the pin
+       rises, the first word is taken by the fourth, ports 9 to 16 are
+       ready only from ``SW_ON`` to the next core reset, and a write across
+       a reset stands or not as the interface specification states.
      - the reset of the ``ro_valid`` flop tied off
    * - ``gatesim-swoff``
-     - ``VDD_SW`` off twice for 5 us in one run, a gate open across the
-       first, every PD_SW output forced unknown and its state lost while
-       off. No unknown at any output, the readout equal to the model, banks
-       9 to 16 free of unknown words (R4, R6), and no PD_SW net into an AO
-       cell other than a clamp.
-     - a clamp enable tied high, a clamp bypassed
+     - two cases, with every PD_SW output forced unknown and its state lost
+       while ``VDD_SW`` is off. In ``swoff`` the domain is off twice for at
+       least 5 us with a gate open across the first. In ``swoff_long`` it is
+       off for more than 2^23 units across the timestamp wrap, with ports 9
+       to 16 holding valid and hits on the muon port and detectors 1 to 8
+       while off, during the SW-only clear and around the rejoin. No unknown
+       at any output, the readout equal to the model bin by bin, banks 9 to
+       16 free of unknown words (R4, R6), and no PD_SW net into an AO cell
+       other than a clamp.
+     - the ready clamp of detector 9 removed (fails the crossing rule and
+       the simulation), its enable tied high
    * - ``gatesim-mbist``
-     - MBIST started and read through the ring, all sixteen banks pass
-     - an SRAM data input stuck at 0
+     - ``VDD_SW`` switched on, MBIST requested through the ring, ``STATUS``
+       polled and ``MBIST_RESULT`` read back. All sixteen banks are tested
+       and pass, and no output is unknown.
+     - a cell stuck at 1 in one bank's model, an SRAM data input stuck at 0
    * - ``layout-ir``
      - the drop of ``VDD``, ``VDD_SW`` and ``VSS`` from the sign-off run's
        node files against 1.6%, with the current of each tap
      - a node pulled low, a missing net
    * - ``layout-ir-segments``
-     - the drop split by grid segment (R9)
-     - 
+     - each rail solved in OpenROAD's grid analysis at 1.25 times sign-off's
+       instance power over the clear window, each node's drop split into
+       taps and TopMetal1, Metal5, and vias and rails, and the largest part
+       of each segment held to its share of the 2% (R9)
+     - synthetic grids with 16 mV on Metal5 or without a Metal5 node, a
+       missing solver dump
    * - ``layout-tm2``
      - TopMetal2 spacing (TM2.bR) on the final GDS, drawn and with fill
      - a wide pair 3 um apart
@@ -1415,8 +1474,8 @@ runs them all after the sign-off command on the final layout.
      - extra cells, two pins swapped
 
 The segment split of R9 cannot be read from the sign-off run's files, which
-hold only the cell pins' node voltages. ``layout-ir-segments`` therefore
-fails, and the item stays open. The gate-level runs use a copy of the kit's
+hold only the cell pins' node voltages, so ``layout-ir-segments`` solves the
+grid again (see IR drop). The gate-level runs use a copy of the kit's
 cell models, made under build/, without their specify blocks and with
 0.1 ns on every flop and latch output, so that a flop deep in the clock tree
 does not take its neighbour's new value in the same instant.
