@@ -69,27 +69,77 @@ proc tree_buffers {net} {
   return $found
 }
 
-proc centre_tree {net} {
-  set buffers [tree_buffers $net]
-  foreach inst [lreverse $buffers] {
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [$iterm getAvgXY] found x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr count
-      }
-    }
-    if {$count > 0} {
-      set master [$inst getMaster]
-      $inst setLocation [expr {round($sum_x / $count) - [$master getWidth] / 2}] \
-        [expr {round($sum_y / $count) - [$master getHeight] / 2}]
+proc tree_loads {inst} {
+  set loads {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
     }
   }
-  puts "tree: [llength $buffers] buffers of [$net getName] moved to the centre of their loads"
+  return $loads
+}
+
+proc pin_place {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+
+proc driver_place {inst} {
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [pin_place $iterm]
+    }
+  }
+  set bterm [lindex [[[$inst findITerm A] getNet] getBTerms] 0]
+  set box [$bterm getBBox]
+  return [list [$box xMin] [$box yMin]]
+}
+
+proc place_centred {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x) - [$master getWidth] / 2}] [expr {round($y) - [$master getHeight] / 2}]
+}
+
+proc centre_tree {net} {
+  set buffers [tree_buffers $net]
+  set branching 0
+  foreach inst [lreverse $buffers] {
+    set loads [tree_loads $inst]
+    if {[llength $loads] < 2} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $loads {
+      lassign [pin_place $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    place_centred $inst [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+    incr branching
+  }
+  # Repeaters that the builder put on a long branch are spread evenly between the branch's
+  # driver and its end. Moved onto their loads, they left up to 900 um of tree wire on one buffer
+  # (0.44 ns of slew at global route).
+  set repeaters 0
+  foreach inst $buffers {
+    set loads [tree_loads $inst]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set count 1
+    set end [lindex $loads 0]
+    while {[[[$end getInst] getMaster] getType] ne "BLOCK" && [lsearch $buffers [$end getInst]] >= 0
+           && [llength [tree_loads [$end getInst]]] == 1} {
+      incr count
+      set end [lindex [tree_loads [$end getInst]] 0]
+    }
+    lassign [driver_place $inst] x0 y0
+    lassign [pin_place $end] x1 y1
+    place_centred $inst [expr {$x0 + ($x1 - $x0) / ($count + 1.0)}] [expr {$y0 + ($y1 - $y0) / ($count + 1.0)}]
+    incr repeaters
+  }
+  puts "tree: $branching buffers of [$net getName] moved to the centre of their loads, $repeaters repeaters spread"
 }
 centre_tree [$block findNet core_clk]
 centre_tree [[$gate findITerm GCLK] getNet]
@@ -269,6 +319,13 @@ foreach iterm $sync_pins {
   $iterm connect $sync_line
 }
 
+# GATE BUFFER
+# The gate cell drives weakly (0.16 ns of slew into the trunk's root buffer at the placement
+# estimate), so one small buffer beside it drives the SW trunk and the synchronizer branch.
+set gate_buffer_net [new_net clk_sw_gate]
+move_loads $sw_net $gate_buffer_net
+new_buffer clk_sw_gate_buf sg13g2_buf_4 [expr {$gate_x + 10}] $gate_y $sw_net $gate_buffer_net
+
 # SRAM BRANCHES
 set branch_nets {}
 # Each channel's line ends in a buffer in the middle of the channel, which drives one leaf buffer
@@ -351,6 +408,19 @@ legalize_by_domain
 set ::clock_tree_built 1
 setup_timing
 estimate_parasitics -placement
+
+# TREE SLEW
+# Routed tree nets run longer than their placement estimates (0.21 ns against 0.15 ns at the slow
+# corner on the second layout), so the tree is held to 0.10 ns here, before the branches are
+# balanced. Repaired after the balance, the SW registers came 0.27 ns later than the AO ones.
+foreach pass {1 2} {
+  repair_clock_slew 0.10
+  join_switched_tree $sw_root_net
+  gather_fence_cells
+  connect_supplies
+  legalize_by_domain
+  estimate_parasitics -placement
+}
 
 proc sink_group {pin} {
   set name [get_full_name $pin]

@@ -52,8 +52,7 @@ write_verilog -include_pwr_gnd $final_dir/$::env(DESIGN)_pg.v
 
 # TIMING WITH EXTRACTED PARASITICS
 # A first look only. Sign-off extracts again and times each mode and corner in its own session.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+extract_routed final
 set report $out_dir/final_timing.rpt
 report_clock_skew > $report
 report_worst_slack -max >> $report

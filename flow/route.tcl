@@ -15,31 +15,74 @@ set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.0
 
+# SRAM DIODES
+sram_diodes
+gather_fence_cells
+connect_supplies
+legalize_by_domain
+
 # GLOBAL ROUTE
 # Detailed routing starts only from a global route without overflow: global_route stops the stage
 # with an error if any is left.
 global_route -congestion_iterations 30 -congestion_report_file $out_dir/route_congestion.rpt -verbose
-write_guides $out_dir/route.guide
 
-# TIMING AT GLOBAL ROUTE
 estimate_parasitics -global_routing
-set report $out_dir/route_global_timing.rpt
-report_worst_slack -max > $report
-report_worst_slack -min >> $report
-report_tns >> $report
-puts [exec cat $report]
+report_stage route_global_before
 
-# ANTENNAS AND FILL
-# Diodes go in where the global routes break the antenna rule (repair_antennas_global in
-# setup.tcl), then plain fill cells, no decap, before detailed routing (place_fill).
+# REPAIR AT GLOBAL ROUTE
+# The router and sign-off inherit every miss of the global routes, so the clock tree's slew, the
+# electrical limits, setup and hold are repaired here on global-route parasitics. The resizer
+# routes each net that it changes again. The tree's new buffers, and the nets of every cell that
+# legalization moves, are routed again by the incremental global route. Supplies are connected
+# once it has ended. Edits made outside the resizer (new tree buffers, supply pins) leave its
+# parasitics marked stale, and only a placement estimate clears that mark (EST-0104 otherwise), so
+# one comes before each new estimate from the global routes.
+proc legalize_rerouted {title} {
+  global out_dir
+  gather_fence_cells
+  legalize_by_domain
+  global_route -end_incremental -congestion_report_file $out_dir/route_congestion_$title.rpt
+  connect_supplies
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+}
+
+global_route -start_incremental
+repair_clock_slew 0.12
+legalize_rerouted clock
+
+repair_electrical
+global_route -start_incremental
+legalize_rerouted electrical
+
+set setup_margin 0.5
+set hold_margin 0.1
+repair_timing -setup -setup_margin $setup_margin
+remove_rebuffer_chains
+repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,clone,split"
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+global_route -start_incremental
+legalize_rerouted timing
+
+global_route -start_incremental
+repair_clock_slew 0.12
+legalize_rerouted clock_again
+check_placement -verbose
+report_stage route_global_timing
+
+# ANTENNAS AT GLOBAL ROUTE
 repair_antennas_global
-place_fill
-
+write_guides $out_dir/route.guide
 write_db $out_dir/route_global.odb
 
 # DETAILED ROUTE
-# ROUTE_ITERATIONS bounds the router's rounds (route_detailed in setup.tcl); on the second layout
-# the router reached no marker after 19 rounds, in 12 minutes on eight threads.
 route_detailed $out_dir/route_drc.rpt
+connect_supplies
 
 write_db $out_dir/route.odb
+
+# EXTRACTION
+extract_routed route
+report_stage route_timing

@@ -20,15 +20,47 @@ if {[info exists ::flow_corners]} {
   read_liberty $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib
 }
 
+# WIRE ESTIMATES
+# Resistance (kohm/um) and capacitance (pF/um) of each routing layer, fitted to sign-off's
+# extraction of the second layout at the slow corner (19,300 routed nets). The platform's values
+# gave Metal5 0.086 fF/um against 0.216, left TopMetal1 to the LEF's 0.111 against 0.158, and took
+# 1.4 to 5.8 times the resistance of Metal2 to Metal5, so the global-route estimate was 1.1 ns
+# optimistic on the 20 worst sign-off endpoints. The fast corner takes 0.88/1.12 of the
+# capacitance, as sign-off scales it. Vias take 20 ohm a cut on Via1 to Via4, 4 on TopVia1 and 2.2
+# on TopVia2, as the technology LEF and sign-off have them.
+set ::layer_rc {
+  Metal1 4.4e-4 1.44e-4
+  Metal2 4.4e-4 1.44e-4
+  Metal3 4.4e-4 1.91e-4
+  Metal4 4.4e-4 1.88e-4
+  Metal5 4.4e-4 2.16e-4
+  TopMetal1 1.04e-5 1.58e-4
+}
+set ::wire_rc {4.4e-4 2.4e-4}
+set ::via_rc {Via1 20e-3 Via2 20e-3 Via3 20e-3 Via4 20e-3 TopVia1 4e-3 TopVia2 2.2e-3}
+
+proc set_estimates {{corner ""} {scale 1.0}} {
+  set corner_option [expr {$corner eq "" ? {} : [list -corner $corner]}]
+  foreach {layer resistance capacitance} $::layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}] {*}$corner_option
+  }
+  lassign $::wire_rc resistance capacitance
+  set_wire_rc -signal -resistance $resistance -capacitance [expr {$capacitance * $scale}] {*}$corner_option
+  set_wire_rc -clock -resistance $resistance -capacitance [expr {$capacitance * $scale}] {*}$corner_option
+  foreach {via resistance} $::via_rc {
+    set_layer_rc -via $via -resistance $resistance {*}$corner_option
+  }
+}
+
 proc setup_timing {} {
   foreach sdc $::env(SDC_FILES) {
     read_sdc $sdc
   }
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  # The platform's estimates take 2 ohm a via cut; the technology LEF and sign-off's extraction
-  # take 20 ohm on Via1 to Via4, 4 on TopVia1 and 2.2 on TopVia2 (values in kohm here).
-  foreach {via kohm} {Via1 20e-3 Via2 20e-3 Via3 20e-3 Via4 20e-3 TopVia1 4e-3 TopVia2 2.2e-3} {
-    set_layer_rc -via $via -resistance $kohm
+  if {[info exists ::flow_corners]} {
+    set_estimates slow
+    set_estimates fast [expr {0.88 / 1.12}]
+  } else {
+    set_estimates
   }
   set_dont_use $::env(DONT_USE)
 }
@@ -42,10 +74,15 @@ proc load_stage {name} {
 # The scan enable and test mode nets, and the logic behind them, are constant under the
 # functional constraints, and repair leaves a constant net alone (6,876 scan enables at a slew of
 # 180 ns). Their case analysis is lifted while repair runs, and then set again as the functional
-# constraints have it.
+# constraints have it. The second layout's worst slews (up to 3.18 ns) and loads (up to 509 fF)
+# were x1 cells driving 1 to 2 mm of routed wire, where a capacitance error of 100 fF costs an
+# a21oi_1 0.9 ns and a buf_8 0.06 ns. Slews are therefore repaired to 1.0 ns (60% under the
+# Liberty's 2.5 ns), and no wire runs over 800 um without a buffer, after which a buf_1 ends at
+# 1.1 ns and a buf_4 at 0.3 ns at the slow corner. The resizer's warning that shorter wires than
+# 1.47 mm add delay (RSZ-0065) counts wire delay alone.
 proc repair_electrical {} {
   unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 60 -cap_margin 10 -max_wire_length 800
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
@@ -134,6 +171,122 @@ proc connect_supplies {} {
     }
   }
   puts "supply: $moved power pins of [llength [[$block findGroup PD_SW] getInsts]] PD_SW cells on VDD_SW"
+}
+
+# CLOCK SLEW
+# repair_design leaves the clock nets alone, and the SDC holds clock pins to 0.15 ns. A tree
+# buffer whose sinks see more than limit ns at either corner gets the next larger buffer. The
+# sinks of a buf_16 are split in two halves along their wider spread, and each half gets a buf_16
+# of its own at its centre, or halfway to it where a half holds one sink.
+proc split_clock_net {net driver sinks} {
+  set block [ord::get_db_block]
+  set points {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $iterm $x $y]
+  }
+  if {[llength $points] == 1} {
+    set groups [list $points]
+  } else {
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$spread_x >= $spread_y ? 1 : 2}] $points]
+    set half [expr {[llength $sorted] / 2}]
+    set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  foreach group $groups {
+    set x 0
+    set y 0
+    foreach point $group {
+      incr x [expr {[lindex $point 1] / [llength $group]}]
+      incr y [expr {[lindex $point 2] / [llength $group]}]
+    }
+    if {[llength $group] == 1} {
+      set x [expr {($x + $driver_x) / 2}]
+      set y [expr {($y + $driver_y) / 2}]
+    }
+    set name [$net getName]_split[incr ::clock_split_count]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] ${name}_buf]
+    foreach point $group {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  return [llength $groups]
+}
+
+# The slews are all read before the first change, since the global-route parasitics know no new
+# net until the routes are updated.
+proc repair_clock_slew {limit} {
+  set block [ord::get_db_block]
+  set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set over {}
+  set worst 0.0
+  set worst_net ""
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set slew 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} {
+        continue
+      }
+      foreach property {slew_max_rise slew_max_fall} {
+        set value [get_property $pin $property]
+        if {$value ne "" && $value > $slew} {
+          set slew $value
+        }
+      }
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_net [$net getName]
+    }
+    if {$slew > $limit} {
+      lappend over [list $net $slew]
+    }
+  }
+
+  set resized 0
+  set added 0
+  foreach entry $over {
+    lassign $entry net slew
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    set index [expr {$driver eq "" ? -1 : [lsearch $sizes [[$driver getMaster] getName]]}]
+    if {$index < 0} {
+      puts [format "clock slew: %.3f ns on %s, whose driver is no buffer, left as it is" $slew [$net getName]]
+    } elseif {$index < [llength $sizes] - 1} {
+      $driver swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+      incr resized
+    } else {
+      incr added [split_clock_net $net $driver $sinks]
+    }
+  }
+  puts [format "clock slew: worst %.3f ns (%s) before repair, %d tree buffers resized, %d added" \
+    $worst $worst_net $resized $added]
 }
 
 # REBUFFER CHAINS
@@ -322,28 +475,133 @@ proc place_fill {} {
   connect_supplies
 }
 
+# SRAM DIODES
+# The SRAM's abstract has no antenna areas, so check_antennas sees neither the gates behind its
+# inputs nor the drains of its outputs. Each SRAM input that logic drives gets a diode beside its
+# pin, and each gate that an SRAM output drives gets one beside the gate. Tied inputs are left
+# alone, since their tie cells lie at the pins.
+proc sram_diodes {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net == "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      set places {}
+      if {[$iterm isInputSignal]} {
+        set tied 0
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+            set tied 1
+          }
+        }
+        if {!$tied} {
+          lappend places [lrange [$iterm getAvgXY] 1 2]
+        }
+      } elseif {[$iterm isOutputSignal]} {
+        foreach other [$net getITerms] {
+          if {[$other isInputSignal]} {
+            lappend places [[$other getInst] getLocation]
+          }
+        }
+      }
+      foreach place $places {
+        set diode [odb::dbInst_create $block $master sram_diode_$count]
+        [$diode findITerm A] connect $net
+        $diode setLocation {*}$place
+        $diode setPlacementStatus PLACED
+        incr count
+      }
+    }
+  }
+  puts "antenna: $count diodes at SRAM pins and at the gates that SRAMs drive"
+}
+
 # ANTENNAS AND DETAILED ROUTING
-# The router runs once, on a database without signal wires: read back from the database, its own
-# wires stop it (DRT-1010, a non-orthogonal wire), and a second router run in a new session on
-# the first routing ended at 143,000 markers. Diodes therefore go in at global route, where the
-# global routes break the antenna rule, and the routed wires are only checked.
-# repair_antennas legalizes its diodes itself, and the exclusive fence kept the diodes of PD_SW
-# nets out of the fence's rows (ten found no site within 100 rows, and the stage stopped). The
-# fence is lifted meanwhile, and each diode then joins the domain that it lies in.
-proc repair_antennas_global {} {
-  remove_fillers
+# Diodes go in where the global routes break the antenna rule, and again after detailed routing,
+# where the routed wires still break it, each time followed by the router on its own wires in the
+# same session. repair_antennas legalizes its diodes itself, and the exclusive fence kept the
+# diodes of PD_SW nets out of the fence's rows (ten found no site within 100 rows, and the stage
+# stopped). The fence is lifted meanwhile, and each diode then joins the domain that it lies in.
+proc repair_antennas_lifted {iterations} {
   set saved [lift_fence]
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+  set inserted [repair_antennas sg13g2_antennanp -iterations $iterations -ratio_margin 20]
   restore_fence $saved
   gather_fence_cells
   connect_supplies
-  legalize_by_domain
+  return $inserted
 }
 
-# The router runs at most ROUTE_ITERATIONS rounds.
+proc repair_antennas_global {} {
+  repair_antennas_lifted 3
+  global_route -start_incremental
+  legalize_by_domain
+  global_route -end_incremental
+}
+
+# The router runs at most ROUTE_ITERATIONS rounds, then at most three rounds of antenna repair
+# and routing.
 proc route_detailed {report} {
   set_thread_count $::env(ROUTE_THREADS)
-  detailed_route -output_drc $report -droute_end_iter $::env(ROUTE_ITERATIONS) -save_guide_updates -verbose 1
+  detailed_route -output_drc $report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  set round 0
+  while {[set violations [check_antennas]] > 0 && $round < 3} {
+    incr round
+    puts "antenna: $violations nets over the ratio, round $round of repair on routed wires"
+    repair_antennas_lifted 1
+    detailed_route -output_drc $report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  }
   set_thread_count $::env(THREADS)
   puts "antenna: [check_antennas] nets over the ratio after routing"
+}
+
+# EXTRACTION
+# The routed wires are extracted as sign-off extracts them, with the kit's OpenRCX rules and one
+# process corner for both delay corners. Sign-off takes the rules' capacitance times 1.12 at the
+# slow corner and 0.88 at the fast one (the rules are nominal only) by the SPEF's capacitance unit,
+# and so does the flow. adjust_rc scales by its factor over the one it was last given, so the
+# second layout's fast extraction came out at 0.786. Extraction drops the wires' patches, so a
+# stage writes its database before it extracts.
+proc extract_routed {name} {
+  global out_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+  write_spef $out_dir/${name}_nominal.spef
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    set input [open $out_dir/${name}_nominal.spef]
+    set output [open $out_dir/${name}_$corner.spef w]
+    set scaled 0
+    while {[gets $input line] >= 0} {
+      if {!$scaled && $line eq "*C_UNIT 1 PF"} {
+        set line "*C_UNIT $factor PF"
+        set scaled 1
+      }
+      puts $output $line
+    }
+    close $input
+    close $output
+    if {!$scaled} {
+      error "extraction: no capacitance unit of 1 PF in ${name}_nominal.spef"
+    }
+    read_spef -corner $corner $out_dir/${name}_$corner.spef
+  }
+}
+
+# STAGE REPORT
+proc report_stage {name} {
+  global out_dir
+  set report $out_dir/$name.rpt
+  report_worst_slack -max > $report
+  report_worst_slack -min >> $report
+  report_tns >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end >> $report
+  report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $report
+  puts "$name: [join [split [exec head -3 $report] \n] {, }]"
 }
