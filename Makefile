@@ -2,6 +2,7 @@ all: final image
 
 include flow/flow.mk
 include scripts/layout.mk
+include scripts/antenna.mk
 include gatesim/scan.mk
 include gatesim/power.mk
 include scripts/views.mk
@@ -51,6 +52,6 @@ signoff: final
 
 signoff-negative: final
 	$(MAKE) gatesim-scan-negative gatesim-reset-negative gatesim-swoff-negative gatesim-mbist-negative \
-	  layout-checks-negative views-negative
+	  layout-checks-negative layout-antenna-strict-negative views-negative
 
 .PHONY: all signoff signoff-negative bench function model cases proof proof-bounded early check-floorplan test-check-floorplan ci

@@ -22,7 +22,8 @@ pending() {
 }
 
 for target in gatesim-scan gatesim-reset gatesim-swoff gatesim-mbist \
-              layout-ir layout-ir-segments layout-tm2 layout-util layout-pins layout-slew; do
+              layout-ir layout-ir-segments layout-tm2 layout-util layout-pins layout-slew \
+              layout-antenna-strict; do
   log=build/signoff/logs/$target.log
   if make --no-print-directory "$target" SIGNOFF_OUT="$out" > "$log" 2>&1; then
     echo "PASS  $target: $(grep -E '^(PASS|FAIL)' "$log" | tail -1)"
