@@ -46,15 +46,17 @@ set pins_before [net_pins]
 # The tree's slew and the electrical limits first, then setup, one round with new buffers, whose
 # runs of four or more are removed, and one without, then hold with the scan enable and test mode
 # free. The global routes are held open meanwhile, so that only the nets that change are routed
-# again.
+# again. The tree is touched only close to the SDC's 0.15 ns: a buffer that the third layout's
+# ECO added at 0.13 ns to an upper core_clk net moved half the registers' clock and left hold at
+# -0.09 ns.
 global_route -start_incremental
-repair_clock_slew 0.13
+repair_clock_slew 0.145
 repair_electrical
 repair_timing -setup -setup_margin 0.1
 remove_rebuffer_chains
 repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,clone,split"
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.1
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # LEGALIZATION

@@ -55,6 +55,10 @@ repair_electrical
 global_route -start_incremental
 legalize_rerouted electrical
 
+global_route -start_incremental
+repair_clock_slew 0.12
+legalize_rerouted clock_again
+
 set setup_margin 0.5
 set hold_margin 0.1
 repair_timing -setup -setup_margin $setup_margin
@@ -65,10 +69,6 @@ repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
 legalize_rerouted timing
-
-global_route -start_incremental
-repair_clock_slew 0.12
-legalize_rerouted clock_again
 check_placement -verbose
 report_stage route_global_timing
 
