@@ -44,9 +44,10 @@ foreach iterm $sync_pins {
 # macros. Dummy loads are not used, since each would be a cell whose output drives nothing. The
 # upper tree nets get no wider rule: with it, global routing took them around the SRAM stack, and
 # the SW tree's arrivals spread by 1.1 ns (setup -1.42 ns and hold -0.45 ns at global route, against
-# -0.94 and -0.09 ns without it).
+# -0.94 and -0.09 ns without it). A repeater every 100 um keeps the upper tree nets' slew down
+# evenly on every branch.
 clock_tree_synthesis -clk_nets {core_clk sw_clk ring_clk} -sink_clustering_enable -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 100 -distance_between_buffers 200 -obstruction_aware -dont_use_dummy_load \
+  -sink_clustering_max_diameter 100 -distance_between_buffers 100 -obstruction_aware -dont_use_dummy_load \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 -apply_ndr none
 
 # TREE BUFFERS
@@ -314,7 +315,7 @@ foreach iterm $sync_pins {
 set sync_x [expr {$sum_x / [llength $sync_pins]}]
 set sync_y [expr {$sum_y / [llength $sync_pins]}]
 set sync_line [buffer_line clk_sw_sync $sw_net [list [list [expr {$gate_x - 6}] $gate_y] [list $sync_x $gate_y] \
-  [list $sync_x $sync_y]] $step sg13g2_buf_4]
+  [list $sync_x $sync_y]] $step sg13g2_buf_8]
 foreach iterm $sync_pins {
   $iterm connect $sync_line
 }
@@ -411,8 +412,8 @@ estimate_parasitics -placement
 
 # TREE SLEW
 # Routed tree nets run longer than their placement estimates (0.21 ns against 0.15 ns at the slow
-# corner on the second layout), so the tree is held to 0.10 ns here, before the branches are
-# balanced. Repaired after the balance, the SW registers came 0.27 ns later than the AO ones.
+# corner on the second layout), so tree buffers are sized for 0.10 ns here, before the branches
+# are balanced.
 foreach pass {1 2} {
   repair_clock_slew 0.10
   join_switched_tree $sw_root_net
@@ -511,8 +512,30 @@ foreach pass {1 2} {
 # launches (setup, all corners) and the paths that it ends (hold, all corners) allow, each with
 # 0.2 ns and 0.1 ns to spare, and at most by 0.6 ns. Registers on one leaf that want about the
 # same delay (in steps of 0.1 ns) share a line.
+# Registers on port paths stay on the tree, since sign-off holds their clock to 0.5 ns of the
+# mean arrival.
+proc port_registers {} {
+  set data_inputs [get_ports {det*_data[*] det*_valid muon_data[*] muon_valid ro_ready ring_sdi ring_latch}]
+  set registers [dict create]
+  foreach path [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+    if {$cell ne ""} {
+      dict set registers [get_full_name $cell] 1
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1000] {
+    set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+    if {$cell ne ""} {
+      dict set registers [get_full_name $cell] 1
+    }
+  }
+  puts "useful skew: [dict size $registers] registers on port paths left on the tree"
+  return $registers
+}
+
 proc useful_skew {pass} {
   set block [ord::get_db_block]
+  set ports [port_registers]
   # The path ends are read out first: a later slack query frees them.
   set ends {}
   foreach end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.2] {
@@ -527,7 +550,7 @@ proc useful_skew {pass} {
     set cell [get_cells -of_objects $pin]
     set inst_name [get_full_name $cell]
     set inst [sta::sta_to_db_inst $cell]
-    if {[dict exists $wanted $inst_name] || [[$inst getMaster] isBlock]} {
+    if {[dict exists $wanted $inst_name] || [dict exists $ports $inst_name] || [[$inst getMaster] isBlock]} {
       continue
     }
     set launched 1e9

@@ -46,9 +46,7 @@ set pins_before [net_pins]
 # The tree's slew and the electrical limits first, then setup, one round with new buffers, whose
 # runs of four or more are removed, and one without, then hold with the scan enable and test mode
 # free. The global routes are held open meanwhile, so that only the nets that change are routed
-# again. The tree is touched only close to the SDC's 0.15 ns: a buffer that the third layout's
-# ECO added at 0.13 ns to an upper core_clk net moved half the registers' clock and left hold at
-# -0.09 ns.
+# again. Tree buffers are sized only close to the SDC's 0.15 ns.
 global_route -start_incremental
 repair_clock_slew 0.145
 repair_electrical

@@ -36,8 +36,8 @@ report_stage route_global_before
 # legalization moves, are routed again by the incremental global route. Supplies are connected
 # once it has ended. Edits made outside the resizer (new tree buffers, supply pins) leave its
 # parasitics marked stale, and only a placement estimate clears that mark (EST-0104 otherwise), so
-# one comes before each new estimate from the global routes. The tree is held to 0.10 ns here: a
-# core_clk net that the global routes put at 0.122 ns came out at 0.169 ns after routing.
+# one comes before each new estimate from the global routes. Tree buffers are sized for 0.10 ns
+# here: a core_clk net that the global routes put at 0.122 ns came out at 0.169 ns after routing.
 proc legalize_rerouted {title} {
   global out_dir
   gather_fence_cells

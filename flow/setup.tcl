@@ -175,58 +175,11 @@ proc connect_supplies {} {
 
 # CLOCK SLEW
 # repair_design leaves the clock nets alone, and the SDC holds clock pins to 0.15 ns. A tree
-# buffer whose sinks see more than limit ns at either corner gets the next larger buffer. The
-# sinks of a buf_16 are split in two halves along their wider spread, and each half gets a buf_16
-# of its own at its centre, or halfway to it where a half holds one sink.
-proc split_clock_net {net driver sinks} {
-  set block [ord::get_db_block]
-  set points {}
-  foreach iterm $sinks {
-    lassign [$iterm getAvgXY] found x y
-    lappend points [list $iterm $x $y]
-  }
-  if {[llength $points] == 1} {
-    set groups [list $points]
-  } else {
-    set xs [lmap point $points {lindex $point 1}]
-    set ys [lmap point $points {lindex $point 2}]
-    set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -integer -index [expr {$spread_x >= $spread_y ? 1 : 2}] $points]
-    set half [expr {[llength $sorted] / 2}]
-    set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
-  }
-  lassign [$driver getLocation] driver_x driver_y
-  foreach group $groups {
-    set x 0
-    set y 0
-    foreach point $group {
-      incr x [expr {[lindex $point 1] / [llength $group]}]
-      incr y [expr {[lindex $point 2] / [llength $group]}]
-    }
-    if {[llength $group] == 1} {
-      set x [expr {($x + $driver_x) / 2}]
-      set y [expr {($y + $driver_y) / 2}]
-    }
-    set name [$net getName]_split[incr ::clock_split_count]
-    set output [odb::dbNet_create $block $name]
-    $output setSigType CLOCK
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] ${name}_buf]
-    foreach point $group {
-      set iterm [lindex $point 0]
-      $iterm disconnect
-      $iterm connect $output
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-  }
-  return [llength $groups]
-}
-
-# The slews are all read before the first change, since the global-route parasitics know no new
-# net until the routes are updated.
+# buffer whose sinks see more than limit ns at either corner gets the next larger buffer. A net
+# that a buf_16 drives is only reported: a buffer added on one branch (tried on the third layout)
+# moved its registers up to 0.6 ns from the mean arrival, which sign-off's port-skew rule allows
+# only to 0.5 ns, so the tree builder's own repeaters (every 100 um) must carry the slew.
+# The slews are all read before the first change.
 proc repair_clock_slew {limit} {
   set block [ord::get_db_block]
   set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -263,7 +216,7 @@ proc repair_clock_slew {limit} {
   }
 
   set resized 0
-  set added 0
+  set left 0
   foreach entry $over {
     lassign $entry net slew
     set driver ""
@@ -282,11 +235,12 @@ proc repair_clock_slew {limit} {
       $driver swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
       incr resized
     } else {
-      incr added [split_clock_net $net $driver $sinks]
+      puts [format "clock slew: %.3f ns on %s, whose driver is the largest buffer, left as it is" $slew [$net getName]]
+      incr left
     }
   }
-  puts [format "clock slew: worst %.3f ns (%s) before repair, %d tree buffers resized, %d added" \
-    $worst $worst_net $resized $added]
+  puts [format "clock slew: worst %.3f ns (%s) before repair, %d tree buffers resized, %d nets left" \
+    $worst $worst_net $resized $left]
 }
 
 # REBUFFER CHAINS
