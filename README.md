@@ -135,6 +135,8 @@ The test command, which CI runs through `.ci/run`:
 | `make` | the whole flow into build/flow/: synthesis, floorplan, power grid, placement, clock tree, routing, the ECO on the routed database, final database and GDS, and the layout picture |
 | `make signoff` | `signoff run` on the final layout, then the own checks on it (scripts/run_signoff.sh) |
 | `make signoff-negative` | each own check on its bad input |
+| `make views` | the hand-off views from the final database into build/views/, with their checks (`views-check`, `views-negative`) |
+| `make layout-antenna-strict` | the kit's antenna deck, made stricter, on the final GDS (over 15 minutes) |
 | `make ci` | the checks of every landing (see below) |
 | `make bench` | the testbench on the RTL through `signoff run --only lock,design,bench` |
 | `make function` | bench, coverage and mutants |
