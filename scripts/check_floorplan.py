@@ -326,10 +326,11 @@ def clock_root(net, cache, seen=None):
     return root
 
 
-# Scan flops and scan outputs that a net feeds, through buffers, inverters and lock-up latches.
+# Scan flops and scan outputs that a net feeds, through buffers, inverters, lock-up latches and
+# clamps. Repair buffers a long chain link every 800 um, so a link can pass a dozen buffers.
 def scan_next(net, depth=0):
     found = []
-    if net is None or depth > 6:
+    if net is None or depth > 24:
         return found
     for bterm in net.getBTerms():
         if bterm.getIoType() == "OUTPUT" and port_base(bterm.getName()) == "scan_out":
@@ -348,7 +349,7 @@ def scan_next(net, depth=0):
                 found.extend(scan_next(out[0].getNet(), depth + 1))
         elif master.getName().startswith("sg13g2_dllrq") and pin == "D":
             found.extend(scan_next(inst.findITerm("Q").getNet(), depth + 1))
-        elif master.getName().startswith("sg13g2_and2") and pin == "A" and "clamp" in inst.getName():
+        elif master.getName().startswith("sg13g2_and2") and pin in ("A", "B") and "clamp" in inst.getName():
             found.extend(scan_next(inst.findITerm("X").getNet(), depth + 1))
     return found
 
@@ -356,7 +357,7 @@ def scan_next(net, depth=0):
 # An SW chain must leave its domain through a clamp, an AND gate outside the fence.
 def leaves_through_clamp(bterm, group):
     net = bterm.getNet()
-    for _ in range(8):
+    for _ in range(24):
         drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()] if net is not None else []
         if not drivers:
             return False

@@ -20,8 +20,16 @@ port = block.findBTerm(f"scan_out[{chain}]")
 if port is None:
     print(f"no port scan_out[{chain}]")
     os._exit(1)
+# The chain enters the clamp on whichever input the enable, shared by every clamp, does not take.
+def shared(net):
+    return any(iterm.getInst() != clamp and iterm.getInst().getName().startswith("scan_clamp_")
+               for iterm in net.getITerms())
+data = [clamp.findITerm(pin).getNet() for pin in ("A", "B") if not shared(clamp.findITerm(pin).getNet())]
+if len(data) != 1:
+    print(f"no single chain input on {clamp.getName()}")
+    os._exit(1)
 port.disconnect()
-port.connect(clamp.findITerm("A").getNet())
+port.connect(data[0])
 odb.write_db(db, target)
 print(port.getName())
 sys.stdout.flush()
