@@ -192,31 +192,49 @@ def main():
         raise SystemExit(f"power_domain.py: PD_SW has {len(forced_nets)} output nets, {len(states)} "
                          f"flip-flops and {len(memories)} SRAMs, which cannot be the switched domain")
 
-    # Scan outputs whose chain ends on a PD_SW flop, traced back through buffers and clamps
+    # Scan outputs whose chain ends on a PD_SW flop, traced back through buffers and clamps. Repair
+    # may swap a clamp's inputs and buffer the enable, so the chain is the input that does not
+    # lead back through buffers to the isolation enable sw_iso_n.
+    def through_buffers(net):
+        for _ in range(40):
+            if net not in drivers:
+                return net
+            cell, pins = cells[drivers[net]]
+            if not cell.startswith("sg13g2_buf_") or "A" not in pins:
+                return net
+            net = pins["A"][0].strip()
+        return net
+
     switched_scan = 0
     for bit in range(16):
         net = f"scan_out[{bit}]"
-        for _ in range(20):
+        for _ in range(40):
             if net not in drivers:
                 raise SystemExit(f"power_domain.py: nothing drives {net}")
-            cell, pins = cells[drivers[net]]
+            name = drivers[net]
+            cell, pins = cells[name]
             if cell in sequential:
                 break
-            if "A" not in pins:
+            inputs = ["A"]
+            if "clamp" in name and re.match(r"sg13g2_(and|or)2_", cell):
+                inputs = [pin for pin in ("A", "B") if pin in pins
+                          and through_buffers(pins[pin][0].strip()) != "sw_iso_n"]
+            if len(inputs) != 1 or inputs[0] not in pins:
                 raise SystemExit(f"power_domain.py: cannot trace scan_out[{bit}] through {cell}")
-            net = pins["A"][0].strip()
+            net = pins[inputs[0]][0].strip()
         else:
             raise SystemExit(f"power_domain.py: scan_out[{bit}] does not end on a flip-flop")
         if drivers[net] in switched:
             switched_scan |= 1 << bit
 
-    # PD_SW nets into always-on cells other than the isolation clamps, which are found by name
+    # PD_SW nets into always-on cells other than the isolation clamps, which are found by name.
+    # An antenna diode has no output and passes nothing on, wherever it lies.
     crossings = []
     for net in forced_nets:
         for load in loads.get(net.strip(), []):
             cell = cells[load][0]
             clamp = "clamp" in load and re.match(r"sg13g2_(and|or)2_", cell)
-            if load not in switched and not clamp:
+            if load not in switched and not clamp and not cell.startswith("sg13g2_antenna"):
                 crossings.append(f"{net.strip()} -> {load.strip()} ({cell})")
     arguments.out.parent.mkdir(parents=True, exist_ok=True)
     (arguments.out.parent / "crossings.txt").write_text("".join(line + "\n" for line in crossings))
