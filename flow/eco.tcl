@@ -97,4 +97,85 @@ connect_supplies
 
 write_db $out_dir/eco.odb
 extract_routed eco
+
+# PARTLY EXTRACTED TIE NETS
+# The router can join a tie cell's SRAM pins through the SRAM's own pin shapes, which extraction
+# does not count as conductors, so a pin reached that way has no parasitics (A_BIST_REN of
+# u_octet_ao.g_acc[6]'s SRAM on the third layout). Each such pin gets a tie cell of its own
+# beside it, and both nets are routed again.
+proc partial_tie_pins {} {
+  global out_dir
+  report_parasitic_annotation -report_unannotated > $out_dir/eco_annotation.rpt
+  set pins {}
+  set driver ""
+  set partial 0
+  foreach line [split [exec cat $out_dir/eco_annotation.rpt] \n] {
+    if {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+      set partial 1
+    } elseif {$partial && [regexp {^ (\S+)$} $line -> name]} {
+      set driver $name
+    } elseif {$partial && $driver ne "" && [regexp {^  (\S+)$} $line -> name]} {
+      lappend pins [list $driver $name]
+    }
+  }
+  return $pins
+}
+
+set partial [partial_tie_pins]
+if {[llength $partial] > 0} {
+  set old_cells [$block getInsts]
+  set rerouted {}
+  foreach entry $partial {
+    lassign $entry driver_name load_name
+    set driver [[sta::sta_to_db_pin [get_pins $driver_name]] getInst]
+    set load [sta::sta_to_db_pin [get_pins $load_name]]
+    if {![string match sg13g2_tie* [[$driver getMaster] getName]]} {
+      puts "FAIL eco: $load_name is not fully extracted and its driver $driver_name is no tie cell"
+      exit 1
+    }
+    set old_net [$load getNet]
+    set tie [odb::dbInst_create $block [$driver getMaster] [$driver getName]_[llength $rerouted]]
+    set net [odb::dbNet_create $block [$old_net getName]_[llength $rerouted]]
+    $load disconnect
+    $load connect $net
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      }
+    }
+    lassign [$load getAvgXY] found x y
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    lappend rerouted $old_net $net
+    puts "eco: $load_name given a tie cell of its own"
+  }
+  global_route -start_incremental
+  foreach net $rerouted {
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  foreach inst $old_cells {
+    if {[$inst getPlacementStatus] == "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  gather_fence_cells
+  legalize_by_domain
+  foreach inst $old_cells {
+    if {[$inst getPlacementStatus] == "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  global_route -end_incremental
+  connect_supplies
+  route_detailed $out_dir/eco_drc.rpt
+  connect_supplies
+  write_db $out_dir/eco.odb
+  extract_routed eco
+  if {[llength [partial_tie_pins]] > 0} {
+    puts "FAIL eco: pins still without parasitics after their tie cells were split"
+    exit 1
+  }
+}
 report_stage eco_after
