@@ -21,3 +21,23 @@ eco_2,7eb53ac,ECO,-2.99,-165.99,-0.01,0,0,,route_2's database: scaled extraction
 signoff_5,7eb53ac,sign-off,-2.090,-43.8,-0.011,,1,713510,eco_2 with the final stage: FAIL; routing (2 TopMetal1 spacing) and drc (1 TM1.b) at one place fail; antenna 61 nets; slack and electrical open; lvs and placement pass; figures written by --record
 own_2,7eb53ac,own checks,,,,,,,make signoff targets on eco_2's final database: gatesim-scan reset swoff mbist and layout-ir tm2 util pins pass; layout-slew fails (0.21 ns at four pins); layout-ir-segments cannot run
 signoff_6,dbb6515,sign-off,-2.090,-43.8,-0.011,,1,713510,signoff_5 again with signoff/pending: SIGNOFF OPEN; 25 pass; routing antenna drc slack electrical open
+drt_test,2dc4e16,routing,,,,,0,,"the router in a new session on eco_2's final database after an incremental global route: 2 markers in its first round, none in its second; no DRT-1010; 61 antenna nets"
+timing_1,2dc4e16,analysis,,,,,,,"20 worst sign-off paths of signoff_5 timed with each parasitic source; the flow's slow extraction scaled 1.273 by adjust_rc; layer values fitted to sign-off's extraction (runs/closure.rst)"
+function_4,179af4c,function,,,,,,,"still SW clock check and high_counts case: mutants 30 of 30, control 20 of 20; lines 99.33%, branches 99.04%"
+views_1,9e890ed,views,,,,,,,"make views on eco_2's final database: every view builds in 2 min 49 s; views-check passes on all three corners; views-negative fails every bad input"
+accept_1,4c93795,acceptance,,,,,,,"gatesim-swoff (swoff and swoff_long), -mbist, -scan, -reset and their negatives on eco_2's final netlist: all pass (runs/acceptance.rst)"
+ir_seg_1,ed6f6a3,own check,,,,,,,"layout-ir-segments on eco_2's final database at 1.25 times the clear window: VDD 5.53 mV, VDD_SW 3.81 mV, VSS 6.44 mV; every segment within its share"
+strict_1,99c7038,own check,,,,,,,"layout-antenna-strict on eco_2's GDS: 694 markers at 142 gate places, worst ratio 654.7; sign-off's 61 nets and 2 SRAM address nets; 955 s"
+route_3t,f370888,routing,0.18,0.00,-0.04,0,0,,"trial (flowC): global route -0.24 ns, +0.07 ns after repair; router 0 markers; antenna nets 28, 3, 0 in two rounds; flow extraction after routing"
+eco_3t,f370888,ECO,0.18,0.00,-0.09,0,0,,"trial (flowC): 85 cells, 327 nets routed again; a tree net split at 0.130 ns left hold at -0.09 ns"
+signoff_7t,f370888,sign-off,0.178,,-0.086,,0,780190,"flowC's final database: FAIL; hold -0.086 ns (fast) and port skew 0.599 ns from the split tree; routing, drc, lvs, antenna, electrical pass"
+make_3a,f370888,routing,0.19,0.00,-0.03,0,0,,"make from an empty folder; its ECO split a tree net at 0.169 ns and read hold -0.17 ns after it; not signed off"
+clock_5,53e0e6d,clock tree,-0.37,-7.29,0.05,,,,"trial (flowD): repeaters every 100 um, no split; no tree net over 0.133 ns at the placement estimate; AO trunk arrivals over 0.44 ns"
+make_3,53e0e6d,routing,-0.04,-0.04,0.01,0,0,,"make from an empty folder in 52 min: global route -0.27 ns, -0.12 ns and hold +0.10 ns after repair; 0 markers; antenna nets 32, 2, 0; ECO +0.10 ns and +0.10 ns, 121 cells, 375 nets routed again"
+eco_clone,53e0e6d+,ECO,0.10,0.00,-0.04,0,0,,"trial on make_3's routed database: each tree net over 0.145 ns behind a buf_16 got a cloned driver; cloned nets came out at up to 0.341 ns; not kept"
+signoff_7,d5e79b7,sign-off,0.102,,0.093,,0,772252,"make signoff --record on make_3: FAIL; parasitics (tie_net_1419 partly extracted) and a clocks pending row that nothing failed under; slack, clocks, routing, drc, lvs, antenna, electrical pass"
+own_3,d5e79b7,own checks,,,,,,,"make signoff's own checks on make_3: scan, tm2, util, pins, antenna-strict, ir pass; slew 0.287 ns; ir-segments VSS taps 4.38 mV against 4.32; reset, swoff and mbist stopped in the netlist reader (swapped clamp inputs)"
+make_4,90a26c5,ECO,0.10,0.00,0.10,0,0,,"make in make_3's folder after the ECO change: ECO, final and picture stages only; A_BIST_REN of u_octet_ao.g_acc[6]'s SRAM given its own tie cell; antenna nets 7, 0"
+signoff_8,c68bd1e,sign-off,0.102,,0.093,,0,772252,"make signoff --record on make_4: SIGNOFF PASS, 28 checks pass; figures written to runs/signoff.csv"
+own_4,c68bd1e,own checks,,,,,,,"make signoff's own checks on make_4: gatesim-scan, -reset, -swoff, -mbist, layout-ir, -tm2, -util, -pins, -antenna-strict pass; layout-slew 0.287 ns; layout-ir-segments VSS taps 4.38 mV against 4.32"
+views_2,c68bd1e,views,,,,,,,"make views on make_4's final database: every view builds and views-check passes at all three corners"

@@ -17,104 +17,92 @@ doc/design_review.rst (the review findings and what covers them).
 
 ## Status
 
-The block is **not signed off**. The sign-off of the second layout's final
-database ends in SIGNOFF FAIL without the pending list (signoff_5), and in
-SIGNOFF OPEN with it (signoff_6): 25 checks pass, and routing, antenna, drc,
-slack and electrical are open.
+The signoff command gives **SIGNOFF PASS** on the third layout's final
+database: all 28 applicable checks pass (signoff_8). The block is **not
+signed off** as the requirements define it, since two of the project's own
+checks miss: `layout-slew` (clock-tree pin slew) and `layout-ir-segments`
+(the IR split by grid segment). Both stand in signoff/pending with their
+figures.
 
-The second layout routes: global routing has no overflow, the router ends
-with no marker, LVS passes, and DRC leaves one TopMetal1 spacing marker.
-Setup misses at the slow corner, some slews and loads exceed their limits,
-and 61 nets break the antenna rule; each stands in signoff/pending with its
-figure and cause.
+Setup and hold are met in func, func_swoff and scan_shift at the slow,
+typical and fast corners, routing, DRC, LVS and antennas are clean, and no
+slew or load is over its limit. The clock tree's pins reach 0.287 ns of slew
+at the slow corner where the SDC asks for 0.15 ns, on the nets that a buf_16
+drives along the SW channels and on two core_clk arms; sign-off's own clock
+rule (typical corner) passes. runs/closure.rst follows each class of miss
+of the second layout to its cause and fix.
 
-Figures come from the runs named in the last column (runs/runs.csv, with
-runs/route_second.rst for the second layout). `signoff_5` is `signoff run
-signoff/negombo_mev.toml --record` on the final database of `eco_2`; that
-database comes from `route_2` (commit 7e5e75f) and the ECO and final stages
-of commit 7eb53ac (`eco_2`), each run by hand with the committed scripts on
-four threads, eight for the router, from the clock database that `make`
-built (`clock_4`). runs/signoff.csv holds the figures that `--record` wrote.
-`signoff_6` is the same sign-off with signoff/pending in place, for the
-verdict. `own_2` is the own checks of `make signoff` on the same database.
-`make` in a fresh build folder at commit 7e5e75f rebuilt synthesis, the
-clock database and `route_2`'s global-routing database byte for byte; it
-has not been run end to end since, and commits 703e7f3 and 7eb53ac change
-every stage's inputs.
+Figures come from the runs named in the last column (runs/runs.csv).
+`make_3` is `make` from an empty build folder at commit 53e0e6d, on four
+threads and eight for the router (52 minutes). `make_4` is `make` at commit
+90a26c5 in the same folder, which reran only the ECO, final and picture
+stages, since their inputs alone changed (the stages' stamps hold their
+inputs' checksums); flow/, constraints/, rtl/ and design.json are unchanged
+from 90a26c5 to the commit that these figures are committed with.
+`signoff_8` is `make signoff SIGNOFF_ARGS=--record` on make_4's database at
+commit c68bd1e, which wrote runs/signoff.csv, and `own_4` is the own checks
+of the same run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 125 MHz (8.0 ns) at every corner | setup -2.09 ns (func, 145 endpoints, TNS -43.8 ns) and -1.90 ns (func_swoff, 46, -10.8 ns) at the slow corner; met at typical (+1.58) and fast (+2.34); scan_shift met | signoff_5 |
-| hold | no negative slack | -0.011 ns on four scan paths at the fast corner (func and scan_shift); met elsewhere | signoff_5 |
-| routing, DRC, LVS, antennas | clean | router 0 markers; 2 TopMetal1 spacing markers at sign-off and 1 TM1.b in DRC at one place; LVS clean; 61 antenna nets | eco_2, signoff_5 |
-| static IR drop | at most 1.6% at the workload's power | VDD 0.41%, VDD_SW 0.28%, VSS 0.48% at 106.3 mW | signoff_5, own_2 |
-| clock tree | SRAM offset 1.2 to 1.8 ns (slow), slew 0.15 ns | offset 1.40 to 1.52 ns slow and 0.66 to 0.72 ns fast (placement parasitics); tree pin slew up to 0.21 ns at four pins (slow) and 0.163 ns at one (fast) | clock_4, own_2 |
-| merge rate, every port saturated | at least 0.99 hits a cycle | 1.0000 | signoff_5 (`+test=workload`) |
-| size | about 31,000 cells | 30,807 logic cells (33,707 synthesized cells); 39,214 placed cells with tree, repair and scan | signoff_5 |
-| outline | 1.6:1 at 52% utilization | die 3,144 x 1,965 um, 52.5% | signoff_5, own_2 |
-| testbench | every run passes on the RTL and both netlists | bench 15 of 15 items, gatesim 22 of 22 | signoff_5 |
-| coverage | 90% of lines and branches | 99.3% lines, 99.0% branches | signoff_5 |
-| mutants | 85% of 30, 70% of 20 in control | 93% (28 of 30), 100% (20 of 20) | signoff_5 |
-| equivalence, crossings | proved, every crossing listed | equiv and rtl pass, 10 of 10 crossing items | signoff_5 |
-| own checks | scan, reset, switch-off, MBIST on the final netlist; IR, TopMetal2, utilization, pins on the layout | gatesim-scan, -reset, -swoff, -mbist, layout-ir, -tm2, -util, -pins pass; layout-ir-segments cannot run; layout-slew fails (0.21 ns against 0.15 ns at four pins) | own_2 |
+| clock | 125 MHz (8.0 ns) at every corner | setup +0.102 ns in func and +0.242 ns in func_swoff at the slow corner, +1.75 ns at typical, +2.47 ns at fast; scan_shift +17.46 ns | signoff_8 |
+| hold | no negative slack | +0.093 ns in func and scan_shift and +0.100 ns in func_swoff at the fast corner, +0.19 ns at typical, +0.34 ns at slow | signoff_8 |
+| routing, DRC, LVS, antennas | clean | global route without overflow, the router without markers; sign-off routing, parasitics, DRC (without the kit's extra rules and density) and LVS pass; no antenna net (sign-off) and no marker of the kit's deck made stricter (own_4) | make_4, signoff_8 |
+| static IR drop | at most 1.6% at the workload's power, 2% at 1.25 times the heaviest load | VDD 0.43%, VDD_SW 0.29%, VSS 0.48% at the workload's 109.4 mW; at 1.25 times the clear window VDD 5.84 mV, VDD_SW 3.90 mV, VSS 6.53 mV (0.60%) against 21.6 mV | signoff_8, own_4 |
+| clock tree | SRAM offset 1.2 to 1.8 ns (slow), slew 0.15 ns | offset 1.42 to 1.47 ns at the slow corner (placement parasitics); tree pin slew up to 0.287 ns at 14 pins at the slow corner and 0.244 ns at 6 at the fast corner (own_4); sign-off's clock rule passes | make_3, own_4 |
+| merge rate, every port saturated | at least 0.99 hits a cycle | 1.0000 | signoff_8 (`+test=workload`) |
+| size | about 31,000 cells | 30,807 logic cells (33,707 synthesized cells) | signoff_8 |
+| outline | 1.6:1 at 52% utilization | die 3,144 x 1,965 um (6.18 mm2), 53.4% (0.765 mm2 of cells and 2.410 mm2 of SRAM in a 5.95 mm2 core) | signoff_8, own_4 |
+| testbench | every run passes on the RTL and both netlists | bench 15 of 15 items, gatesim 22 of 22 | signoff_8 |
+| coverage | 90% of lines and branches | 99.3% lines, 99.0% branches; the check passes in signoff_8 | function_4, signoff_8 |
+| mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20); the check passes in signoff_8 | function_4, signoff_8 |
+| equivalence, crossings | proved, every crossing listed | equiv and rtl pass, 10 of 10 crossing items | signoff_8 |
+| own checks | scan, reset, switch-off, MBIST on the final netlist; IR, TopMetal2, utilization, pins, slew, strict antennas on the layout | gatesim-scan, -reset, -swoff (with the off time over 2^23 units), -mbist, layout-ir, -tm2, -util, -pins and -antenna-strict pass; layout-slew misses (0.287 ns against 0.15 ns); layout-ir-segments misses on VSS taps and TopMetal1 (4.38 mV against a 4.32 mV share) | own_4 |
 
 RTL freeze: the RTL was frozen at commit 8d9f48d. One change followed, with
 a report as its reason: commit 80698ef replaces the bin division's radix-4
 and radix-2 steps with one radix-8 step a cycle, since the remainder loop
 missed the slow corner by 0.55 ns after the clock tree and by about 0.9 ns at
 global route, 45 gates deep (runs/route_second.rst). The RTL is frozen again
-at 80698ef. A later RTL change needs a reason from a report, a review or a
-failing test.
+at 80698ef. The closure of the third layout needed no RTL change: the 20
+worst paths of the second layout keep 1.3 to 4.7 ns of slack once their
+wires are buffered (runs/closure.rst).
 
 Closed:
 - The specification (doc/), the reference model with its generated cases,
   the full-size RTL and the self-checking testbench, which passes on the RTL
-  and on the synthesized and final netlists.
+  and on the synthesized and final netlists; every drawn mutant is caught.
 - The accumulator proof (`make proof`), equivalence of the final netlist with
   the synthesized one and with the RTL, and every clock-domain crossing.
-- Floorplan and routing: 120 um SRAM channels and a 60 um wire strip west of
-  the fence's banks, so global routing ends without overflow; the router ends
-  with no marker; LVS passes; DRC (without the kit's extra rules and without
-  density) leaves one marker; the wells of VDD and VDD_SW stand 1.92 um apart
-  at the fence, and the grid's via stacks at the fence's south edge are
-  whole.
-- The clock tree with its early SRAM branch, the power grid (IR drop
-  0.48% at most) and the GDS, streamed from the final database.
-- The own checks of the final netlist and layout, run by `make signoff`, each
-  with a `-negative` target that was seen to fail on its bad input (on the
-  first layout).
-- Coverage (99.3% and 99.0%) is part of `make ci`.
+- Timing in every mode and corner, with the flow's estimates fitted to
+  sign-off's extraction, repair on global-route parasitics, and an ECO that
+  routes again only the nets that it changes (runs/closure.rst).
+- Routing, DRC (without the kit's extra rules and without density), LVS,
+  antennas (sign-off's check and the kit's deck made stricter), slews and
+  loads, parasitics, static IR per rail.
+- The acceptance runs on the final netlist of the second layout
+  (runs/acceptance.rst), and on the third layout's by `make signoff`.
+- The hand-off views (`make views`) and the integration notes
+  (doc/integration.rst).
 
 Open:
-- Setup at the slow corner (signoff/pending): -2.09 ns in func and -1.90 ns
-  in func_swoff (signoff_5). The worst paths run into the accumulators'
-  read requests, the octets' read-word registers and the MBIST compare, on
-  routed wires that cross between the two channels of a half or reach the
-  banks from the centre strip. The ECO's first round (eco_1, sizing only)
-  gave -2.34 ns at sign-off, the second (eco_2, with buffers) -2.09 ns. The
-  ECO sizes against estimates for the nets that it changes and then routes
-  the whole block again, and its own scaled extraction read -2.99 ns where
-  sign-off read -2.09 ns; repair that sees the routed length, or a floorplan
-  that keeps each read word in its channel, is the next step.
-- Slews and loads over their limits on the same nets (signoff/pending).
-- Two TopMetal1 spacing markers (routing) and one TM1.b (DRC) at one place,
-  (725.7, 1069.7) um beside the west edge of an AO bank, which the router
-  did not report (signoff/pending); the cause is not read.
-- 61 nets break the antenna rule after routing (signoff/pending): diodes go
-  in at global route only, because the router cannot run again on its own
-  wires (DRT-1010).
-- Hold misses by 0.011 ns on four scan paths at the fast corner (signoff_5).
-- Clock slew at tree pins against the SDC's 0.15 ns (`make layout-slew`,
-  0.21 ns at four pins at the slow corner), and the IR drop cannot be split by grid segment from the sign-off
-  run's files (`make layout-ir-segments`), which R9 asks for.
-- `make` has not been run end to end at this commit; the release database
-  was built stage by stage by hand with the committed scripts (see above).
-- Metal fill for the density rules is not built, and the density rules are
-  not run.
-- Two mutants survive: the SW clock gate's enable stuck on and a high bit of
-  the incrementer (doc/design_review.rst). The locked limits plan 62,000
-  cells where the requirements give about 31,000; the configuration's own
-  goal of at most 46,500 logic cells passes.
+- Clock-tree pin slew: up to 0.287 ns at 14 tree pins against 0.15 ns at
+  the slow corner, 0.244 ns at the fast one (`make layout-slew`,
+  signoff/pending). Three ways were tried (runs/closure.rst); the lowest H-tree level of the SW tree
+  drives four or five leaf buffers over 550 to 700 um of channel, and a
+  buffer added on one branch moves its registers past sign-off's port-skew
+  rule.
+- The IR split by segment: VSS's taps and TopMetal1 take 4.38 mV against
+  their 4.32 mV share at 1.25 times the load (`make layout-ir-segments`,
+  signoff/pending); the rail's whole drop is far under its limit.
+- The accumulators are not held at their own banks' pin edges by a
+  placement guide; the read-word registers of an octet sit near its centre.
+- Metal fill for the density rules is not built, and the density rules and
+  the kit's extra rules are not run.
+- doc/integration.rst and runs/acceptance.rst quote the second layout's
+  figures; `make views` and the acceptance runs of `make signoff` were run on
+  the third layout's database (views_2, own_4), and all their checks pass.
+- Release 1.0 is not made, since the block is not signed off.
 
 ## Tools
 
