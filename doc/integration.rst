@@ -15,19 +15,23 @@ block. Port behaviour and the registers are specified in the interface
 specification (Negombo-MEV interface), and the reasons behind the numbers
 in the design plan (Negombo-MEV design plan). Neither is repeated here.
 
-The block is not signed off. Its best routed layout misses setup at the
-slow corner by 2.09 ns (run signoff_5), and the other open items are listed
-under Open items at hand-off. Figures below name the run that made them.
-signoff_5 is the sign-off of the current final database (from eco_2), and
-own_2 is our own layout and gate-level checks on that same database.
-Figures from both will change with the run that closes the block.
+The block is not signed off. Sign-off of its third layout gave SIGNOFF
+PASS with 28 checks passed (run signoff_8), but two of our own layout
+checks still miss on that database, the slew at clock-tree pins and the
+split of the IR drop by grid segment. Both are listed under Open items at
+hand-off. Figures below name the run that made them. signoff_8 is the
+sign-off of the current final database, own_4 is our own layout and
+gate-level checks on that same database, and views_2 is the views built
+from it. Some figures that we have not read again on the third layout are
+still those of the second layout (signoff_5, own_2), and they say so.
 
 Hand-off views
 --------------
 
 ``make views`` builds the views that the block hands over, into
-build/flow/views/. These notes were written from the final database and
-sign-off's outputs, not from the views themselves.
+build/views/ (views_2 for the third layout). These notes were written
+from the final database and sign-off's outputs, not from the views
+themselves.
 
 .. list-table::
    :header-rows: 1
@@ -37,11 +41,13 @@ sign-off's outputs, not from the views themselves.
      - contents
    * - ``negombo_mev.lef``
      - abstract with pins, taps and obstructions
-   * - ``negombo_mev_slow.lib``, ``negombo_mev_typ.lib``,
-       ``negombo_mev_fast.lib``
+   * - ``negombo_mev_slow_1p08V_125C.lib``,
+       ``negombo_mev_typ_1p20V_25C.lib``,
+       ``negombo_mev_fast_1p32V_m40C.lib``
      - timing model at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C
-   * - ``negombo_mev_slow.spef``, ``negombo_mev_typ.spef``,
-       ``negombo_mev_fast.spef``
+   * - ``negombo_mev_slow_1p08V_125C.spef``,
+       ``negombo_mev_typ_1p20V_25C.spef``,
+       ``negombo_mev_fast_1p32V_m40C.spef``
      - extracted parasitics for each corner
    * - ``negombo_mev.v``, ``negombo_mev_pg.v``
      - flat netlist, without and with supply connections
@@ -69,11 +75,11 @@ of 0. Budgets count from the mean clock arrival at the block's own
 registers, not from its clock pin. Inputs are timed with an sg13g2_buf_4
 driving the pin and outputs into 10 fF. The slack columns are sign-off's
 worst path of each endpoint that starts or ends at one of the ports, at the
-slow corner for setup and the fast corner for hold, in ``func``
-(``func_swoff`` is the same or better). A dash means that no endpoint has
+slow corner for setup and the fast corner for hold, the worse of
+``func`` and ``func_swoff``. A dash means that no endpoint has
 its worst path from that port, so sign-off lists no figure for it.
 
-.. list-table:: Port budgets and slack (ns, signoff_5)
+.. list-table:: Port budgets and slack (ns, signoff_8)
    :header-rows: 1
    :widths: 16 26 6 14 14 12 12
 
@@ -89,85 +95,85 @@ its worst path from that port, so sign-off lists no figure for it.
      - in
      - south, Metal2
      - 3.2 of ``core_clk``
-     - 0.14 (valid)
-     - 0.06 (data), 0.07 (valid)
+     - 0.39 (valid)
+     - 0.09 (data), 0.11 (valid)
    * -
      - ``detNN_ready``
      - out
      - south, Metal2
      - 3.6
-     - 1.52
-     - 0.16
+     - 2.07
+     - 0.11
    * - muon hits
      - ``muon_data[31:0]``, ``muon_valid``
      - in
      - south, Metal2
      - 3.2
-     - 1.97 (valid)
-     - 0.05 (data), 0.07 (valid)
+     - 2.01 (valid)
+     - 0.11 (data), 0.10 (valid)
    * -
      - ``muon_ready``
      - out
      - south, Metal2
      - 3.6
-     - 3.63
-     - 0.14
+     - 3.06
+     - 0.34
    * - readout
      - ``ro_data[31:0]``, ``ro_valid``
      - out
      - south, Metal2
      - 4.4
-     - 1.37 (data), 2.66 (valid)
-     - 0.13 (data), 0.19 (valid)
+     - 2.31 (data), 2.82 (valid)
+     - 0.12 (data), 0.12 (valid)
    * -
      - ``ro_ready``
      - in
      - south, Metal2
      - 4.0
-     - 0.18
-     - 0.22
+     - 0.49
+     - 0.16
    * - register ring
      - ``ring_sdi``, ``ring_latch``
      - in
      - west, Metal3
      - 16 of ``ring_clk``
-     - 18.69
-     - 
+     - 19.09
+     - 0.28 (``ring_sdi``)
    * -
      - ``ring_sdo``
      - out
      - west, Metal3
      - 16
-     - 22.37
-     - 0.37
+     - 22.89
+     - 0.26
    * - resets
      - ``core_rst_n``
      - in
      - south, Metal2
      - asynchronous, 8 ns wire to its synchronizer
-     - 3.33 (recovery)
+     - 3.20 (recovery)
      -
    * -
      - ``ring_rst_n``
      - in
      - west, Metal3
      - 16 of ``ring_clk``, 40 ns wire to its synchronizer
-     - 21.95 (recovery)
+     - 22.28 (recovery)
      -
    * - scan
      - ``scan_in[15:0]``
      - in
      - west, Metal3
      - 3.2 (core chains), 16 (ring chain), 16 in ``scan_shift``
-     - 2.44
-     - 0.07
+     - 2.64
+     - 0.10
    * -
      - ``scan_out[15:0]``
      - out
      - west, Metal3
      - 3.6 (core chains), 16 (ring chain), 16 in ``scan_shift``
-     - 0.86
-     - 0.40
+     - 0.78
+     - 0.33
    * - test control
      - ``scan_en``, ``test_mode``
      - in
@@ -186,7 +192,7 @@ its worst path from that port, so sign-off lists no figure for it.
 The south edge holds 614 pins at a pitch of 4.80 to 5.28 um, in the front
 ends' order that the design plan gives under Floorplan, Pins. The west edge
 holds 39 pins at about 50 um. Both orders were checked on the final
-database (own_2, ``layout-pins``). Pin shapes are 0.2 x 1.0 um at the die
+database (own_4, ``layout-pins``). Pin shapes are 0.2 x 1.0 um at the die
 edge.
 
 Bits 30 to 24 of each hit word are front-end attributes that the block does
@@ -194,15 +200,16 @@ not read. Their 119 pins drive nothing inside the block. ``scan_en`` and
 ``test_mode`` must be held low in function, because the functional modes
 are timed with both at 0.
 
-The block meets every port budget at all three corners in signoff_5, but
-the setup slack of ``detNN_valid`` (0.14 ns) and ``ro_ready`` (0.18 ns) at
-the slow corner is thin. A late front end or readout sink will show there
-first.
+The block meets every port budget at all three corners in signoff_8. The
+thinnest setup slack at the slow corner is that of ``detNN_valid`` (0.39
+ns) and ``ro_ready`` (0.49 ns), so a late front end or readout sink will
+show there first. Hold slack at the inputs is 0.09 to 0.16 ns at the fast
+corner.
 
 Clocks
 ------
 
-.. list-table:: Clocks (mean register arrival from signoff_5, ns)
+.. list-table:: Clocks (mean register arrival from signoff_8, ns)
    :header-rows: 1
    :widths: 14 14 26 16 10 10 10
 
@@ -217,16 +224,16 @@ Clocks
      - 8.0 ns (125 MHz)
      - south edge at x = 1,740.5 um
      - 0.25, 0.05
-     - 3.51
-     - 2.22
-     - 1.52
+     - 3.56
+     - 2.27
+     - 1.57
    * - ``ring_clk``
      - 40.0 ns (25 MHz)
      - west edge at y = 32.3 um
      - 0.25, 0.05
-     - 1.02
-     - 0.65
-     - 0.45
+     - 0.98
+     - 0.63
+     - 0.43
 
 ``core_clk`` is the front ends' coarse-count clock. ``ring_clk`` clocks the
 daisy-chained register ring and has no phase relation to ``core_clk``. The
@@ -246,7 +253,8 @@ port budgets count from it, the chip's clock tree should deliver
 ``core_clk`` to the block's pin earlier than to the front ends' registers by
 about this delay, and likewise ``ring_clk`` against the neighbouring
 sections of the ring. The registers on port paths lie within 0.20 ns of
-the mean arrival at the slow corner in ``func`` (signoff_5).
+the mean arrival at the slow corner in ``func`` (signoff_5, second layout,
+not read again on signoff_8).
 
 In ``scan_shift`` the tester drives both clocks at 40 ns. Chains never mix
 clocks, so no shift path crosses between them.
@@ -272,9 +280,9 @@ The design plan derives it under Clocks, SRAM clock offset, and accepts
      - fast
      - run
    * - SRAM clock offset, four channels (placement parasitics, estimate)
-     - 1.40 to 1.52 ns
-     - 0.66 to 0.72 ns
-     - clock_4
+     - 1.42 to 1.47 ns
+     - 
+     - make_3
    * - SRAM input hold slack, worst of 832 pins
      - 0.65 ns
      - 0.27 ns
@@ -292,7 +300,10 @@ The design plan derives it under Clocks, SRAM clock offset, and accepts
      - 1.28 ns
      - signoff_5
 
-We have not read the offset itself again on the routed database. The
+The SRAM slack rows are the second layout's (signoff_5) and have not been
+read again from signoff_8. The offset at the fast corner has not been read
+for the third layout (0.66 to 0.72 ns on the second, run clock_4), and we
+have not read the offset itself on the routed database. The
 offset is internal and needs nothing from the chip except a clock within
 the slew limit below, since the SRAM figures behind it are taken at that
 slew.
@@ -302,10 +313,12 @@ Slew and load at the pins
 
 The SDC limits the slew on clock paths to 0.15 ns, from the clock pins on.
 With the sg13g2_buf_4 driver of the SDC, the slew at the ``core_clk`` pin is
-0.058 ns and at the ``ring_clk`` pin 0.054 ns at the slow corner (own_2).
-Inside the block, four tree pins of the SW branch already exceed the limit
-(0.21 ns at the slow corner, own_2), so the chip must not add to the slew
-at the clock pins.
+0.058 ns and at the ``ring_clk`` pin 0.054 ns at the slow corner (own_2,
+second layout). Inside the block, 14 tree pins of ``core_clk`` already
+exceed the limit at the slow corner (up to 0.287 ns at the input of
+``clkbuf_5_12_0_core_clk``) and 6 at the fast corner (up to 0.244 ns)
+(own_4, ``layout-slew``), so the chip must not add to the slew at the clock
+pins.
 
 Each used data input drives one cell (sg13g2_buf_1, sg13g2_buf_2 or a hold
 delay cell sg13g2_dlygate4sd3_1, 1.4 to 2.5 fF at its input in the slow
@@ -326,28 +339,28 @@ block's mean register arrival.
 
    * - check
      - the chip provides
-     - the block keeps (signoff_5)
+     - the block keeps (signoff_8)
    * - input hold
-     - data changes no earlier than the block's mean arrival, that is 1.52
-       ns after the edge at the ``core_clk`` pin at the fast corner (0.45 ns
+     - data changes no earlier than the block's mean arrival, that is 1.57
+       ns after the edge at the ``core_clk`` pin at the fast corner (0.43 ns
        for ``ring_clk``), with its own skew and OCV covered by its own delay
-     - 0.05 ns (``muon_data``) to 0.22 ns (``ro_ready``) at the fast corner
+     - 0.09 ns (``detNN_data``) to 0.28 ns (``ring_sdi``) at the fast corner
    * - input setup
-     - data valid within the budget after the mean arrival, 6.71 ns after
+     - data valid within the budget after the mean arrival, 6.76 ns after
        the edge at the ``core_clk`` pin for a hit input at the slow corner
-     - 0.14 ns (``detNN_valid``) and 0.18 ns (``ro_ready``) at the slow
+     - 0.39 ns (``detNN_valid``) and 0.49 ns (``ro_ready``) at the slow
        corner
    * - output hold
      - the capture register's hold time and its clock lateness against the
        block's mean arrival, covered by the chip's own path delay
-     - 0.13 ns (``ro_data``) at the fast corner
+     - 0.11 ns (``detNN_ready``) at the fast corner
    * - output setup
      - at most 3.6 ns (ready) or 4.4 ns (readout) for its wire, the capture
        register's setup and its clock skew
-     - 1.37 ns (``ro_data``) at the slow corner
+     - 2.07 ns (``detNN_ready``) at the slow corner
    * - slew at clock pins
      - at most that of sg13g2_buf_4 at the pin, and within 0.15 ns
-     - already over 0.15 ns at four internal tree pins
+     - already over 0.15 ns at 14 internal tree pins (own_4)
    * - load at outputs
      - 10 fF or a buffer near the pin
      -
@@ -379,7 +392,7 @@ one every 100 um) and Metal5 (5.6 um straps, across), down to the Metal1
 rails (flow/pdn.tcl). The SRAMs' ``VDD!`` and ``VDDARRAY!`` join the supply of
 their own domain.
 
-.. list-table:: Taps and their current (own_2, from the currents of signoff_5's IR run)
+.. list-table:: Taps and their current (own_4, ``layout-ir`` on signoff_8's IR run)
    :header-rows: 1
    :widths: 14 14 24 24
 
@@ -390,63 +403,63 @@ their own domain.
    * - west
      - ``VDD``
      - 164
-     - 4.94
+     - 5.22
    * - west
      - ``VSS``
      - 491
-     - 11.51
+     - 11.96
    * - west
      - ``VDD``
      - 819
-     - 21.62
+     - 22.34
    * - west
      - ``VSS``
      - 1,146
-     - 23.14
+     - 23.72
    * - west
      - ``VDD``
      - 1,474
-     - 25.34
+     - 25.94
    * - west
      - ``VSS``
      - 1,801
-     - 16.60
+     - 16.97
    * - east
      - ``VDD``
      - 85
-     - 1.84
+     - 2.01
    * - east
      - ``VDD``
      - 210
-     - 1.60
+     - 1.74
    * - east
      - ``VDD_SW``
      - 386
-     - 3.11
+     - 3.19
    * - east
      - ``VSS``
      - 612
-     - 11.63
+     - 12.05
    * - east
      - ``VDD_SW``
      - 839
-     - 13.81
+     - 14.16
    * - east
      - ``VSS``
      - 1,066
-     - 17.02
+     - 17.51
    * - east
      - ``VDD_SW``
      - 1,293
-     - 13.48
+     - 13.74
    * - east
      - ``VSS``
      - 1,520
-     - 18.56
+     - 19.04
    * - east
      - ``VDD_SW``
      - 1,746
-     - 12.45
+     - 12.64
    * - east
      - ``VDD``
      - 1,899
@@ -470,43 +483,43 @@ simulation without cell delays, so glitch power is left out.
 
    * - net
      - taps
-     - power (signoff_5)
-     - current (own_2)
-     - worst drop (signoff_5)
-     - drop at 1.25 times the load (ir_seg_1)
+     - power (signoff_8)
+     - current (own_4)
+     - worst drop (own_4)
+     - drop at 1.25 times the load (own_4)
    * - ``VDD``
      - 6
-     - 60.1 mW
-     - 55.6 mA
-     - 4.42 mV (0.41%)
-     - 5.53 mV (0.51%)
+     - 62.1 mW
+     - 57.5 mA
+     - 4.67 mV (0.43%)
+     - 5.84 mV (0.54%)
    * - ``VDD_SW``
      - 4
-     - 46.3 mW
-     - 42.8 mA
-     - 3.05 mV (0.28%)
-     - 3.81 mV (0.35%)
+     - 47.2 mW
+     - 43.7 mA
+     - 3.12 mV (0.29%)
+     - 3.90 mV (0.36%)
    * - ``VSS``
      - 6
-     - 106.3 mW
-     - 98.5 mA
-     - 5.16 mV (0.48%)
-     - 6.44 mV (0.60%)
+     - 109.4 mW
+     - 101.3 mA
+     - 5.22 mV (0.48%)
+     - 6.53 mV (0.60%)
 
-Of the 106.3 mW, the SRAMs take 49.9 mW, the clock network 28.4 mW and
-leakage 0.07 mW (signoff_5). The specification's limit is 2% at 1.25 times
+Of the 109.4 mW, the SRAMs take 49.9 mW, the clock network 31.0 mW and
+leakage 0.08 mW (signoff_8). The specification's limit is 2% at 1.25 times
 this load, which the block checks as 1.6% at the load itself. The IR run
 holds each tap at its ideal voltage, so the chip's grid up to the taps adds
 its own drop on top of the figures above. If the chip holds the sum to the
-same 2%, its grid may drop at most 16.1 mV on ``VDD``, 17.8 mV on
-``VDD_SW`` and 15.2 mV on ``VSS`` at 1.25 times the block's load, and the
+same 2%, its grid may drop at most 15.8 mV on ``VDD``, 17.7 mV on
+``VDD_SW`` and 15.1 mV on ``VSS`` at 1.25 times the block's load, and the
 taps must then share the current about as in the table. Split by grid
 segment at 1.25 times the load, every part is within its share of the 2%
-(ir_seg_1). The closest is the taps and TopMetal1 of ``VSS``, 4.23 mV
-against 4.32 mV, at a south channel node fed down a TopMetal1 strap over the
-whole core height. Current density at the taps and straps has not been
-judged (own_2). The largest current in one grid segment is 5.22 mA, on a
-TopMetal1 strap of ``VSS`` (signoff_5).
+but one (own_4, ``layout-ir-segments``). The taps and TopMetal1 of ``VSS``
+drop 4.38 mV against their share of 4.32 mV, at a south channel node
+(1605.0, 45.4 um). Current density at the taps and straps has not been
+judged (own_4). The largest current in one grid segment is 5.33 mA, on a
+TopMetal1 strap of ``VSS`` (own_4).
 
 Power domains and switching
 ---------------------------
@@ -602,7 +615,7 @@ timestamp wrap, with detectors 9 to 16 holding valid throughout and hits on
 the muon port and detectors 1 to 8 while off, during the SW-only clear and
 around the rejoin. No output went unknown, the readout of 8,208 words
 matched the reference model bin by bin, and banks 9 to 16 held no unknown
-word (acceptance runs on eco_2's final netlist, ``gatesim-swoff``). The
+word (acceptance runs on the third layout's final netlist, own_4, ``gatesim-swoff``). The
 long off period lasted only 19,954 cycles (160 us), because each always-on
 port sent a marker every 4,096 units.
 
@@ -635,7 +648,7 @@ the ring.
 
 Banks 9 to 16 are tested only while the SW state is ``ON``. The test leaves
 every tested bank at zero. On the final netlist it tested sixteen banks and
-found none failing (own_2, ``gatesim-mbist``).
+found none failing (own_4, ``gatesim-mbist``).
 
 Scan and test mode
 ------------------
@@ -644,7 +657,7 @@ All 6,076 flops are scan flops, stitched by flow/scan.tcl after global
 placement into 16 chains. Chains never mix clocks or power domains, and
 the SW chains leave PD_SW through clamps like every other SW output.
 
-.. list-table:: Chains (final netlist, own_2)
+.. list-table:: Chains (final netlist, own_4)
    :header-rows: 1
    :widths: 18 20 16 22 24
 
@@ -680,7 +693,7 @@ clock (3.2 and 3.6 ns for the core chains, 16 ns for the ring chain).
 
 A shift of all 16 chains on the final netlist from random flop values, with
 the nine control flops toggled by the pattern, read every bit back with none
-wrong or unknown (own_2, ``gatesim-scan``).
+wrong or unknown (own_4, ``gatesim-scan``).
 
 Note that only shift is constrained. No capture mode with ``test_mode``
 high has been timed, no ATPG patterns were generated and no fault coverage
@@ -702,7 +715,7 @@ What the chip must add
 - TopMetal2 spacing. Fill and chip wires on TopMetal2 must keep 5 um from
   each 30 um tap where they run beside it for over 50 um (the kit's
   TM2.bR). Our check found no such pair in the block's own layout, without
-  fill (own_2, ``layout-tm2``).
+  fill (own_4, ``layout-tm2``).
 - TopMetal2 at the taps only. The block uses Metal1 to TopMetal1 for signals
   and TopMetal2 only for its 16 taps. The chip connects its supplies there,
   and the block leaves TopMetal2 free over the rest of its area.
@@ -718,8 +731,9 @@ What the chip must add
 Open items at hand-off
 ----------------------
 
-The block still misses the following on its current database. All but
-the last row stand in signoff/pending with their cause.
+Sign-off passes on the current database (signoff_8). The block still misses
+the following, and the first two rows stand in signoff/pending with their
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -728,41 +742,26 @@ the last row stand in signoff/pending with their cause.
    * - item
      - figure
      - run
-   * - setup at the slow corner
-     - -2.09 ns in ``func`` (145 endpoints, TNS -43.8 ns) and -1.90 ns in
-       ``func_swoff``. Setup is met at typical (+1.58 ns) and fast (+2.34
-       ns), and in ``scan_shift``. The misses lie on the read requests of
-       the accumulators, the read-word registers of the octets and the
-       MBIST compare. As it stands, the layout would need a ``core_clk``
-       period of about 10.1 ns at the slow corner (derived).
-     - signoff_5
-   * - hold at the fast corner
-     - -0.011 ns at worst, on four endpoints in the SW octet's accumulators
-       and read register, in ``func`` and ``scan_shift``. Three are scan data
-       paths, and one is a functional path (-0.003 ns).
-     - signoff_5
-   * - slew and load
-     - 56 pins over the slow corner's slew limit (worst 3.18 ns against
-       2.51 ns), 17 pins over 300 fF (worst 509 fF), on the same nets as
-       the setup misses
-     - signoff_5
    * - clock slew
-     - 0.21 ns against 0.15 ns at four tree pins of the SW branch (slow),
-       0.163 ns at one (fast)
-     - own_2
-   * - antennas
-     - 61 nets over the ratio
-     - signoff_5
-   * - DRC and routing
-     - one TM1.b marker and two TopMetal1 spacing markers at (725.7,
-       1069.7) um, beside the west edge of an AO bank
-     - signoff_5
+     - 0.287 ns against the SDC's 0.15 ns at 14 tree pins of ``core_clk``
+       (slow), 0.244 ns at 6 (fast)
+     - own_4
+   * - IR drop by grid segment
+     - taps and TopMetal1 of ``VSS`` drop 4.38 mV against their share of
+       4.32 mV at 1.25 times the load
+     - own_4
    * - metal fill, density, extra rules
      - not built and not run
      -
 
-LVS passes, and so do the testbench on the RTL and both netlists, the
-equivalence and crossing checks, the IR drop of every rail (signoff_5) and
-its split by grid segment (ir_seg_1). The whole flow has not been rerun
-from a clean checkout at the commit of the current database, whose stages
-were run one by one with the committed scripts.
+Setup is met with +0.102 ns in ``func`` and +0.242 ns in ``func_swoff`` at
+the slow corner, +1.75 ns at typical, +2.47 ns at fast and +17.46 ns in
+``scan_shift``. Hold is met with +0.093 ns at the fast corner (``func`` and
+``scan_shift``), +0.100 ns in ``func_swoff``, +0.19 ns at typical and
++0.34 ns at slow. Routing, parasitics, DRC, LVS, antennas, the electrical
+limits, the clocks and the IR drop of every rail pass (signoff_8), and the
+kit's strict antenna deck gives no marker (own_4,
+``layout-antenna-strict``). Utilization is 53.4% (own_4, ``layout-util``).
+The current database was built by ``make`` from an empty build folder
+(run make_3), with the ECO and final stages run again by ``make`` after one
+change to the ECO (make_4).
