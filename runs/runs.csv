@@ -41,3 +41,4 @@ make_4,90a26c5,ECO,0.10,0.00,0.10,0,0,,"make in make_3's folder after the ECO ch
 signoff_8,c68bd1e,sign-off,0.102,,0.093,,0,772252,"make signoff --record on make_4: SIGNOFF PASS, 28 checks pass; figures written to runs/signoff.csv"
 own_4,c68bd1e,own checks,,,,,,,"make signoff's own checks on make_4: gatesim-scan, -reset, -swoff, -mbist, layout-ir, -tm2, -util, -pins, -antenna-strict pass; layout-slew 0.287 ns; layout-ir-segments VSS taps 4.38 mV against 4.32"
 views_2,c68bd1e,views,,,,,,,"make views on make_4's final database: every view builds and views-check passes at all three corners"
+signoff_9,c68bd1e,sign-off,0.102,,0.093,,0,772252,"signoff run on make_4 without --record, with runs/signoff.csv from signoff_8: SIGNOFF PASS, 29 checks pass (record among them)"

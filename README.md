@@ -41,7 +41,9 @@ inputs' checksums); flow/, constraints/, rtl/ and design.json are unchanged
 from 90a26c5 to the commit that these figures are committed with.
 `signoff_8` is `make signoff SIGNOFF_ARGS=--record` on make_4's database at
 commit c68bd1e, which wrote runs/signoff.csv, and `own_4` is the own checks
-of the same run.
+of the same run. `signoff_9`, `signoff run signoff/negombo_mev.toml` on the
+same database without `--record`, also ends in SIGNOFF PASS, with 29 checks
+passing, the record check among them.
 
 | target | specification | measured | run |
 |---|---|---|---|
