@@ -889,7 +889,7 @@ Grid
    * - TopMetal1
      - vertical
      - as Metal5
-     - 10 um
+     - 10 um (VDD, VDD_SW), 14 um (VSS)
      - alternating, one pair every 100 um
    * - TopMetal2
      - horizontal
@@ -1125,6 +1125,19 @@ carry similar currents a small change of load moves a part between
 segments. With each SRAM at the write energy of the table above, that part
 fell to 3.54 mV (run ir_seg_sram). The worst totals do not depend on the
 split and are 5.53, 3.81 and 6.44 mV (0.51, 0.35 and 0.60%, ir_seg_1).
+
+On the third layout the same part came to 4.38 mV, over its share (own_4).
+``VSS`` returns the current of both supplies, 127 mA against 72 mA on
+``VDD`` at 1.25 times the load, and its nearest taps stand 445 to 565 um
+north of the south channel, while ``VDD`` has two east taps in that channel.
+The ``VSS`` straps on TopMetal1 are therefore 14 um wide, about 1.4 times
+those of ``VDD`` and ``VDD_SW``, and stand centred where the 10 um straps
+stood. Run ir_seg_vss14 rebuilt the grid with them over the third layout's
+routed database and solved it with the load of own_4: the part fell to
+3.48 mV, the rail's worst drop to 6.35 mV, and ``VDD`` and ``VDD_SW`` did
+not change (5.84 and 3.90 mV). That run is an estimate, since the grid was
+built around wires routed for the old one; the closing layout's own run
+stands in the README.
 
 Scan and test mode
 ------------------

@@ -25,6 +25,12 @@ set metal5_offsets [list $row_height [expr {3 * $row_height}]]
 set top1_width 10.0
 set top1_pitch 100.0
 set top1_offset 40.0
+# VSS returns the current of both VDD and VDD_SW (127 mA against 72 mA on VDD at 1.25 times the
+# clear window's load), and its nearest taps stand 445 to 565 um north of the south channel. With
+# 10 um straps its taps and TopMetal1 took 4.38 mV against their 4.32 mV share of the plan's split
+# (own_4). Its TopMetal1 straps are 14 um, about 1.4 times those of the supplies, centred where
+# the 10 um straps stood.
+set top1_vss_width 14.0
 
 # TAP POSITIONS
 # VDD and VSS take three taps each on the west edge. On the east edge VDD enters outside the
@@ -59,8 +65,11 @@ foreach {grid domain origin} [list core CORE $core switched PD_SW $fence] {
     add_pdn_stripe -grid $grid -layer Metal5 -width $metal5_width -spacing $metal5_spacing \
       -pitch $metal5_pitch -offset [expr {fmod($offset - $shift_y + 100 * $metal5_pitch, $metal5_pitch)}]
   }
+  set top1_start [expr {fmod($top1_offset - $shift_x + 100 * $top1_pitch, $top1_pitch)}]
   add_pdn_stripe -grid $grid -layer TopMetal1 -width $top1_width -pitch $top1_pitch \
-    -offset [expr {fmod($top1_offset - $shift_x + 100 * $top1_pitch, $top1_pitch)}]
+    -offset $top1_start -nets [expr {$grid == "core" ? "VDD" : "VDD_SW"}]
+  add_pdn_stripe -grid $grid -layer TopMetal1 -width $top1_vss_width -pitch $top1_pitch \
+    -offset [expr {$top1_start + ($top1_pitch + $top1_width - $top1_vss_width) / 2}] -nets VSS
   foreach tap $taps {
     lassign $tap tap_grid net side y
     if {$tap_grid == $grid} {
