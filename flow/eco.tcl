@@ -91,6 +91,7 @@ dict for {name entry} $pins_after {
 set cells_after [llength [$block getInsts]]
 puts "eco: [expr {$cells_after - [dict size $cells_before]}] cells more, $changed nets routed again"
 global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
+straight_clock_guides
 connect_supplies
 route_detailed $out_dir/eco_drc.rpt
 connect_supplies

@@ -75,6 +75,12 @@ report_stage route_global_timing
 
 # ANTENNAS AT GLOBAL ROUTE
 repair_antennas_global
+
+# CLOCK NETS ACROSS THE BANKS
+# On the third layout the tree nets that join two channels came out of the router at up to
+# 0.294 ns of slew (route stage, slow corner). With guides straight over the banks, the same
+# database routed to 0.130 ns at every tree pin (run guide_1).
+straight_clock_guides
 write_guides $out_dir/route.guide
 write_db $out_dir/route_global.odb
 

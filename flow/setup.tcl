@@ -243,6 +243,152 @@ proc repair_clock_slew {limit} {
     $worst $worst_net $resized $left]
 }
 
+# CLOCK CROSSINGS OF THE BANK ROWS
+# Over a bank only Metal5 and TopMetal1 are free, and the global router counts the blocked Metal2
+# and Metal4 tracks as used, so an edge over a bank keeps 3 of its 34 vertical tracks free against
+# 18 or more in a channel. Its cost then sends a tree net that joins two channels up to 800 um
+# around the banks, through the 20 um column gaps and the die-edge strips on Metal4 (clknet_2_3_1_sw_clk
+# of the third layout: 511 um of Metal4 and 785 um of Metal5 for a 507 um crossing). The tree nets
+# whose loads lie across a bank row from their driver get guides of their own: straight up or down
+# over the banks on TopMetal1, and along the channel on Metal5 (or Metal3 and Metal2 within the
+# driver's channel). Boxes are three gcells wide, so the router finds tracks beside the TopMetal1
+# and Metal5 straps.
+proc bank_rows {} {
+  set block [ord::get_db_block]
+  set rows {}
+  set columns {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend rows [list [$box yMin] [$box yMax]]
+      lappend columns [list [$box xMin] [$box xMax]]
+    }
+  }
+  set merged {}
+  foreach row [lsort -integer -index 0 -unique $rows] {
+    lassign $row y0 y1
+    if {[llength $merged] > 0 && $y0 - [lindex $merged end 1] < 20 * [$block getDbUnitsPerMicron]} {
+      lset merged end 1 [expr {max($y1, [lindex $merged end 1])}]
+    } else {
+      lappend merged [list $y0 $y1]
+    }
+  }
+  return [list $merged [lsort -integer -index 0 -unique $columns]]
+}
+
+proc tree_net_loads {net} {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      if {![string match sg13g2_buf_* [$master getName]]} {
+        return {}
+      }
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0 || [llength [$net getBTerms]] > 0} {
+    return {}
+  }
+  return [list $driver $loads]
+}
+
+proc straight_clock_guides {} {
+  set block [ord::get_db_block]
+  set tech [$block getTech]
+  set grid [$block getGCellGrid]
+  set step [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+  set die [$block getDieArea]
+  set columns_max [expr {[$die xMax] / $step}]
+  set rows_max [expr {[$die yMax] / $step}]
+  lassign [bank_rows] bank_rows bank_columns
+  set changed {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] ne "NULL"} {
+      continue
+    }
+    set found [tree_net_loads $net]
+    if {[llength $found] == 0} {
+      continue
+    }
+    lassign $found driver loads
+    lassign [$driver getAvgXY] ok xd yd
+    set crossing 0
+    set paths {}
+    foreach load $loads {
+      lassign [$load getAvgXY] ok xl yl
+      set over 0
+      foreach row $bank_rows {
+        lassign $row y0 y1
+        if {min($yd, $yl) < $y0 && max($yd, $yl) > $y1} {
+          foreach column $bank_columns {
+            if {$xd > [lindex $column 0] && $xd < [lindex $column 1]} {
+              set over 1
+            }
+          }
+        }
+      }
+      lappend paths [list $over $xl $yl]
+      if {$over} {
+        set crossing 1
+      }
+    }
+    if {!$crossing} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    set cd [expr {$xd / $step}]
+    set rd [expr {$yd / $step}]
+    set boxes {}
+    lappend boxes [list Metal1 Metal2 1 $cd $cd $rd $rd]
+    foreach {layer via} {Metal2 Metal3 Metal3 Metal4} {
+      lappend boxes [list $layer $via 0 $cd $cd $rd $rd]
+    }
+    foreach path $paths {
+      lassign $path over xl yl
+      set cl [expr {$xl / $step}]
+      set rl [expr {$yl / $step}]
+      lappend boxes [list Metal1 Metal2 1 $cl $cl $rl $rl]
+      foreach {layer via} {Metal2 Metal3 Metal3 Metal4} {
+        lappend boxes [list $layer $via 0 $cl $cl $rl $rl]
+      }
+      if {$over} {
+        # up at the driver, over the banks on TopMetal1, along the load's channel on Metal5
+        foreach {layer via} {Metal4 Metal5 Metal5 TopMetal1} {
+          lappend boxes [list $layer $via 0 [expr {$cd - 1}] [expr {$cd + 1}] [expr {$rd - 1}] [expr {$rd + 1}]]
+        }
+        lappend boxes [list TopMetal1 TopMetal1 0 [expr {$cd - 1}] [expr {$cd + 1}] [expr {min($rd, $rl) - 1}] [expr {max($rd, $rl) + 1}]]
+        lappend boxes [list Metal5 TopMetal1 0 [expr {$cd - 1}] [expr {$cd + 1}] [expr {$rl - 1}] [expr {$rl + 1}]]
+        lappend boxes [list Metal5 Metal5 0 [expr {min($cd, $cl) - 1}] [expr {max($cd, $cl) + 1}] [expr {$rl - 1}] [expr {$rl + 1}]]
+        lappend boxes [list Metal4 Metal5 0 [expr {$cl - 1}] [expr {$cl + 1}] [expr {$rl - 1}] [expr {$rl + 1}]]
+      } else {
+        # within the driver's channel: along it on Metal3, across it on Metal2
+        lappend boxes [list Metal3 Metal3 0 [expr {min($cd, $cl) - 1}] [expr {max($cd, $cl) + 1}] [expr {$rd - 1}] [expr {$rd + 1}]]
+        lappend boxes [list Metal2 Metal3 0 [expr {$cl - 1}] [expr {$cl + 1}] [expr {$rd - 1}] [expr {$rd + 1}]]
+        lappend boxes [list Metal2 Metal2 0 [expr {$cl - 1}] [expr {$cl + 1}] [expr {min($rd, $rl) - 1}] [expr {max($rd, $rl) + 1}]]
+      }
+    }
+    foreach box [lsort -unique $boxes] {
+      lassign $box layer via term c0 c1 r0 r1
+      set rect [odb::Rect]
+      $rect init [expr {max(0, $c0) * $step}] [expr {max(0, $r0) * $step}] \
+        [expr {min($columns_max, $c1 + 1) * $step}] [expr {min($rows_max, $r1 + 1) * $step}]
+      set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $rect 0]
+      if {$term} {
+        $guide setIsConnectedToTerm 1
+      }
+    }
+    lappend changed [$net getName]
+  }
+  puts "clock guides: [llength $changed] tree nets across a bank row routed straight over the banks"
+  return $changed
+}
+
 # REBUFFER CHAINS
 # Runs of four or more rebuffer cells in series are removed; shorter runs are kept, as they drive
 # long wires.
