@@ -51,8 +51,13 @@ global_route -start_incremental
 repair_clock_slew 0.145
 repair_electrical
 repair_timing -setup -setup_margin 0.1
+set repaired [sta::worst_slack -max]
 remove_rebuffer_chains
 repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,clone,split"
+if {[sta::worst_slack -max] < $repaired - 0.02} {
+  puts [format "repair: %.3f ns after the chains went, against %.3f ns; buffers allowed again" [sta::worst_slack -max] $repaired]
+  repair_timing -setup -setup_margin 0.1
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.1
 set_case_analysis 0 [get_ports {scan_en test_mode}]

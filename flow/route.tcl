@@ -63,8 +63,16 @@ legalize_rerouted clock_again
 set setup_margin 0.5
 set hold_margin 0.1
 repair_timing -setup -setup_margin $setup_margin
+set repaired [sta::worst_slack -max]
 remove_rebuffer_chains
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,clone,split"
+# Chains on a critical path carry it: with the first layout after the wider VSS straps, 99 cells
+# removed took the bin division's remainder loop from -0.18 to -0.63 ns here. Buffering then
+# comes back in one more round.
+if {[sta::worst_slack -max] < $repaired - 0.02} {
+  puts [format "repair: %.3f ns after the chains went, against %.3f ns; buffers allowed again" [sta::worst_slack -max] $repaired]
+  repair_timing -setup -setup_margin $setup_margin
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
