@@ -178,6 +178,25 @@ sign-off scales it) read +0.18 ns of setup, with no slew or load over its
 limit. The estimate at global route was now 0.11 ns pessimistic, against 2.6
 ns optimistic on route_2 (-0.94 ns at global route, -3.56 ns at signoff_3).
 
+Between its two setup rounds the stage removes runs of four or more
+rebuffer cells. On make_3 that took 17 cells and cost nothing. The first
+run after the wider ``VSS`` straps (make_5a, commit a0d2261, stopped at
+detailed routing) removed 99, and the second round, which may not buffer,
+ended at -0.63 ns where the first had reached -0.18 ns, all on the bin
+division's remainder loop (``cfg_bin_width`` to ``loop_remainder``, 38 cells
+and 0.36 ns of clock skew against it):
+
+.. code-block:: text
+
+   final |  0 | 188 | 267 | 0 | 102 | +0.1% | -0.182 | -833.9 | -0.9 | 40 | u_event.loop_remainder_sg13g2_dfrbpq_1_Q_4/D
+   repair: 99 chained rebuffer cells removed
+   final |  0 |   5 | 267 | 0 |  26 | +0.0% | -0.628 | -839.7 | -6.7 | 36 | u_event.loop_remainder_sg13g2_dfrbpq_1_Q_5/D
+   route_global_timing: worst slack max -0.60, worst slack min 0.10, tns max -6.25
+
+Commit c239d7a gives a third round, with buffering, when the worst slack
+after the second is more than 0.02 ns below the first's; the ECO does the
+same.
+
 Incremental ECO
 ---------------
 
@@ -239,11 +258,64 @@ branch's driver and its end, and the builder puts one every 100 um (commit
        -0.04 ns; not kept
      - eco_clone
 
-The nets left are the SW tree's lowest H-tree level, which drives four or five
-leaf buffers along a channel over 550 to 700 um, and two upper core_clk arms.
-The global-route estimate read them at up to 0.27 ns, so the routes' detours
-around the banks are part of it; their routed length was not measured. The
-miss stays in signoff/pending (rows clocks and own:layout-slew).
+The nets left were the SW tree's lowest H-tree level, which drives four or
+five leaf buffers over 550 to 700 um, and two upper core_clk arms. The
+global-route estimate read them at up to 0.27 ns.
+
+The routed wires of make_4's final database give the cause. Every net over
+the limit joins two channels across a bank row, and none crosses the banks:
+``clknet_2_3_1_sw_clk`` joins (2719, 1034) to (2747, 1541) um with 511 um of
+Metal4 and 785 um of Metal5, out to the die's east edge and back, and
+``clknet_6_24_0_sw_clk`` reaches its two far loads through the 20 um gap
+between the bank columns (504 um of Metal4, 353 of Metal3, 296 of Metal5).
+Their drivers' own slew is 0.09 to 0.14 ns; the wire takes the rest. Over a
+bank only Metal5 and TopMetal1 are free. The global router's grid
+(``route_global`` of make_4) shows why it goes round: over a bank Metal2 and
+Metal4 stand at 15 of 15 tracks used (the macro's blockage) and TopMetal1 at
+1 of 3 or 4, so a vertical edge there keeps 3 tracks free against about 20
+in a channel (21 at (2720, 1030) um: 4 on Metal2, 14 on Metal4, 3 on
+TopMetal1), and the router's cost for so little room outweighs 800 um of
+detour. TopMetal1 over one bank (686 um wide) held 60 nets at the middle of
+the row, one for each free gcell column.
+
+.. list-table:: Tree nets across the bank rows, judged at global route (slow corner, estimate) and after routing
+   :header-rows: 1
+
+   * - run
+     - change, from make_4's tree database
+     - tree pins over 0.15 ns, worst
+   * - gr_layers_1
+     - none (the flow's global route)
+     - 15, 0.270 ns
+   * - gr_layers_1
+     - tree nets above the leaves held to Metal5 and TopMetal1
+       (``set_routing_layers -clock``)
+     - 22, 0.245 ns; the router still went round on Metal3 and Metal4
+   * - gr_gaps_1
+     - Metal2 and Metal4 blocked in the column gaps and edge strips beside the
+       banks
+     - 14, 0.678 ns (longer detours)
+   * - gr_reroute_1
+     - tree nets routed again after all other nets
+     - 15, 0.270 ns (the same routes)
+   * - slew_route_3
+     - none: ``make layout-slew`` on make_4's routed database (route stage)
+     - 13 at the slow corner, 0.294 ns
+   * - guide_1
+     - guides straight over the banks for the 31 tree nets that cross a bank
+       row, then the route stage's detailed routing
+     - none; 0.130 ns at the slow corner and 0.092 ns at the fast one, in all
+       three modes
+
+Commit 37532bc gives each tree net that crosses a bank row guides of its own
+before detailed routing, in the route stage and in the ECO: up from the
+driver, straight over the banks on TopMetal1, and along the load's channel on
+Metal5, three gcells wide so that the router finds tracks beside the straps.
+guide_1 routed clean (no marker after 21 iterations, no antenna net after
+three rounds of repair). At its route stage the flow's extraction read setup
+-0.10 ns (TNS -0.20 ns) against -0.04 ns (TNS -0.04 ns) on make_4, and hold
++0.09 ns against +0.01 ns, since the tree's arrivals moved; the ECO repairs
+setup with 0.1 ns of margin. The closing run below judges it after the ECO.
 
 Antennas
 --------
@@ -293,6 +365,65 @@ The ECO now reads the annotation of its own extraction, gives each such SRAM
 pin a tie cell of its own beside it, routes both nets again and extracts
 again (commit 90a26c5). On make_4 it found the same pin, and the nets
 extracted whole after it.
+
+IR split by segment
+-------------------
+
+own_4 found the taps and TopMetal1 of ``VSS`` at 4.38 mV against their
+4.32 mV share at 1.25 times the clear window's load, at (1605, 45) um in the
+south channel. ``VSS`` returns the current of both supplies (126.6 mA
+against 71.9 mA on ``VDD``), its nearest taps stand 445 to 565 um north of
+the south channel (west at y 490, east at y 611), and ``VDD`` has two east
+taps inside that channel. At the worst node TopMetal1 took 1.93 mV and the
+TopVia2 array 0.17 mV. Commit e49a87d makes the ``VSS`` straps on TopMetal1
+14 um wide, 1.4 times those of ``VDD`` and ``VDD_SW``, centred where the
+10 um straps stood; Metal5, the taps and their count are unchanged.
+
+To judge it before a full run, ir_seg_vss14 took make_4's final database,
+removed the supply wiring and the taps, built the grid again with the flow's
+grid stage, and solved it with own_4's load. The same steps with the old
+straps (ir_seg_old) gave back own_4's figures to the digit, so the method
+holds. The figures are estimates, since the grid was built around wires
+routed for the old one.
+
+.. list-table:: Largest part of each segment of VSS at 1.25 times the load (mV)
+   :header-rows: 1
+
+   * - segment
+     - share
+     - ir_seg_old (10 um)
+     - ir_seg_vss14 (14 um)
+   * - taps and TopMetal1
+     - 4.32
+     - 4.38
+     - 3.48
+   * - Metal5
+     - 15.12
+     - 5.49
+     - 5.36
+   * - vias and rails
+     - 2.16
+     - 1.63
+     - 1.54
+   * - worst cell pin
+     - 21.60
+     - 6.53
+     - 6.35
+
+``VDD`` and ``VDD_SW`` kept 5.84 and 3.90 mV. The closing run below judges
+the grid on its own layout.
+
+Accumulators at their banks
+---------------------------
+
+The review asked that each accumulator be held at its own bank's pin edge,
+since place_c had found SW accumulators spread over two channels. On make_4's
+final database the 152 named cells of each accumulator (its registers and
+the cells that keep its name) lie at a median of 30 to 42 um from their
+bank's pin edge, and one cell of each of seven accumulators lies more than
+130 um from it. The placer holds them at their banks on this floorplan, so
+no guide was added; the flow has none, and the figures above are the
+evidence, measured once on make_4 and not on the closing run.
 
 Closing run
 -----------

@@ -42,3 +42,12 @@ signoff_8,c68bd1e,sign-off,0.102,,0.093,,0,772252,"make signoff --record on make
 own_4,c68bd1e,own checks,,,,,,,"make signoff's own checks on make_4: gatesim-scan, -reset, -swoff, -mbist, layout-ir, -tm2, -util, -pins, -antenna-strict pass; layout-slew 0.287 ns; layout-ir-segments VSS taps 4.38 mV against 4.32"
 views_2,c68bd1e,views,,,,,,,"make views on make_4's final database: every view builds and views-check passes at all three corners"
 signoff_9,c68bd1e,sign-off,0.102,,0.093,,0,772252,"signoff run on make_4 without --record, with runs/signoff.csv from signoff_8: SIGNOFF PASS, 29 checks pass (record among them)"
+gr_layers_1,d98362f,global route,-0.27,,,0,,,"scratch session: the route stage's global route on make_4's tree database; tree pins over 0.15 ns 15 (0.270 ns, estimate); with set_routing_layers -clock Metal5-TopMetal1 22 (0.245 ns)"
+gr_gaps_1,d98362f,global route,,,,0,,,"scratch session as gr_layers_1 with Metal2 and Metal4 blocked in the column gaps and edge strips beside the banks: tree pins over 0.15 ns 14, worst 0.678 ns (estimate)"
+gr_reroute_1,d98362f,global route,-0.27,,,0,,,"scratch session as gr_layers_1, tree nets routed again after all other nets: the same routes, 0.270 ns (estimate)"
+slew_route_3,d98362f,own check,,,,,,,"make layout-slew on make_4's route-stage database: 13 tree pins over 0.15 ns at the slow corner, worst 0.294 ns"
+guide_1,37532bc,route,-0.10,-0.20,0.09,0,0,,"make_4's route_global database, straight guides for 31 tree nets across the bank rows, then the route stage's detailed routing and antenna rounds in a scratch session; layout-slew passes, 0.130 ns slow and 0.092 ns fast"
+ir_seg_old,d98362f,own check,,,,,,,"make_4's final database with its grid removed and built again by the grid stage of d98362f, solved with own_4's load: VSS taps and TopMetal1 4.38 mV, worst 6.53 mV (as own_4)"
+ir_seg_vss14,e49a87d,own check,,,,,,,"as ir_seg_old with the grid stage of e49a87d (VSS straps on TopMetal1 14 um): VSS taps and TopMetal1 3.48 mV, Metal5 5.36, vias 1.54, worst 6.35 mV; VDD 5.84, VDD_SW 3.90 mV (estimate)"
+acc_1,d98362f,placement,,,,,,,"make_4's final database: the 152 named cells of each accumulator at a median of 30 to 42 um from their bank's pin edge; one cell in seven accumulators beyond 130 um"
+make_5a,a0d2261,global route,-0.60,-6.25,0.10,0,,,"make from an empty folder with the wider VSS straps and the clock guides, stopped in detailed routing: removing 99 chained rebuffer cells took the remainder loop from -0.18 to -0.63 ns at global route"
