@@ -384,6 +384,13 @@ SRAM figures below assume, and a script of ours measures it at all
 clock-tree pins at each corner and mode. The registers on port paths are
 held within 0.24 ns of the mean clock arrival.
 
+A tree net whose loads lie across a bank row from its driver is routed
+straight over the banks, on TopMetal1 upright and Metal5 along the channel.
+The global router otherwise takes such nets up to 800 um around the banks
+on Metal4, since over a bank only TopMetal1 is free for upright wires and
+its cost counts the blocked lower layers, and they then reach up to 0.29 ns
+of slew at the slow corner (runs/closure.rst, clock tree slew).
+
 ``ring_clk`` has a small tree of its own in the centre strip (about 130 flops,
 estimate).
 

@@ -43,21 +43,16 @@ foreach inst [$block getInsts] {
 set pins_before [net_pins]
 
 # REPAIR
-# The tree's slew and the electrical limits first, then setup, one round with new buffers, whose
-# runs of four or more are removed, and one without, then hold with the scan enable and test mode
-# free. The global routes are held open meanwhile, so that only the nets that change are routed
+# The tree's slew and the electrical limits first, then setup in one round, then hold with the
+# scan enable and test mode free. The global routes are held open meanwhile, so that only the nets that change are routed
 # again. Tree buffers are sized only close to the SDC's 0.15 ns.
 global_route -start_incremental
 repair_clock_slew 0.145
 repair_electrical
+# Rebuffer chains are not removed here: on the routed database remove_buffers stops the
+# incremental global route (GRT-0703 on the 61 chained cells that the route stage of make_5b had
+# kept on the remainder loop, where they carry the path).
 repair_timing -setup -setup_margin 0.1
-set repaired [sta::worst_slack -max]
-remove_rebuffer_chains
-repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,clone,split"
-if {[sta::worst_slack -max] < $repaired - 0.02} {
-  puts [format "repair: %.3f ns after the chains went, against %.3f ns; buffers allowed again" [sta::worst_slack -max] $repaired]
-  repair_timing -setup -setup_margin 0.1
-}
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.1
 set_case_analysis 0 [get_ports {scan_en test_mode}]
