@@ -51,3 +51,5 @@ ir_seg_old,d98362f,own check,,,,,,,"make_4's final database with its grid remove
 ir_seg_vss14,e49a87d,own check,,,,,,,"as ir_seg_old with the grid stage of e49a87d (VSS straps on TopMetal1 14 um): VSS taps and TopMetal1 3.48 mV, Metal5 5.36, vias 1.54, worst 6.35 mV; VDD 5.84, VDD_SW 3.90 mV (estimate)"
 acc_1,d98362f,placement,,,,,,,"make_4's final database: the 152 named cells of each accumulator at a median of 30 to 42 um from their bank's pin edge; one cell in seven accumulators beyond 130 um"
 make_5a,a0d2261,global route,-0.60,-6.25,0.10,0,,,"make from an empty folder with the wider VSS straps and the clock guides, stopped in detailed routing: removing 99 chained rebuffer cells took the remainder loop from -0.18 to -0.63 ns at global route"
+make_5b,c239d7a,route,-0.17,-0.23,0.08,0,0,,"make from an empty folder (4 threads, 8 for the router): global route -0.07 ns after repair (third round with buffers), routed -0.17 ns; the ECO stopped at GRT-0703 when it removed 61 chained rebuffer cells"
+make_5a2,c239d7a,route,-0.17,-0.23,0.08,0,0,,"make in make_5a's folder at c239d7a (route stage on): route.odb equal byte for byte to make_5b's; tree slew 0.112 ns slow, 0.067 ns fast at every tree pin (layout-slew on the route database); the ECO stopped as make_5b's"
