@@ -3,16 +3,16 @@ negombo_mev,bench_clear_end_ns,29869.4
 negombo_mev,bench_clear_start_ns,26413.4
 negombo_mev,bench_cycles,44486
 negombo_mev,bench_merge_rate,1
-negombo_mev,cell_area_um2,772259
+negombo_mev,cell_area_um2,772662
 negombo_mev,core_area_um2,5.94992e+06
 negombo_mev,die_area_um2,6.17796e+06
 negombo_mev,excepted_endpoints,1128
 negombo_mev,exceptions,20
-negombo_mev,hold_slack_ns,0.092662
+negombo_mev,hold_slack_ns,0.052301
 negombo_mev,max_delays_ns,48
 negombo_mev,period_ns,8
-negombo_mev,power_mw,109.357
-negombo_mev,setup_slack_ns,0.102089
+negombo_mev,power_mw,109.346
+negombo_mev,setup_slack_ns,0.041035
 negombo_mev,synth_cells,33707
 negombo_mev,timed_endpoints,36977
-negombo_mev,wire_length_um,3.36531e+06
+negombo_mev,wire_length_um,3.40291e+06
