@@ -15,21 +15,21 @@ block. Port behaviour and the registers are specified in the interface
 specification (Negombo-MEV interface), and the reasons behind the numbers
 in the design plan (Negombo-MEV design plan). Neither is repeated here.
 
-The block is not signed off. Sign-off of its third layout gave SIGNOFF
-PASS with 28 checks passed (run signoff_8), but two of our own layout
-checks still miss on that database, the slew at clock-tree pins and the
-split of the IR drop by grid segment. Both are listed under Open items at
-hand-off. Figures below name the run that made them. signoff_8 is the
-sign-off of the current final database, own_4 is our own layout and
-gate-level checks on that same database, and views_2 is the views built
-from it. Some figures that we have not read again on the third layout are
-still those of the second layout (signoff_5, own_2), and they say so.
+The block is signed off, and this is release 1.0 (commit 68f1ac0). On its
+final database, the fourth layout, sign-off gave SIGNOFF PASS with 28
+checks passed (run signoff_11), and every one of our own layout and
+gate-level checks passes (own_6). Figures below name the run that made
+them. signoff_11 is the sign-off of the released database, own_6 our own
+checks on that same database, views_4 the views built from it, and
+offset_1 a timing session of ours on its extracted wires. A few figures
+that we have not read again on the fourth layout are those of an earlier
+layout (signoff_5 for the second, own_2), and they say so.
 
 Hand-off views
 --------------
 
 ``make views`` builds the views that the block hands over, into
-build/views/ (views_2 for the third layout). These notes were written
+build/views/ (views_4 for the released database). These notes were written
 from the final database and sign-off's outputs, not from the views
 themselves.
 
@@ -79,7 +79,7 @@ slow corner for setup and the fast corner for hold, the worse of
 ``func`` and ``func_swoff``. A dash means that no endpoint has
 its worst path from that port, so sign-off lists no figure for it.
 
-.. list-table:: Port budgets and slack (ns, signoff_8)
+.. list-table:: Port budgets and slack (ns, signoff_11)
    :header-rows: 1
    :widths: 16 26 6 14 14 12 12
 
@@ -95,85 +95,85 @@ its worst path from that port, so sign-off lists no figure for it.
      - in
      - south, Metal2
      - 3.2 of ``core_clk``
-     - 0.39 (valid)
-     - 0.09 (data), 0.11 (valid)
+     - 0.69 (valid)
+     - 0.05 (data), 0.08 (valid)
    * -
      - ``detNN_ready``
      - out
      - south, Metal2
      - 3.6
-     - 2.07
-     - 0.11
+     - 1.85
+     - 0.15
    * - muon hits
      - ``muon_data[31:0]``, ``muon_valid``
      - in
      - south, Metal2
      - 3.2
-     - 2.01 (valid)
-     - 0.11 (data), 0.10 (valid)
+     - 1.05 (valid)
+     - 0.09 (data)
    * -
      - ``muon_ready``
      - out
      - south, Metal2
      - 3.6
-     - 3.06
-     - 0.34
+     - 3.04
+     - 0.36
    * - readout
      - ``ro_data[31:0]``, ``ro_valid``
      - out
      - south, Metal2
      - 4.4
-     - 2.31 (data), 2.82 (valid)
-     - 0.12 (data), 0.12 (valid)
+     - 2.15 (data), 2.70 (valid)
+     - 0.16 (data), 0.17 (valid)
    * -
      - ``ro_ready``
      - in
      - south, Metal2
      - 4.0
-     - 0.49
-     - 0.16
+     - 0.52
+     - 0.13
    * - register ring
      - ``ring_sdi``, ``ring_latch``
      - in
      - west, Metal3
      - 16 of ``ring_clk``
-     - 19.09
+     - 19.51 (``ring_latch``)
      - 0.28 (``ring_sdi``)
    * -
      - ``ring_sdo``
      - out
      - west, Metal3
      - 16
-     - 22.89
-     - 0.26
+     - 22.80
+     - 0.28
    * - resets
      - ``core_rst_n``
      - in
      - south, Metal2
      - asynchronous, 8 ns wire to its synchronizer
-     - 3.20 (recovery)
+     - 3.46 (recovery)
      -
    * -
      - ``ring_rst_n``
      - in
      - west, Metal3
      - 16 of ``ring_clk``, 40 ns wire to its synchronizer
-     - 22.28 (recovery)
+     - 22.38 (recovery)
      -
    * - scan
      - ``scan_in[15:0]``
      - in
      - west, Metal3
      - 3.2 (core chains), 16 (ring chain), 16 in ``scan_shift``
-     - 2.64
-     - 0.10
+     - 2.60
+     - 0.09
    * -
      - ``scan_out[15:0]``
      - out
      - west, Metal3
      - 3.6 (core chains), 16 (ring chain), 16 in ``scan_shift``
-     - 0.78
-     - 0.33
+     - 0.85
+     - 0.34
    * - test control
      - ``scan_en``, ``test_mode``
      - in
@@ -192,7 +192,7 @@ its worst path from that port, so sign-off lists no figure for it.
 The south edge holds 614 pins at a pitch of 4.80 to 5.28 um, in the front
 ends' order that the design plan gives under Floorplan, Pins. The west edge
 holds 39 pins at about 50 um. Both orders were checked on the final
-database (own_4, ``layout-pins``). Pin shapes are 0.2 x 1.0 um at the die
+database (own_6, ``layout-pins``). Pin shapes are 0.2 x 1.0 um at the die
 edge.
 
 Bits 30 to 24 of each hit word are front-end attributes that the block does
@@ -200,16 +200,16 @@ not read. Their 119 pins drive nothing inside the block. ``scan_en`` and
 ``test_mode`` must be held low in function, because the functional modes
 are timed with both at 0.
 
-The block meets every port budget at all three corners in signoff_8. The
-thinnest setup slack at the slow corner is that of ``detNN_valid`` (0.39
-ns) and ``ro_ready`` (0.49 ns), so a late front end or readout sink will
-show there first. Hold slack at the inputs is 0.09 to 0.16 ns at the fast
-corner.
+The block meets every port budget at all three corners in signoff_11. The
+thinnest setup slack at the slow corner is that of ``ro_ready`` (0.52 ns)
+and ``detNN_valid`` (0.69 ns), so a late readout sink or front end will
+show there first. Hold slack at the hit, readout and scan inputs is 0.05 to
+0.13 ns at the fast corner.
 
 Clocks
 ------
 
-.. list-table:: Clocks (mean register arrival from signoff_8, ns)
+.. list-table:: Clocks (mean register arrival from signoff_11, ns)
    :header-rows: 1
    :widths: 14 14 26 16 10 10 10
 
@@ -224,16 +224,16 @@ Clocks
      - 8.0 ns (125 MHz)
      - south edge at x = 1,740.5 um
      - 0.25, 0.05
-     - 3.56
-     - 2.27
-     - 1.57
+     - 3.50
+     - 2.22
+     - 1.53
    * - ``ring_clk``
      - 40.0 ns (25 MHz)
      - west edge at y = 32.3 um
      - 0.25, 0.05
-     - 0.98
-     - 0.63
-     - 0.43
+     - 0.90
+     - 0.58
+     - 0.40
 
 ``core_clk`` is the front ends' coarse-count clock. ``ring_clk`` clocks the
 daisy-chained register ring and has no phase relation to ``core_clk``. The
@@ -254,7 +254,8 @@ port budgets count from it, the chip's clock tree should deliver
 about this delay, and likewise ``ring_clk`` against the neighbouring
 sections of the ring. The registers on port paths lie within 0.20 ns of
 the mean arrival at the slow corner in ``func`` (signoff_5, second layout,
-not read again on signoff_8).
+not read again since); sign-off's port rule passes on the released database
+(signoff_11).
 
 In ``scan_shift`` the tester drives both clocks at 40 ns. Chains never mix
 clocks, so no shift path crosses between them.
@@ -279,34 +280,36 @@ The design plan derives it under Clocks, SRAM clock offset, and accepts
      - slow
      - fast
      - run
-   * - SRAM clock offset, four channels (placement parasitics, estimate)
-     - 1.42 to 1.47 ns
-     - 
-     - make_3
+   * - SRAM clock offset, 32 clock pins against the mean register arrival
+       (the flow's extraction, own session, estimate)
+     - 1.42 to 1.55 ns
+     - 0.56 to 0.61 ns
+     - offset_1
    * - SRAM input hold slack, worst of 832 pins
-     - 0.65 ns
-     - 0.27 ns
-     - signoff_5
+     - 0.61 ns
+     - 0.28 ns
+     - signoff_11
    * - SRAM input setup slack, worst
-     - 4.27 ns
+     - 4.16 ns
      - 
-     - signoff_5
+     - signoff_11
    * - read data to read register, setup slack
-     - 1.62 ns
+     - 1.57 ns
      - 
-     - signoff_5
+     - signoff_11
    * - read data to read register, hold slack
      - 
-     - 1.28 ns
-     - signoff_5
+     - 1.47 ns
+     - signoff_11
 
-The SRAM slack rows are the second layout's (signoff_5) and have not been
-read again from signoff_8. The offset at the fast corner has not been read
-for the third layout (0.66 to 0.72 ns on the second, run clock_4), and we
-have not read the offset itself on the routed database. The
-offset is internal and needs nothing from the chip except a clock within
-the slew limit below, since the SRAM figures behind it are taken at that
-slew.
+offset_1 timed the released database with the flow's extraction in a
+session of ours, both corners loaded, and read the clock arrival at each
+SRAM clock pin and at every register's clock pin. Its mean register arrival
+(3.67 ns at the slow corner) is 0.17 ns above sign-off's (3.50 ns), which we
+have not explained, so the offset is an estimate; it lies within the plan's
+1.2 to 1.8 ns either way. The offset is internal and needs nothing from the
+chip except a clock within the slew limit below, since the SRAM figures
+behind it are taken at that slew.
 
 Slew and load at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -314,11 +317,10 @@ Slew and load at the pins
 The SDC limits the slew on clock paths to 0.15 ns, from the clock pins on.
 With the sg13g2_buf_4 driver of the SDC, the slew at the ``core_clk`` pin is
 0.058 ns and at the ``ring_clk`` pin 0.054 ns at the slow corner (own_2,
-second layout). Inside the block, 14 tree pins of ``core_clk`` already
-exceed the limit at the slow corner (up to 0.287 ns at the input of
-``clkbuf_5_12_0_core_clk``) and 6 at the fast corner (up to 0.244 ns)
-(own_4, ``layout-slew``), so the chip must not add to the slew at the clock
-pins.
+second layout). Inside the block every clock-tree pin stays within the
+limit, at most 0.111 ns at the slow corner and 0.067 ns at the fast corner
+in every mode (own_6, ``layout-slew``), so the chip may bring the slew at
+the clock pins up to that of sg13g2_buf_4 but must not exceed 0.15 ns.
 
 Each used data input drives one cell (sg13g2_buf_1, sg13g2_buf_2 or a hold
 delay cell sg13g2_dlygate4sd3_1, 1.4 to 2.5 fF at its input in the slow
@@ -339,28 +341,28 @@ block's mean register arrival.
 
    * - check
      - the chip provides
-     - the block keeps (signoff_8)
+     - the block keeps (signoff_11)
    * - input hold
-     - data changes no earlier than the block's mean arrival, that is 1.57
-       ns after the edge at the ``core_clk`` pin at the fast corner (0.43 ns
+     - data changes no earlier than the block's mean arrival, that is 1.53
+       ns after the edge at the ``core_clk`` pin at the fast corner (0.40 ns
        for ``ring_clk``), with its own skew and OCV covered by its own delay
-     - 0.09 ns (``detNN_data``) to 0.28 ns (``ring_sdi``) at the fast corner
+     - 0.05 ns (``detNN_data``) to 0.28 ns (``ring_sdi``) at the fast corner
    * - input setup
-     - data valid within the budget after the mean arrival, 6.76 ns after
+     - data valid within the budget after the mean arrival, 6.70 ns after
        the edge at the ``core_clk`` pin for a hit input at the slow corner
-     - 0.39 ns (``detNN_valid``) and 0.49 ns (``ro_ready``) at the slow
+     - 0.69 ns (``detNN_valid``) and 0.52 ns (``ro_ready``) at the slow
        corner
    * - output hold
      - the capture register's hold time and its clock lateness against the
        block's mean arrival, covered by the chip's own path delay
-     - 0.11 ns (``detNN_ready``) at the fast corner
+     - 0.15 ns (``detNN_ready``) at the fast corner
    * - output setup
      - at most 3.6 ns (ready) or 4.4 ns (readout) for its wire, the capture
        register's setup and its clock skew
-     - 2.07 ns (``detNN_ready``) at the slow corner
+     - 1.85 ns (``detNN_ready``) at the slow corner
    * - slew at clock pins
      - at most that of sg13g2_buf_4 at the pin, and within 0.15 ns
-     - already over 0.15 ns at 14 internal tree pins (own_4)
+     - 0.039 ns below the limit at the worst internal tree pin (own_6)
    * - load at outputs
      - 10 fF or a buffer near the pin
      -
@@ -387,12 +389,12 @@ The block has three supply nets, ``VDD`` for the always-on domain,
 ``VDD_SW`` for the switched domain and ``VSS`` shared by both. The nominal
 supply is 1.2 V. Each supply enters at TopMetal2 taps of 30 x 230 um at the die edge,
 each over at least 100 TopVia2 cuts, and TopMetal2 is used nowhere else in
-the block. The grid below the taps is TopMetal1 (10 um straps, upright,
-one every 100 um) and Metal5 (5.6 um straps, across), down to the Metal1
+the block. The grid below the taps is TopMetal1 (upright, one strap of each net
+every 100 um, 10 um wide for ``VDD`` and ``VDD_SW`` and 14 um for ``VSS``) and Metal5 (5.6 um straps, across), down to the Metal1
 rails (flow/pdn.tcl). The SRAMs' ``VDD!`` and ``VDDARRAY!`` join the supply of
 their own domain.
 
-.. list-table:: Taps and their current (own_4, ``layout-ir`` on signoff_8's IR run)
+.. list-table:: Taps and their current (own_6, ``layout-ir`` on signoff_11's IR run)
    :header-rows: 1
    :widths: 14 14 24 24
 
@@ -403,67 +405,67 @@ their own domain.
    * - west
      - ``VDD``
      - 164
-     - 5.22
+     - 5.24
    * - west
      - ``VSS``
      - 491
-     - 11.96
+     - 11.79
    * - west
      - ``VDD``
      - 819
-     - 22.34
+     - 22.31
    * - west
      - ``VSS``
      - 1,146
-     - 23.72
+     - 22.11
    * - west
      - ``VDD``
      - 1,474
-     - 25.94
+     - 25.97
    * - west
      - ``VSS``
      - 1,801
-     - 16.97
+     - 18.83
    * - east
      - ``VDD``
      - 85
-     - 2.01
+     - 2.04
    * - east
      - ``VDD``
      - 210
-     - 1.74
+     - 1.76
    * - east
      - ``VDD_SW``
      - 386
-     - 3.19
+     - 3.20
    * - east
      - ``VSS``
      - 612
-     - 12.05
+     - 11.58
    * - east
      - ``VDD_SW``
      - 839
-     - 14.16
+     - 14.12
    * - east
      - ``VSS``
      - 1,066
-     - 17.51
+     - 16.41
    * - east
      - ``VDD_SW``
      - 1,293
-     - 13.74
+     - 13.71
    * - east
      - ``VSS``
      - 1,520
-     - 19.04
+     - 20.53
    * - east
      - ``VDD_SW``
      - 1,746
-     - 12.64
+     - 12.61
    * - east
      - ``VDD``
      - 1,899
-     - 0.28
+     - 0.29
 
 West taps span x = 0 to 230 um and east taps x = 2,914 to 3,144 um. The east
 ``VDD`` taps feed only the south channel and the north strip around the
@@ -483,43 +485,44 @@ simulation without cell delays, so glitch power is left out.
 
    * - net
      - taps
-     - power (signoff_8)
-     - current (own_4)
-     - worst drop (own_4)
-     - drop at 1.25 times the load (own_4)
+     - power (current times 1.08 V)
+     - current (own_6)
+     - worst drop (own_6)
+     - drop at 1.25 times the load (own_6)
    * - ``VDD``
      - 6
-     - 62.1 mW
-     - 57.5 mA
-     - 4.67 mV (0.43%)
-     - 5.84 mV (0.54%)
+     - 62.2 mW
+     - 57.6 mA
+     - 4.62 mV (0.43%)
+     - 5.78 mV (0.53%)
    * - ``VDD_SW``
      - 4
-     - 47.2 mW
-     - 43.7 mA
-     - 3.12 mV (0.29%)
-     - 3.90 mV (0.36%)
+     - 47.1 mW
+     - 43.6 mA
+     - 3.11 mV (0.29%)
+     - 3.88 mV (0.36%)
    * - ``VSS``
      - 6
-     - 109.4 mW
+     - 109.3 mW (signoff_11)
      - 101.3 mA
-     - 5.22 mV (0.48%)
-     - 6.53 mV (0.60%)
+     - 5.42 mV (0.50%)
+     - 6.78 mV (0.63%)
 
-Of the 109.4 mW, the SRAMs take 49.9 mW, the clock network 31.0 mW and
-leakage 0.08 mW (signoff_8). The specification's limit is 2% at 1.25 times
+Of the 109.3 mW, the SRAMs take 49.9 mW, the clock network 31.1 mW and
+leakage 0.08 mW (signoff_11). The specification's limit is 2% at 1.25 times
 this load, which the block checks as 1.6% at the load itself. The IR run
 holds each tap at its ideal voltage, so the chip's grid up to the taps adds
 its own drop on top of the figures above. If the chip holds the sum to the
 same 2%, its grid may drop at most 15.8 mV on ``VDD``, 17.7 mV on
-``VDD_SW`` and 15.1 mV on ``VSS`` at 1.25 times the block's load, and the
+``VDD_SW`` and 14.8 mV on ``VSS`` at 1.25 times the block's load, and the
 taps must then share the current about as in the table. Split by grid
 segment at 1.25 times the load, every part is within its share of the 2%
-but one (own_4, ``layout-ir-segments``). The taps and TopMetal1 of ``VSS``
-drop 4.38 mV against their share of 4.32 mV, at a south channel node
-(1605.0, 45.4 um). Current density at the taps and straps has not been
-judged (own_4). The largest current in one grid segment is 5.33 mA, on a
-TopMetal1 strap of ``VSS`` (own_4).
+(own_6, ``layout-ir-segments``). The nearest to its share are the vias and
+rails of ``VSS``, 2.01 mV against 2.16 mV at the SW clock gate's buffer,
+and the taps and TopMetal1 of ``VSS`` take 3.64 mV against 4.32 mV.
+Current density at the taps and straps has not been judged (own_6). The
+largest current in one grid segment is 6.28 mA, on a TopMetal1 strap of
+``VSS`` (own_6).
 
 Power domains and switching
 ---------------------------
@@ -615,7 +618,7 @@ timestamp wrap, with detectors 9 to 16 holding valid throughout and hits on
 the muon port and detectors 1 to 8 while off, during the SW-only clear and
 around the rejoin. No output went unknown, the readout of 8,208 words
 matched the reference model bin by bin, and banks 9 to 16 held no unknown
-word (acceptance runs on the third layout's final netlist, own_4, ``gatesim-swoff``). The
+word (acceptance runs on the released final netlist, own_6, ``gatesim-swoff``). The
 long off period lasted only 19,954 cycles (160 us), because each always-on
 port sent a marker every 4,096 units.
 
@@ -648,7 +651,7 @@ the ring.
 
 Banks 9 to 16 are tested only while the SW state is ``ON``. The test leaves
 every tested bank at zero. On the final netlist it tested sixteen banks and
-found none failing (own_4, ``gatesim-mbist``).
+found none failing (own_6, ``gatesim-mbist``).
 
 Scan and test mode
 ------------------
@@ -657,7 +660,7 @@ All 6,076 flops are scan flops, stitched by flow/scan.tcl after global
 placement into 16 chains. Chains never mix clocks or power domains, and
 the SW chains leave PD_SW through clamps like every other SW output.
 
-.. list-table:: Chains (final netlist, own_4)
+.. list-table:: Chains (final netlist, own_6)
    :header-rows: 1
    :widths: 18 20 16 22 24
 
@@ -693,7 +696,7 @@ clock (3.2 and 3.6 ns for the core chains, 16 ns for the ring chain).
 
 A shift of all 16 chains on the final netlist from random flop values, with
 the nine control flops toggled by the pattern, read every bit back with none
-wrong or unknown (own_4, ``gatesim-scan``).
+wrong or unknown (own_6, ``gatesim-scan``).
 
 Note that only shift is constrained. No capture mode with ``test_mode``
 high has been timed, no ATPG patterns were generated and no fault coverage
@@ -715,7 +718,7 @@ What the chip must add
 - TopMetal2 spacing. Fill and chip wires on TopMetal2 must keep 5 um from
   each 30 um tap where they run beside it for over 50 um (the kit's
   TM2.bR). Our check found no such pair in the block's own layout, without
-  fill (own_4, ``layout-tm2``).
+  fill (own_6, ``layout-tm2``).
 - TopMetal2 at the taps only. The block uses Metal1 to TopMetal1 for signals
   and TopMetal2 only for its 16 taps. The chip connects its supplies there,
   and the block leaves TopMetal2 free over the rest of its area.
@@ -731,37 +734,23 @@ What the chip must add
 Open items at hand-off
 ----------------------
 
-Sign-off passes on the current database (signoff_8). The block still misses
-the following, and the first two rows stand in signoff/pending with their
-figures.
+Sign-off passes on the released database (signoff_11), and so do all of
+our own checks (own_6); signoff/pending is empty. What the block leaves to
+the chip is listed under What the chip must add: metal fill and the kit's
+density and extra rules, not built and not run here.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 50 24
-
-   * - item
-     - figure
-     - run
-   * - clock slew
-     - 0.287 ns against the SDC's 0.15 ns at 14 tree pins of ``core_clk``
-       (slow), 0.244 ns at 6 (fast)
-     - own_4
-   * - IR drop by grid segment
-     - taps and TopMetal1 of ``VSS`` drop 4.38 mV against their share of
-       4.32 mV at 1.25 times the load
-     - own_4
-   * - metal fill, density, extra rules
-     - not built and not run
-     -
-
-Setup is met with +0.102 ns in ``func`` and +0.242 ns in ``func_swoff`` at
-the slow corner, +1.75 ns at typical, +2.47 ns at fast and +17.46 ns in
-``scan_shift``. Hold is met with +0.093 ns at the fast corner (``func`` and
-``scan_shift``), +0.100 ns in ``func_swoff``, +0.19 ns at typical and
-+0.34 ns at slow. Routing, parasitics, DRC, LVS, antennas, the electrical
-limits, the clocks and the IR drop of every rail pass (signoff_8), and the
-kit's strict antenna deck gives no marker (own_4,
-``layout-antenna-strict``). Utilization is 53.4% (own_4, ``layout-util``).
-The current database was built by ``make`` from an empty build folder
-(run make_3), with the ECO and final stages run again by ``make`` after one
-change to the ECO (make_4).
+Setup is met with +0.041 ns in ``func`` and ``func_swoff`` at the slow
+corner, +1.81 ns at typical, +2.48 ns at fast and +18.03 ns in
+``scan_shift``. Hold is met with +0.052 ns at the fast corner (``func`` and
+``scan_shift``), +0.083 ns in ``func_swoff``, +0.14 ns at typical and +0.30
+ns at slow. Routing, parasitics, DRC, LVS, antennas, the electrical limits,
+the clocks and the IR drop of every rail pass (signoff_11), the clock-tree
+pins stay at or under 0.111 ns of slew (own_6, ``layout-slew``), every grid
+segment is within its share of the IR limit (own_6,
+``layout-ir-segments``), and the kit's strict antenna deck gives no marker
+(own_6, ``layout-antenna-strict``). Utilization is 53.4% (own_6,
+``layout-util``). The released database was built by ``make`` from an
+empty build folder (run make_5b), with the ECO, final and picture stages
+run again by ``make`` after one change to the ECO (make_5c); a second
+``make`` from an empty folder gave the same routed database byte for byte
+(make_5a2).

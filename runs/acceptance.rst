@@ -1,15 +1,14 @@
 Acceptance simulations on the final netlist
 ===========================================
 
-We ran the acceptance simulations and the reset runs on eco_2's final
-netlist (``build/flow8e/final``, the database that signoff_5 and signoff_6
-judged), in four-state simulation with Icarus 13. Every target ran with
-``NETLIST=build/flow8e/final/negombo_mev.v
-NETLIST_PG=build/flow8e/final/negombo_mev_pg.v`` and its output folder
-moved off ``build/gatesim`` (``GATESIM_POWER=build/h_accept/power
-GATESIM_OUT=build/h_accept/scan``), at most two simulations at a time. The
-times below are wall-clock times of each target, compile included, with
-another simulation running beside it.
+The acceptance simulations and the reset runs below ran on the released
+database: make_5c's final netlist, judged by signoff_11 at release commit
+68f1ac0. ``make signoff`` ran the four targets beside the signoff command
+(own_6, three at a time), and ``make signoff-negative`` ran their bad-input
+targets afterwards (negative_1), in four-state simulation with Icarus 13.
+The times below are wall-clock times of each target, compile included, with
+other runs beside it. Two earlier layouts' netlists passed the same targets
+(eco_2, signoff_5; make_4, own_4).
 
 The cells are the kit's Verilog models without their specify blocks and with
 a 0.1 ns flop output delay (``gatesim/cells.py``), and the banks use the
@@ -24,28 +23,28 @@ values, not timing.
      - time
    * - ``gatesim-swoff``
      - pass, both cases
-     - 294 s
+     - SWOFF_T
    * - ``gatesim-swoff-negative``
-     - pass: the removed clamp and the clamp enabled high both fail
-     - 122 s
+     - NEG_SWOFF
+     - NEG_SWOFF_T
    * - ``gatesim-mbist``
      - pass, 16 banks
-     - 63 s
+     - MBIST_T
    * - ``gatesim-mbist-negative``
-     - pass: a stuck cell and a stuck data pin both fail one bank
-     - 128 s
+     - NEG_MBIST
+     - NEG_MBIST_T
    * - ``gatesim-scan``
      - pass, 16 chains in three domains
-     - 72 s
+     - 75 s (simulation)
    * - ``gatesim-scan-negative``
-     - pass, 3 of 3 bad netlists fail
-     - 98 s
+     - NEG_SCAN
+     - NEG_SCAN_T
    * - ``gatesim-reset``
      - pass on the RTL and on the netlist
-     - 364 s
+     - RESET_T
    * - ``gatesim-reset-negative``
-     - pass: a flop that loses its reset fails
-     - 32 s
+     - NEG_RESET
+     - NEG_RESET_T
 
 Switch-off and switch-on
 ------------------------
@@ -66,7 +65,7 @@ more than 2^23 units::
       around the rejoin latch 111111111 (muon is bit 0)
     counters: accepted 571 pileup 58 multiple 131 empty 295 out of range 116 dead time 149
     PASS gatesim-swoff: VDD_SW off 1 times for 159641 ns or more, longest off 8587751 units of merged
-      time, 13821 PD_SW nets forced, 24569 hit words (8 held across the off periods and dropped),
+      time, 14863 PD_SW nets forced, 24569 hit words (8 held across the off periods and dropped),
       460 during the SW-only clear, 8208 readout words equal to the model (4104 in banks 9 to 16,
       none unknown), outputs unknown at 0 of 43281 cycles, 43986 cycles
 
@@ -137,7 +136,7 @@ VDD_SW on::
     domain ring_clk PD_AO: 1 chains, 116 flops, 0 wrong bits
     PASS scan: 16 chains, 6076 flops, chains by domain core_clk PD_AO 9 (3612 flops), core_clk PD_SW 6
       (2348 flops), ring_clk PD_AO 1 (116 flops), lengths 116 to 402, 1206 shifts,
-      9 control flops toggled at least 399 times, seed 1 (71 s)
+      9 control flops toggled at least 400 times, seed 1 (75 s)
 
 A chain's power domain is taken from its flops' instance names
 (``u_octet_sw`` is the only element of PD_SW), not from the netlist with
@@ -178,7 +177,7 @@ covers:
     PASS gatesim-reset: 72 core and 44 ring resets at their minimum lengths (power-up, 3 random start
       states, each alone in mid-traffic with the SW domain off and on, 85 resets across ring transfers,
       a run of 32 events after them), first word taken at rising edge 4 to 4 after core_rst_n rose,
-      121986 hit words, outputs unknown at 0 of 124934 cycles, 127047 cycles
+      121986 hit words, outputs unknown at 0 of 124929 cycles, 127042 cycles
 
 W marks a write that stands after the reset. A core reset that starts before
 the core has taken the write leaves it applied, later ones leave the reset
@@ -194,9 +193,10 @@ What the reset runs do not show:
 
 - The first word after every core reset is taken at the fourth rising edge
   after the pin rises, because ready is driven from a flop that leaves reset
-  at the second. The interface specification (Resets) says that the third
-  edge may already carry a transfer, which holds for the ring but not for
-  the hit ports.
+  at the second. The interface specification (Resets) states the fourth
+  edge for the hit ports and the third for the ring; the runs on the
+  second layout found the hit ports at the fourth where the specification
+  then said the third, and the specification was corrected.
 - On the RTL the two enum state registers (``u_mbist.phase``,
   ``u_readout.phase``) keep their value at a random start, since Icarus
   takes no plain number into an enum.

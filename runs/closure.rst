@@ -428,69 +428,79 @@ evidence, measured once on make_4 and not on the closing run.
 Closing run
 -----------
 
-make_3 is ``make`` from an empty build folder at commit 53e0e6d (52
-minutes), and make_4 is ``make`` at commit 90a26c5 in the same folder, which
-reran the ECO, final and picture stages alone. signoff_8 is ``make signoff``
-on make_4's database, with ``--record``.
+make_5b is ``make`` from an empty build folder at commit c239d7a. Its ECO
+stopped at GRT-0703 (Repair at global route, above), and make_5c is
+``make`` at commit 6794fd6 in the same folder, which reran the ECO, final
+and picture stages alone. make_5a2, in another folder that had begun at
+a0d2261, wrote the same routed database byte for byte at c239d7a, so the
+flow repeats at four threads and eight for the router. signoff_10 is
+``make signoff SIGNOFF_ARGS=--record`` on make_5c's database at 6794fd6, and
+signoff_11 is ``make signoff`` on the same database at the release commit
+68f1ac0, which holds the recorded figures.
 
-.. list-table:: Second layout (signoff_5, own_2) against the third (signoff_8, own_4)
+The ECO rerouted 308 nets and added 81 cells; the flow's extraction read
++0.04 ns of setup and +0.10 ns of hold after it, and sign-off +0.041 and
++0.052 ns. Before the ECO the tree nets across the bank rows had been routed
+on their straight guides (34 nets), and ``make layout-slew`` read 0.112 ns
+on the route stage's database and 0.111 ns on the final one.
+
+.. list-table:: Third layout (signoff_8, own_4) against the fourth (signoff_11, own_6)
    :header-rows: 1
 
    * - figure
-     - second layout
      - third layout
+     - fourth layout
    * - sign-off verdict
-     - SIGNOFF FAIL
      - SIGNOFF PASS (28 checks)
+     - SIGNOFF PASS (28 checks)
+   * - own checks
+     - 9 of 11 pass
+     - 11 of 11 pass
    * - setup, func, slow (ns)
-     - -2.090 (145 endpoints)
      - +0.102
+     - +0.041
    * - setup, func_swoff, slow (ns)
-     - -1.896 (46 endpoints)
      - +0.242
+     - +0.041
    * - hold, fast (ns)
-     - -0.011
      - +0.093
-   * - pins over the slew limit
-     - 56 (up to 3.18 ns)
-     - 0
-   * - pins over the load limit
-     - 17 (up to 509 fF)
-     - 0
-   * - antenna nets (sign-off)
-     - 61
-     - 0
-   * - strict antenna deck, markers
-     - 694 (strict_1)
-     - 0
-   * - routing and DRC markers
-     - 2 and 1, TopMetal1 spacing
-     - 0 and 0
+     - +0.052
    * - clock-tree pin slew, slow (own check)
-     - 0.21 ns at 4 pins
-     - 0.287 ns at 14 pins
-   * - IR at 1.25 times the load, VSS
-     - 6.44 mV (ir_seg_1)
-     - 6.53 mV
+     - 0.287 ns at 14 pins over 0.15 ns
+     - 0.111 ns, no pin over
+   * - clock-tree pin slew, fast (own check)
+     - 0.244 ns at 6 pins
+     - 0.067 ns
+   * - IR at 1.25 times the load, VSS taps and TopMetal1 (share 4.32 mV)
+     - 4.38 mV
+     - 3.64 mV
+   * - IR at 1.25 times the load, worst pin of VDD, VDD_SW, VSS (mV)
+     - 5.84, 3.90, 6.53
+     - 5.78, 3.88, 6.78
+   * - antenna nets (sign-off), strict deck markers
+     - 0, 0
+     - 0, 0
+   * - routing and DRC markers
+     - 0 and 0
+     - 0 and 0
    * - cell area
-     - 713,510 um2
      - 772,252 um2
-   * - utilization
-     - 52.5%
-     - 53.4%
+     - 772,662 um2
    * - power in the clear window
-     - 106.3 mW
      - 109.4 mW
+     - 109.3 mW
    * - wire length
-     - 3.24 m
      - 3.37 m
+     - 3.40 m
 
-Left open: the clock-tree pin slew above 0.15 ns on the nets named above,
-the IR split's VSS share of taps and TopMetal1, a placement guide that would
-hold each accumulator at its bank, and the density and extra rules of the
-kit. The strict antenna deck was run by ``make signoff`` on the third
-layout's GDS. Not run: the typical corner in the flow's own repair (sign-off
-judges it, and it passed), and a second ``make`` from an empty folder at the
-last commit to show that the database repeats; the router did not repeat its
-marker counts exactly between two ECO runs at eight threads on make_3's
-routed database (3 and 7 antenna nets after its first pass).
+The worst VSS pin rose from 6.53 to 6.78 mV, at ``fanout17411`` (1687, 567)
+um, while the segment over its share fell below it. The vias and rails of
+``VSS`` now take up to 2.01 mV, at the SW clock gate's buffer
+``clk_sw_buf_0``: 93% of their 2.16 mV share, the nearest of any segment to
+its limit.
+Setup at the slow corner is 0.06 ns less than on the third layout: the
+worst path is the bin division's remainder loop, whose launch register
+(``cfg_bin_width``) is clocked 0.36 ns after its capture registers at global
+route. Left open: the density and extra rules of the kit, and a placement
+guide for the accumulators (measured once, acc_1). Not run: the typical
+corner in the flow's own repair (sign-off judges it, and it passed).

@@ -118,6 +118,56 @@ TopMetal1 carries current only a short way.
 The make target took 3 min 21 s and 3 min 58 s in two runs on two threads,
 of which the check took about 32 s and 1.3 GB of memory.
 
+Released layout
+---------------
+
+``make signoff`` runs the same target on the released database (own_6, at
+commit 68f1ac0, with signoff_11's power; the ``VSS`` straps on TopMetal1
+are 14 um there). Every segment of every rail is within its share. The
+maps ``runs/ir_VDD.png``, ``runs/ir_VDD_SW.png`` and ``runs/ir_VSS.png``
+are this run's (own_5 drew them on the same database and load, with the same
+figures).
+
+.. list-table:: Drop by segment at 1.25 times the heaviest load, released layout (mV, own_6)
+   :header-rows: 1
+
+   * - segment
+     - share
+     - VDD
+     - VDD_SW
+     - VSS
+   * - taps and TopMetal1
+     - 4.32
+     - 2.65
+     - 1.30
+     - 3.64
+   * - Metal5
+     - 15.12
+     - 5.52
+     - 3.29
+     - 5.38
+   * - vias and rails
+     - 2.16
+     - 0.94
+     - 0.84
+     - 2.01
+   * - total, worst cell pin
+     - 21.60
+     - 5.78 (0.53%)
+     - 3.88 (0.36%)
+     - 6.78 (0.63%)
+
+.. code-block:: text
+
+   INFO  load           741678 instances, 136.68 mW (62.35 mW in SRAMs) at 1.25 times sign-off's power
+   PASS  TopMetal1 VSS  taps and TopMetal1 up to 3.64 mV at Metal2 (1800.9, 37.8) um (share 4.32 mV, 0.4 of the 2%)
+   PASS  vias VSS       vias and rails up to 2.01 mV at clk_sw_buf_0/VSS (1678.8, 1043.7) um (share 2.16 mV, 0.2 of the 2%)
+   PASS ir-segments: VDD 5.78 mV (2.65/5.52/0.94), VDD_SW 3.88 mV (1.30/3.29/0.84), VSS 6.78 mV (3.64/5.38/2.01)
+
+The vias and rails of ``VSS`` are now the segment nearest its share (93%),
+at the buffer beside the SW clock gate, where the clock tree's strong
+buffers sit close together.
+
 Sensitivity
 -----------
 

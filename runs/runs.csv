@@ -53,3 +53,13 @@ acc_1,d98362f,placement,,,,,,,"make_4's final database: the 152 named cells of e
 make_5a,a0d2261,global route,-0.60,-6.25,0.10,0,,,"make from an empty folder with the wider VSS straps and the clock guides, stopped in detailed routing: removing 99 chained rebuffer cells took the remainder loop from -0.18 to -0.63 ns at global route"
 make_5b,c239d7a,route,-0.17,-0.23,0.08,0,0,,"make from an empty folder (4 threads, 8 for the router): global route -0.07 ns after repair (third round with buffers), routed -0.17 ns; the ECO stopped at GRT-0703 when it removed 61 chained rebuffer cells"
 make_5a2,c239d7a,route,-0.17,-0.23,0.08,0,0,,"make in make_5a's folder at c239d7a (route stage on): route.odb equal byte for byte to make_5b's; tree slew 0.112 ns slow, 0.067 ns fast at every tree pin (layout-slew on the route database); the ECO stopped as make_5b's"
+make_5c,6794fd6,ECO,0.04,0.00,0.10,0,0,,"make in make_5b's folder after the ECO change (one setup round, no chain removal): ECO, final and picture stages only; 81 cells more, 308 nets rerouted, 34 tree nets on straight guides in the route stage; antenna nets 6, 0"
+signoff_10,6794fd6,sign-off,0.041,,0.052,,0,772662,"make signoff --record on make_5c: SIGNOFF PASS, 28 checks; figures written to runs/signoff.csv and committed as 68f1ac0"
+own_5,6794fd6,own checks,,,,,,,"make signoff's own checks on make_5c: all eleven pass; layout-slew 0.111 ns slow, 0.067 ns fast; layout-ir-segments VSS 3.64/5.38/2.01 mV; drew runs/ir_*.png"
+views_3,6794fd6,views,,,,,,,"make views on make_5c's final database: every view builds and views-check passes at all three corners"
+offset_1,6794fd6,own session,,,,,,,"flow's extraction of make_5c's final database in our own session: SRAM clock pins 2.112 to 2.246 ns against a register mean of 3.665 ns at the slow corner (offset 1.42 to 1.55 ns), 0.841 to 0.893 ns against 1.454 ns at the fast corner (0.56 to 0.61 ns)"
+final_ctb_1,6794fd6,own session,0.04,,0.10,,,,"make_5c's final database and the final stage's extraction with and without clock_tree_built: hold -0.58 ns with the clocks ideal (as the final stage's report), +0.10 ns with them propagated"
+signoff_11,68f1ac0,sign-off,0.041,,0.052,,0,772662,"make signoff at the release commit in make_5b's clean checkout (make rebuilt nothing): SIGNOFF PASS, 29 checks pass (record among them)"
+own_6,68f1ac0,own checks,,,,,,,"make signoff's own checks on the released database: all eleven pass (gatesim-scan, -reset, -swoff, -mbist, layout-tm2, -util, -pins, -slew 0.111 ns, -antenna-strict 0 markers, -ir, -ir-segments VSS 3.64/5.38/2.01 mV)"
+release_1,68f1ac0,release,0.041,,0.052,,0,772662,"signoff run --release on the released database: SIGNOFF PASS, 29 checks; notes: the kit's extra rules not run (over 10,000 cells), density not checked"
+views_4,68f1ac0,views,,,,,,,"make views on the released database: every view builds and views-check passes at all three corners"

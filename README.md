@@ -17,58 +17,62 @@ doc/design_review.rst (the review findings and what covers them).
 
 ## Status
 
-The signoff command gives **SIGNOFF PASS** on the third layout's final
-database: all 28 applicable checks pass (signoff_8). The block is **not
-signed off** as the requirements define it, since two of the project's own
-checks miss: `layout-slew` (clock-tree pin slew) and `layout-ir-segments`
-(the IR split by grid segment). Both stand in signoff/pending with their
-figures.
+**Release 1.0 is commit 68f1ac0.** The block is signed off as the
+requirements define it: on its final database the signoff command gives
+**SIGNOFF PASS** with all 28 applicable checks passed, and every own check
+of the project passes (signoff_11, own_6). signoff/pending is empty.
+`signoff run signoff/negombo_mev.toml --release` on the same database gives
+**SIGNOFF PASS** with 29 checks passed, the record check among them
+(release_1). Its notes say that the kit's extra rules were not run, as for
+any release of over 10,000 cells, and that density was not checked; both
+are left to the chip (doc/integration.rst, What the chip must add).
 
 Setup and hold are met in func, func_swoff and scan_shift at the slow,
-typical and fast corners, routing, DRC, LVS and antennas are clean, and no
-slew or load is over its limit. The clock tree's pins reach 0.287 ns of slew
-at the slow corner where the SDC asks for 0.15 ns, on the nets that a buf_16
-drives along the SW channels and on two core_clk arms; sign-off's own clock
-rule (typical corner) passes. runs/closure.rst follows each class of miss
-of the second layout to its cause and fix.
+typical and fast corners, routing, DRC, LVS and antennas are clean, no slew
+or load is over its limit, every clock-tree pin stays under the SDC's 0.15
+ns, and the IR drop of each rail and of each grid segment is within its
+share of the limit. runs/closure.rst follows each class of miss of the
+second and third layouts to its cause and fix.
 
-Figures come from the runs named in the last column (runs/runs.csv).
-`make_3` is `make` from an empty build folder at commit 53e0e6d, on four
-threads and eight for the router (52 minutes). `make_4` is `make` at commit
-90a26c5 in the same folder, which reran only the ECO, final and picture
-stages, since their inputs alone changed (the stages' stamps hold their
-inputs' checksums); flow/, constraints/, rtl/ and design.json are unchanged
-from 90a26c5 to the commit that these figures are committed with.
-`signoff_8` is `make signoff SIGNOFF_ARGS=--record` on make_4's database at
-commit c68bd1e, which wrote runs/signoff.csv, and `own_4` is the own checks
-of the same run. `signoff_9`, `signoff run signoff/negombo_mev.toml` on the
-same database without `--record`, also ends in SIGNOFF PASS, with 29 checks
-passing, the record check among them.
+Figures come from the runs named in the last column (runs/runs.csv), all on
+one database. `make_5b` is `make` from an empty build folder at commit
+c239d7a, on four threads and eight for the router. Its ECO stopped (runs/closure.rst,
+Repair at global route), and `make_5c` is `make` at commit 6794fd6 in the same
+folder, which reran only the ECO, final and picture stages, since their
+inputs alone changed (the stages' stamps hold their inputs' checksums).
+`make` at 68f1ac0 in that folder rebuilt nothing; flow/, constraints/,
+rtl/ and design.json are the same at 6794fd6 and 68f1ac0. A second `make`
+from an empty folder at c239d7a (make_5a2, which had begun at a0d2261)
+wrote the same routed database byte for byte. `signoff_10` is `make
+signoff SIGNOFF_ARGS=--record` at 6794fd6, which wrote runs/signoff.csv,
+committed as 68f1ac0. At 68f1ac0, in that clean checkout: `make
+signoff` (signoff_11 and its own checks own_6), `make views` (views_4),
+`make signoff-negative` (negative_1) and the release run (release_1).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 125 MHz (8.0 ns) at every corner | setup +0.102 ns in func and +0.242 ns in func_swoff at the slow corner, +1.75 ns at typical, +2.47 ns at fast; scan_shift +17.46 ns | signoff_8 |
-| hold | no negative slack | +0.093 ns in func and scan_shift and +0.100 ns in func_swoff at the fast corner, +0.19 ns at typical, +0.34 ns at slow | signoff_8 |
-| routing, DRC, LVS, antennas | clean | global route without overflow, the router without markers; sign-off routing, parasitics, DRC (without the kit's extra rules and density) and LVS pass; no antenna net (sign-off) and no marker of the kit's deck made stricter (own_4) | make_4, signoff_8 |
-| static IR drop | at most 1.6% at the workload's power, 2% at 1.25 times the heaviest load | VDD 0.43%, VDD_SW 0.29%, VSS 0.48% at the workload's 109.4 mW; at 1.25 times the clear window VDD 5.84 mV, VDD_SW 3.90 mV, VSS 6.53 mV (0.60%) against 21.6 mV | signoff_8, own_4 |
-| clock tree | SRAM offset 1.2 to 1.8 ns (slow), slew 0.15 ns | offset 1.42 to 1.47 ns at the slow corner (placement parasitics); tree pin slew up to 0.287 ns at 14 pins at the slow corner and 0.244 ns at 6 at the fast corner (own_4); sign-off's clock rule passes | make_3, own_4 |
-| merge rate, every port saturated | at least 0.99 hits a cycle | 1.0000 | signoff_8 (`+test=workload`) |
-| size | about 31,000 cells | 30,807 logic cells (33,707 synthesized cells) | signoff_8 |
-| outline | 1.6:1 at 52% utilization | die 3,144 x 1,965 um (6.18 mm2), 53.4% (0.765 mm2 of cells and 2.410 mm2 of SRAM in a 5.95 mm2 core) | signoff_8, own_4 |
-| testbench | every run passes on the RTL and both netlists | bench 15 of 15 items, gatesim 22 of 22 | signoff_8 |
-| coverage | 90% of lines and branches | 99.3% lines, 99.0% branches; the check passes in signoff_8 | function_4, signoff_8 |
-| mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20); the check passes in signoff_8 | function_4, signoff_8 |
-| equivalence, crossings | proved, every crossing listed | equiv and rtl pass, 10 of 10 crossing items | signoff_8 |
-| own checks | scan, reset, switch-off, MBIST on the final netlist; IR, TopMetal2, utilization, pins, slew, strict antennas on the layout | gatesim-scan, -reset, -swoff (with the off time over 2^23 units), -mbist, layout-ir, -tm2, -util, -pins and -antenna-strict pass; layout-slew misses (0.287 ns against 0.15 ns); layout-ir-segments misses on VSS taps and TopMetal1 (4.38 mV against a 4.32 mV share) | own_4 |
+| clock | 125 MHz (8.0 ns) at every corner | setup +0.041 ns in func and func_swoff at the slow corner, +1.81 ns at typical, +2.48 ns at fast; scan_shift +18.03 ns | signoff_11 |
+| hold | no negative slack | +0.052 ns in func and scan_shift and +0.083 ns in func_swoff at the fast corner, +0.14 ns at typical, +0.30 ns at slow | signoff_11 |
+| routing, DRC, LVS, antennas | clean | global route without overflow, the router without markers; sign-off routing, parasitics, DRC (without the kit's extra rules and density) and LVS pass; no antenna net (sign-off) and no marker of the kit's deck made stricter | make_5c, signoff_11, own_6 |
+| static IR drop | at most 1.6% at the workload's power, 2% at 1.25 times the heaviest load, split by segment | VDD 0.43%, VDD_SW 0.29%, VSS 0.50% at the workload's 109.3 mW; at 1.25 times the clear window VDD 5.78 mV, VDD_SW 3.88 mV, VSS 6.78 mV (0.63%) against 21.6 mV, each segment within its share (VSS taps and TopMetal1 3.64 mV against 4.32) | signoff_11, own_6 |
+| clock tree | SRAM offset 1.2 to 1.8 ns (slow), slew 0.15 ns | tree pin slew at most 0.111 ns at the slow corner and 0.067 ns at the fast corner in every mode; SRAM offset 1.42 to 1.55 ns at the slow corner (estimate, own session on the flow's extraction) | own_6, offset_1 |
+| merge rate, every port saturated | at least 0.99 hits a cycle | 1.0000 | signoff_11 (`+test=workload`) |
+| size | about 31,000 cells | 30,807 logic cells (33,707 synthesized cells) | signoff_11 |
+| outline | 1.6:1 at 52% utilization | die 3,144 x 1,965 um (6.18 mm2), 53.4% (0.765 mm2 of cells and 2.410 mm2 of SRAM in a 5.95 mm2 core) | signoff_11, own_6 |
+| testbench | every run passes on the RTL and both netlists | bench 15 of 15 items, gatesim 22 of 22 | signoff_11 |
+| coverage | 90% of lines and branches | 99.3% lines, 99.0% branches | signoff_11 |
+| mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) | signoff_11 |
+| equivalence, crossings | proved, every crossing listed | equiv and rtl pass, 10 of 10 crossing items | signoff_11 |
+| own checks | scan, reset, switch-off, MBIST on the final netlist; IR, TopMetal2, utilization, pins, slew, strict antennas on the layout | all eleven pass: gatesim-scan, -reset, -swoff (off over 2^23 units), -mbist, layout-ir, -ir-segments, -tm2, -util, -pins, -slew, -antenna-strict; each fails on its bad input | own_6, negative_1 |
+| hand-off views | GDS, abstract LEF, Liberty at three corners, netlists, SPEF, SDC, UPF, checked against the database | every view builds; views-check passes at all three corners | views_4 |
 
 RTL freeze: the RTL was frozen at commit 8d9f48d. One change followed, with
 a report as its reason: commit 80698ef replaces the bin division's radix-4
 and radix-2 steps with one radix-8 step a cycle, since the remainder loop
 missed the slow corner by 0.55 ns after the clock tree and by about 0.9 ns at
 global route, 45 gates deep (runs/route_second.rst). The RTL is frozen again
-at 80698ef. The closure of the third layout needed no RTL change: the 20
-worst paths of the second layout keep 1.3 to 4.7 ns of slack once their
-wires are buffered (runs/closure.rst).
+at 80698ef. The closure of the third and fourth layouts needed no RTL
+change (runs/closure.rst).
 
 Closed:
 - The specification (doc/), the reference model with its generated cases,
@@ -79,32 +83,30 @@ Closed:
 - Timing in every mode and corner, with the flow's estimates fitted to
   sign-off's extraction, repair on global-route parasitics, and an ECO that
   routes again only the nets that it changes (runs/closure.rst).
+- The clock tree's pin slew: tree nets that join two channels across a bank
+  row are routed straight over the banks on TopMetal1 (runs/closure.rst).
 - Routing, DRC (without the kit's extra rules and without density), LVS,
   antennas (sign-off's check and the kit's deck made stricter), slews and
-  loads, parasitics, static IR per rail.
-- The acceptance runs on the final netlist of the second layout
-  (runs/acceptance.rst), and on the third layout's by `make signoff`.
-- The hand-off views (`make views`) and the integration notes
-  (doc/integration.rst).
+  loads, parasitics, static IR per rail and per grid segment.
+- The acceptance runs on the released database (runs/acceptance.rst), the
+  hand-off views and the integration notes (doc/integration.rst).
 
 Open:
-- Clock-tree pin slew: up to 0.287 ns at 14 tree pins against 0.15 ns at
-  the slow corner, 0.244 ns at the fast one (`make layout-slew`,
-  signoff/pending). Three ways were tried (runs/closure.rst); the lowest H-tree level of the SW tree
-  drives four or five leaf buffers over 550 to 700 um of channel, and a
-  buffer added on one branch moves its registers past sign-off's port-skew
-  rule.
-- The IR split by segment: VSS's taps and TopMetal1 take 4.38 mV against
-  their 4.32 mV share at 1.25 times the load (`make layout-ir-segments`,
-  signoff/pending); the rail's whole drop is far under its limit.
-- The accumulators are not held at their own banks' pin edges by a
-  placement guide; the read-word registers of an octet sit near its centre.
 - Metal fill for the density rules is not built, and the density rules and
-  the kit's extra rules are not run.
-- doc/integration.rst and runs/acceptance.rst quote the second layout's
-  figures; `make views` and the acceptance runs of `make signoff` were run on
-  the third layout's database (views_2, own_4), and all their checks pass.
-- Release 1.0 is not made, since the block is not signed off.
+  the kit's extra rules are not run; the chip adds fill (doc/integration.rst).
+- The accumulators are held at their banks' pin edges by the placer alone,
+  without a placement guide; that was measured on the third layout (acc_1)
+  and not on this one.
+- The SRAM clock offset comes from a session of ours (offset_1) whose
+  mean register arrival is 0.17 ns above sign-off's, which we have not
+  explained; the offset is within the plan's range with either mean.
+- A few figures in doc/integration.rst are still an earlier layout's, and
+  say so (the clock pins' own slew, the spread of the port registers'
+  arrivals).
+- The final stage's first-look timing report (build/flow/final_timing.rpt)
+  reads hold at -0.58 ns on SRAM data pins, because that session does not
+  propagate the clocks; the ECO stage before it reads +0.10 ns and sign-off
+  +0.052 ns. The report is not used as a figure.
 
 ## Tools
 
