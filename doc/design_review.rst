@@ -160,6 +160,9 @@ open.
        segment on eco_2's final database at 1.25 times that window's load in
        signoff_5. Every segment is within its share, the closest being the
        taps and TopMetal1 of ``VSS`` at 4.23 against 4.32 mV (ir_seg_1).
+       The third layout put that part at 4.38 mV (own_4); with 14 um
+       ``VSS`` straps on TopMetal1 the released layout puts it at 3.64 mV,
+       and every segment is within its share (own_6).
    * - S1
      - A readout or clear requested after the stop, while the run's last
        gate is still open. With no run active and no increment in flight the

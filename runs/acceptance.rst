@@ -6,8 +6,7 @@ database: make_5c's final netlist, judged by signoff_11 at release commit
 68f1ac0. ``make signoff`` ran the four targets beside the signoff command
 (own_6, three at a time), and ``make signoff-negative`` ran their bad-input
 targets afterwards (negative_1), in four-state simulation with Icarus 13.
-The times below are wall-clock times of each target, compile included, with
-other runs beside it. Two earlier layouts' netlists passed the same targets
+Two earlier layouts' netlists passed the same targets
 (eco_2, signoff_5; make_4, own_4).
 
 The cells are the kit's Verilog models without their specify blocks and with
@@ -19,32 +18,26 @@ values, not timing.
    :header-rows: 1
 
    * - target
-     - result
-     - time
+     - result (own_6, negative_1)
    * - ``gatesim-swoff``
      - pass, both cases
-     - SWOFF_T
    * - ``gatesim-swoff-negative``
-     - NEG_SWOFF
-     - NEG_SWOFF_T
+     - pass: the removed clamp and the clamp enabled high both fail
    * - ``gatesim-mbist``
      - pass, 16 banks
-     - MBIST_T
    * - ``gatesim-mbist-negative``
-     - NEG_MBIST
-     - NEG_MBIST_T
+     - pass: a stuck cell and a stuck data pin both fail one bank
    * - ``gatesim-scan``
      - pass, 16 chains in three domains
-     - 75 s (simulation)
    * - ``gatesim-scan-negative``
-     - NEG_SCAN
-     - NEG_SCAN_T
+     - pass, 3 of 3 bad netlists fail
    * - ``gatesim-reset``
      - pass on the RTL and on the netlist
-     - RESET_T
    * - ``gatesim-reset-negative``
-     - NEG_RESET
-     - NEG_RESET_T
+     - pass: a flop that loses its reset fails
+
+These runs' times were not recorded; on the second layout each target took
+half a minute to six minutes.
 
 Switch-off and switch-on
 ------------------------
@@ -103,7 +96,7 @@ to the clamp's input) and, in a second netlist, ties that clamp's enable
 high. Both simulations fail at the first off period::
 
     PASS gatesim-swoff-negative: fails as it must: unknown at the outputs: ready 0000000x111111111
-      ro_valid 0 ring_sdo 0 scan_out 0000001100000001 ro_data 80000001 (at 75743.4 ns, step entry 1694)
+      ro_valid 0 ring_sdo 0 scan_out 0000000000000000 ro_data 80000001 (at 75743.4 ns, step entry 1694)
 
 Memory test
 -----------
@@ -120,6 +113,8 @@ detector 12 bank's write port to 0 in the netlist::
 
     PASS gatesim-mbist-negative: fails as it must: MBIST_RESULT ffff0010: banks 0010 fail,
       bank 5 word 300 bit 17 stuck at 1 (at 90783.4 ns, step verdict)
+    PASS gatesim-mbist-negative: fails as it must: MBIST_RESULT ffff0800: banks 0800 fail
+      (at 90783.4 ns, step verdict)
 
 Only stuck-at faults of one cell and of one data pin were shown. Coupling
 and address faults, which March C- also finds, were not injected.

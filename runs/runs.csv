@@ -63,3 +63,4 @@ signoff_11,68f1ac0,sign-off,0.041,,0.052,,0,772662,"make signoff at the release 
 own_6,68f1ac0,own checks,,,,,,,"make signoff's own checks on the released database: all eleven pass (gatesim-scan, -reset, -swoff, -mbist, layout-tm2, -util, -pins, -slew 0.111 ns, -antenna-strict 0 markers, -ir, -ir-segments VSS 3.64/5.38/2.01 mV)"
 release_1,68f1ac0,release,0.041,,0.052,,0,772662,"signoff run --release on the released database: SIGNOFF PASS, 29 checks; notes: the kit's extra rules not run (over 10,000 cells), density not checked"
 views_4,68f1ac0,views,,,,,,,"make views on the released database: every view builds and views-check passes at all three corners"
+negative_1,68f1ac0,own checks,,,,,,,"make signoff-negative on the released database: every own check fails on its bad input (scan 3 of 3, reset, switch-off clamp removed and enabled high, MBIST stuck cell and stuck data pin, layout checks, strict antenna deck, views)"
