@@ -422,8 +422,9 @@ final database the 152 named cells of each accumulator (its registers and
 the cells that keep its name) lie at a median of 30 to 42 um from their
 bank's pin edge, and one cell of each of seven accumulators lies more than
 130 um from it. The placer holds them at their banks on this floorplan, so
-no guide was added; the flow has none, and the figures above are the
-evidence, measured once on make_4 and not on the closing run.
+no guide was added; the flow has none. On the released database (acc_2)
+the medians are 28 to 42 um, and one cell in each of eight accumulators
+lies more than 130 um from its edge.
 
 Closing run
 -----------
@@ -502,5 +503,5 @@ Setup at the slow corner is 0.06 ns less than on the third layout: the
 worst path is the bin division's remainder loop, whose launch register
 (``cfg_bin_width``) is clocked 0.36 ns after its capture registers at global
 route. Left open: the density and extra rules of the kit, and a placement
-guide for the accumulators (measured once, acc_1). Not run: the typical
+guide for the accumulators (measured, acc_1 and acc_2). Not run: the typical
 corner in the flow's own repair (sign-off judges it, and it passed).

@@ -17,13 +17,14 @@ doc/design_review.rst (the review findings and what covers them).
 
 ## Status
 
-**Release 1.0 is commit 68f1ac0.** The block is signed off as the
-requirements define it: on its final database the signoff command gives
-**SIGNOFF PASS** with all 28 applicable checks passed, and every own check
-of the project passes (signoff_11, own_6). signoff/pending is empty.
-`signoff run signoff/negombo_mev.toml --release` on the same database gives
-**SIGNOFF PASS** with 29 checks passed, the record check among them
-(release_1). Its notes say that the kit's extra rules were not run, as for
+**Release 1.0 is commit 68f1ac0 (tag v1.0).** The block is signed off as
+the requirements define it: on its final database the signoff command gives
+**SIGNOFF PASS** with all 29 applicable checks passed, the record check
+among them, and every own check of the project passes (signoff_11, own_6).
+signoff/pending is empty. `signoff run signoff/negombo_mev.toml --release`
+on the same database also gives **SIGNOFF PASS** with 29 checks passed
+(release_1). The commits after 68f1ac0 change only README.md, doc/ and
+runs/. Its notes say that the kit's extra rules were not run, as for
 any release of over 10,000 cells, and that density was not checked; both
 are left to the chip (doc/integration.rst, What the chip must add).
 
@@ -95,8 +96,9 @@ Open:
 - Metal fill for the density rules is not built, and the density rules and
   the kit's extra rules are not run; the chip adds fill (doc/integration.rst).
 - The accumulators are held at their banks' pin edges by the placer alone,
-  without a placement guide; that was measured on the third layout (acc_1)
-  and not on this one.
+  without a placement guide: their named cells lie at a median of 28 to 42
+  um from their bank's pin edge, and one cell in each of eight accumulators
+  more than 130 um from it (acc_2, released database).
 - The SRAM clock offset comes from a session of ours (offset_1) whose
   mean register arrival is 0.17 ns above sign-off's, which we have not
   explained; the offset is within the plan's range with either mean.
