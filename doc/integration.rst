@@ -753,4 +753,5 @@ segment is within its share of the IR limit (own_6,
 empty build folder (run make_5b), with the ECO, final and picture stages
 run again by ``make`` after one change to the ECO (make_5c); a second
 ``make`` from an empty folder gave the same routed database byte for byte
-(make_5a2).
+(make_5a2), and one ``make`` from an empty folder at the release commit the
+same final database (make_6).

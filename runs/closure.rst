@@ -437,7 +437,10 @@ a0d2261, wrote the same routed database byte for byte at c239d7a, so the
 flow repeats at four threads and eight for the router. signoff_10 is
 ``make signoff SIGNOFF_ARGS=--record`` on make_5c's database at 6794fd6, and
 signoff_11 is ``make signoff`` on the same database at the release commit
-68f1ac0, which holds the recorded figures.
+68f1ac0, which holds the recorded figures. make_6, one ``make`` from an
+empty folder at 68f1ac0 (61 minutes), wrote the same route, ECO and final
+databases, DEF and netlists byte for byte, and a GDS that differs from
+make_5c's only in the dates of its BGNLIB record and its 256 BGNSTR records.
 
 The ECO rerouted 308 nets and added 81 cells; the flow's extraction read
 +0.04 ns of setup and +0.10 ns of hold after it, and sign-off +0.041 and

@@ -65,3 +65,4 @@ release_1,68f1ac0,release,0.041,,0.052,,0,772662,"signoff run --release on the r
 views_4,68f1ac0,views,,,,,,,"make views on the released database: every view builds and views-check passes at all three corners"
 negative_1,68f1ac0,own checks,,,,,,,"make signoff-negative on the released database: every own check fails on its bad input (scan 3 of 3, reset, switch-off clamp removed and enabled high, MBIST stuck cell and stuck data pin, layout checks, strict antenna deck, views)"
 acc_2,68f1ac0,placement,,,,,,,"the released database: the 152 named cells of each accumulator at a median of 28 to 42 um from their bank's pin edge; one cell in eight accumulators beyond 130 um"
+make_6,68f1ac0,ECO,0.04,0.00,0.10,0,0,,"make from an empty folder at the release commit (4 threads, 8 for the router, 61 min): route, ECO and final databases, DEF and netlists equal byte for byte to make_5c's; the GDS differs only in the dates of its BGNLIB record and its 256 BGNSTR records"

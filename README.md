@@ -44,7 +44,10 @@ inputs alone changed (the stages' stamps hold their inputs' checksums).
 `make` at 68f1ac0 in that folder rebuilt nothing; flow/, constraints/,
 rtl/ and design.json are the same at 6794fd6 and 68f1ac0. A second `make`
 from an empty folder at c239d7a (make_5a2, which had begun at a0d2261)
-wrote the same routed database byte for byte. `signoff_10` is `make
+wrote the same routed database byte for byte, and one `make` from an empty
+folder at 68f1ac0 (make_6, 61 minutes) wrote the same ECO and final
+databases, DEF and netlists byte for byte as make_5c, and a GDS that
+differs only in the dates of its library and cell records. `signoff_10` is `make
 signoff SIGNOFF_ARGS=--record` at 6794fd6, which wrote runs/signoff.csv,
 committed as 68f1ac0. At 68f1ac0, in that clean checkout: `make
 signoff` (signoff_11 and its own checks own_6), `make views` (views_4),
