@@ -240,6 +240,9 @@ opens until that operation has ended. Muons that find no gate for this
 reason are counted as dead-time muons. If the start fires while a bank
 operation is requested and has not started, the request is dropped and
 ``CLEAR_LATE`` is set, so a waiting clear never wipes the run that follows.
+A request that the core takes in the cycle in which the start fires counts
+as waiting: it is dropped and ``CLEAR_LATE`` is set. A request taken after
+that cycle waits for the run to end, as any request does.
 
 Readout
 ~~~~~~~
@@ -269,7 +272,10 @@ Memory test
 
 ``MBIST`` runs March C- over the functional ports of every present bank at
 once: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), with
-solid all-zero and all-one words. It takes at most 6,000 cycles and leaves every
+solid all-zero and all-one words. Each bank sees at most one operation a
+cycle, a read or a write, never both. The test takes 5,120 operation cycles
+and ends, with ``STATUS`` showing done, at most 6,000 cycles after it starts.
+It starts as any bank operation does (see above), and it leaves every
 tested bank at zero. ``MBIST_RESULT`` gives the tested banks and the failing
 ones, and ``STATUS`` shows done and pass.
 
@@ -393,7 +399,8 @@ least 40 ring cycles apart, which a full frame between them always gives.
    * - 0x02
      - ``PILEUP_WINDOW``
      - RW
-     - P, bits 22:0, reset 80,000. The block uses min(P, G).
+     - P, bits 22:0, reset 80,000. The block uses min(P, G), from the
+       second cycle after the core takes the write of P or G.
    * - 0x03
      - ``BIN_OFFSET``
      - RW
@@ -528,8 +535,9 @@ Resets
    * - ``core_rst_n``
      - 4 ``core_clk`` cycles
      - landings, merge tree, event unit, counters, event settings (to their
-       reset values), bank operations, SW state (to ``OFF``), the core side of
-       the ring crossing. Bank contents are kept.
+       reset values), bank operations, SW state (to ``OFF``). The core side
+       of the ring crossing keeps its reply (see below). Bank contents are
+       kept.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - ring section, the ring side of the crossing and the last read result.
@@ -538,9 +546,27 @@ Resets
 A reset has ended at the second rising edge of its clock after its pin rises,
 because the release passes a two-stage synchronizer. A reset of one domain
 alone leaves the other running. A ring write that is in
-flight when the core is reset is applied after the core reset ends, or not at
-all if the ring is reset too. Both resets may be asserted and released in any
-order. The ring may transfer at the first rising edge after its reset has
+flight when the core is reset is applied or not as the list below says, and
+not at all if the ring is reset too. Both resets may be asserted and released in any
+order.
+
+A core reset meets a ring access at one of two points, and the outcome
+depends only on that point, not on the reset's length:
+
+- The core has not yet taken the access when the reset is asserted: the
+  ring's request waits through the reset, and the core takes it once the
+  reset has ended. A write is then applied after the reset, so its register
+  holds the written value, and a read returns a snapshot taken after the
+  reset.
+- The core has taken the access (its reply is raised) when the reset is
+  asserted: the access is not taken again. A write was applied and the
+  reset then returns the register to its reset value, and a command so taken
+  is cleared by the reset. A read returns the snapshot taken before the
+  reset. The reply stays raised through the reset until the ring lowers its
+  request, and the reply data do not change from the reply until the ring
+  has captured them.
+
+The ring may transfer at the first rising edge after its reset has
 ended (the third after the pin rises). The hit ports raise ready at the first
 rising edge after the core reset has ended, so they take their first word at
 the next one (the fourth after the pin rises).
@@ -576,6 +602,16 @@ Where requests meet
      - outside the gate
    * - ring write during a run
      - event settings refused, commands as listed above
+   * - clear, readout or MBIST taken by the core in the cycle in which the
+       start fires
+     - dropped as a waiting request, ``CLEAR_LATE`` set. Taken one cycle
+       earlier: also dropped, ``CLEAR_LATE`` set. Taken two or more cycles
+       earlier: the operation runs, the run starts, ``CLEAR_LATE`` set and no
+       gate opens until it ends. Taken one or more cycles later: waits for
+       the run to end
+   * - core reset during a ring access
+     - see Resets: taken before the reset, not taken again; not yet taken,
+       taken after it
    * - start and stop armed for one word
      - the start fires first, then the stop, so the run holds no word
    * - readout or clear requested while a gate is open after the stop

@@ -77,6 +77,7 @@ module mev_cdc (
   localparam logic [31:0] IDENTIFIER = 32'h4d45_5601;
 
   logic        request_seen;
+  logic        awake;
   logic        execute;
   logic        write;
   logic        read;
@@ -89,27 +90,32 @@ module mev_cdc (
   logic [31:0] register_value;
 
   // REQUEST SYNCHRONIZER
-  // The reply follows the synchronized request, so each request executes once, in the cycle
-  // it is first seen. A request still up after a core reset executes again after it.
+  // The core reset leaves the synchronizer and the reply alone, so a request taken before a
+  // reset is never taken again and its reply data stay put until the ring has them. During the
+  // reset the reply only falls, and a request that arrives then waits for the reset to end.
   mev_sync u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (ring_request),
     .q     (request_seen)
   );
 
-  assign execute = request_seen && !reply;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      awake <= 1'b0;
+    else
+      awake <= 1'b1;
+  end
+
+  assign execute = request_seen && !reply && awake;
   assign write = execute && ring_request_write;
   assign read = execute && !ring_request_write;
   assign setting_write = write && ring_request_address >= ADDRESS_GATE_LENGTH
                       && ring_request_address <= ADDRESS_BIN_WIDTH;
   assign error_clear = write && ring_request_address == ADDRESS_ERROR_CLEAR;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      reply <= 1'b0;
-    else
-      reply <= request_seen;
+  always_ff @(posedge clk) begin
+    reply <= request_seen && (reply || awake);
   end
 
   // EVENT SETTINGS

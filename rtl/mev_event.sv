@@ -15,6 +15,7 @@ module mev_event (
   input  logic        cmd_run_stop,
   input  logic [23:0] cmd_time,
   input  logic        bank_busy,
+  input  logic        bank_request,
   input  logic        bank_running,
   input  logic        counter_clear,
 
@@ -164,7 +165,8 @@ module mev_event (
       cmd_refused <= 1'b0;
     end else begin
       run_active <= in_run;
-      error_clear_late <= start_fire && bank_busy;
+      // A bank request taken in the firing cycle is dropped as a waiting one.
+      error_clear_late <= start_fire && (bank_busy || bank_request);
       cmd_refused <= (cmd_run_start && !start_accept) || (cmd_run_stop && !stop_accept);
 
       if (start_accept) begin

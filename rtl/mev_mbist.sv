@@ -25,10 +25,9 @@ module mev_mbist (
 );
 
   // Elements: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0).
-  // A write follows the read of its address by one cycle. One idle cycle between elements
-  // keeps the first read of an element behind the last write of the one before, where a
-  // down element starts at the address that the element before it has just written.
-  // The compare meets the read register three cycles after the read.
+  // An element with a read and a write spends two cycles on each address, the read and then
+  // the write, so a bank never sees both in one cycle. The compare meets the read register
+  // three cycles after the read.
 
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
   localparam int TAIL_CYCLES = 6;
@@ -50,7 +49,8 @@ module mev_mbist (
   logic        read_ones;
   logic        write_ones;
   logic        sweep_last;
-  logic        sweep_write;
+  logic        write_half;      // second cycle of an address in a read-and-write element
+  logic        address_done;
   logic [1:0]  compare_pipe;
   logic [2:0]  compare_ones_pipe;
 
@@ -63,7 +63,8 @@ module mev_mbist (
     write_ones = element == 3'd1 || element == 3'd3;
   end
 
-  assign sweep_last = element_down ? address == 9'd0 : address == 9'd511;
+  assign address_done = !(element_reads && element_writes) || write_half;
+  assign sweep_last = address_done && (element_down ? address == 9'd0 : address == 9'd511);
 
   // SEQUENCE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -72,6 +73,7 @@ module mev_mbist (
       element <= 3'd0;
       address <= 9'd0;
       tail_count <= 3'd0;
+      write_half <= 1'b0;
       running <= 1'b0;
       done <= 1'b0;
       pass <= 1'b0;
@@ -92,6 +94,7 @@ module mev_mbist (
           end
         end
         SWEEP: begin
+          write_half <= !address_done;
           if (sweep_last) begin
             if (element == LAST_ELEMENT) begin
               phase <= TAIL;
@@ -99,10 +102,8 @@ module mev_mbist (
             end else begin
               phase <= PAUSE;
             end
-          end else if (element_down) begin
-            address <= address - 9'd1;
-          end else begin
-            address <= address + 9'd1;
+          end else if (address_done) begin
+            address <= element_down ? address - 9'd1 : address + 9'd1;
           end
         end
         PAUSE: begin
@@ -132,13 +133,11 @@ module mev_mbist (
       op_wr <= 1'b0;
       op_sel <= 16'd0;
       op_fail_clear <= 1'b0;
-      sweep_write <= 1'b0;
       compare_pipe <= 2'd0;
       op_cmp <= 1'b0;
     end else begin
-      op_rd <= phase == SWEEP && element_reads;
-      sweep_write <= phase == SWEEP && element_writes;
-      op_wr <= sweep_write;
+      op_rd <= phase == SWEEP && element_reads && !write_half;
+      op_wr <= phase == SWEEP && element_writes && address_done;
       op_sel <= phase == IDLE && start ? start_tested : (running ? tested : 16'd0);
       op_fail_clear <= phase == IDLE && start;
       compare_pipe <= {compare_pipe[0], op_rd};
@@ -148,7 +147,7 @@ module mev_mbist (
 
   always_ff @(posedge clk) begin
     op_rd_addr <= address;
-    op_wr_addr <= op_rd_addr;
+    op_wr_addr <= address;
     op_wr_ones <= write_ones;
     compare_ones_pipe <= {compare_ones_pipe[1:0], read_ones};
     op_cmp_ones <= compare_ones_pipe[2];

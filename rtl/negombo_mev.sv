@@ -198,6 +198,7 @@ module negombo_mev #(
   logic         event_cmd_refused;
 
   logic         bank_busy;
+  logic         bank_request;
   logic [1:0]   bank_op;
   logic         counter_clear;
   logic         bank_cmd_refused;
@@ -489,6 +490,8 @@ module negombo_mev #(
   );
 
   // EVENTS
+  assign bank_request = cmd_clear || cmd_readout || cmd_mbist;
+
   mev_event u_event (
     .clk                (core_clk),
     .rst_n              (core_reset_n),
@@ -502,6 +505,7 @@ module negombo_mev #(
     .cmd_run_stop       (cmd_run_stop),
     .cmd_time           (cmd_time),
     .bank_busy          (bank_busy),
+    .bank_request       (bank_request),
     .bank_running       (bank_running),
     .start_fired        (start_fired),
     .sw_pending         (sw_pending),
