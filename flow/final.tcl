@@ -1,5 +1,6 @@
 set ::flow_corners {slow fast}
 source $::env(FLOW_DIR)/setup.tcl
+set ::clock_tree_built 1
 load_stage eco
 set block [ord::get_db_block]
 set final_dir $out_dir/final
