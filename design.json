@@ -65,7 +65,8 @@
       "+test=gates",
       "+test=bins",
       "+test=registers",
-      "+test=resets"
+      "+test=resets",
+      "+test=workload_mbist"
     ],
     "timescale": "1ns/1ps"
   },

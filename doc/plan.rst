@@ -1230,7 +1230,7 @@ model writes the stimulus, the expected readout stream and the expected
 register reads into tests/cases/NAME. The self-checking testbench,
 tb/negombo_mev_tb.sv, is written from the same specification and holds a
 small model of its own for the directed runs. A run is chosen with
-+test=NAME, and design.json lists the eleven runs. +test=cases plays every
++test=NAME, and design.json lists the twelve runs. +test=cases plays every
 model case in turn and compares each readout word and register read with the
 case's files.
 
@@ -1329,9 +1329,22 @@ full readout with the bench's model.
      -
    * - +test=mbist
      - MBIST over counts in all sixteen banks while hits merge, a second
-       request refused, done and pass within 6,020 cycles, ``MBIST_RESULT``,
-       every bank read back as zero, then the same on eight banks with the
-       domain off
+       request refused, ``MBIST_RESULT``, every bank read back as zero, then
+       the same on eight banks with the domain off. ``STATUS`` is read in
+       back-to-back frames from a snapshot taken by the 5,120th cycle after
+       the request's latch, which must show the test running, and every
+       snapshot from the 6,019th cycle must show done and pass. The 19
+       cycles are the crossing (3) and the start (16). The bank model
+       counts the edges at which a bank is written on port A and read on
+       port B, and none may fall in the test.
+     -
+   * - +test=workload_mbist
+     - MBIST on all sixteen banks with every port saturated and no run
+       armed, with the bounds of +test=mbist. A port that goes idle during
+       the test fails the run. It prints a window that holds the test
+       (``mbist_start_ns`` at the request's latch, ``mbist_end_ns`` at the
+       first snapshot that shows done, at most one frame late) for the
+       power and ir runs.
      -
    * - +test=forwarding
      - 120 bursts of six events into up to three bins of one or two banks,
@@ -1344,7 +1357,16 @@ full readout with the bench's model.
        4 after the latch of a clear request, then of a readout request, a
        readout and a clear requested with the last gate open after the stop,
        a clear with a start armed, a waiting clear dropped by a start, and a
-       start that fires during the clear (``CLEAR_LATE``)
+       start that fires during the clear (``CLEAR_LATE``). Then a clear, a
+       readout and an MBIST, each latched at nine points one cycle apart
+       against the release of a run's start word, from a core reset with
+       preloaded banks. Each point must show one outcome of the interface
+       specification's table, judged by ``STATUS`` one frame after the
+       request and at the end, the counters and a readout: the operation
+       runs, the request is dropped with ``CLEAR_LATE``, or it waits for the
+       run. They must come in that order as the request moves later, with
+       exactly two points dropped, at least two runs before them and three
+       waits after.
      - R2, S1
    * - +test=switching
      - a gate open across 5 us off with detector 9 holding a word in its
@@ -1372,7 +1394,15 @@ full readout with the bench's model.
        run, and an MBIST that waits for the gate open after the stop
      - S1, S2
    * - +test=resets
-     - resets, see below
+     - resets, see below. The core reset is also asserted in each core
+       cycle from 3 before to 24 after the latch of a write of
+       ``GATE_LENGTH`` and of a read of ``MERGED_TIME`` with traffic
+       running, for 4, 7 and 12 cycles. Each write must read back as
+       written (not taken) or as 80,000 (taken), and each read must return
+       0 (not taken, answered after the reset) or a time merged before the
+       reset (taken). The outcome must change once, from not taken to
+       taken, at one offset for every length and for both accesses, and
+       never with the reset asserted up to the latch.
      - R3
 
 +test=resets clocks the block from its start state and applies both resets
@@ -1385,8 +1415,9 @@ is then applied alone in mid-traffic (the core reset with a write latched
 during it, the ring reset in mid-frame during a run) and both together with
 a write in the crossing. The ring reset falls in each of 8 ring cycles after
 the latch of a write and of a read, and the core reset in each core cycle
-from 3 before to 10 after the latch of a write and in each of 8 after a
-read. A core reset must end a readout and turn the domain ``OFF``. With
+from 3 before to 24 after the latch of a write and of a read, for 4, 7 and
+12 cycles, and in each of 8 after a read. A ``CLEAR`` latched while the core
+reset is low must be taken once after it, with ``CMD_REFUSED`` still clear. A core reset must end a readout and turn the domain ``OFF``. With
 ``test_mode`` high and the domain ``OFF`` every port must be ready, also
 across a core reset, and ports 9 to 16 must drop when it falls.
 
@@ -1468,8 +1499,13 @@ runs them all after the sign-off command on the final layout.
    * - ``gatesim-mbist``
      - ``VDD_SW`` switched on, MBIST requested through the ring, ``STATUS``
        polled and ``MBIST_RESULT`` read back. All sixteen banks are tested
-       and pass, and no output is unknown.
-     - a cell stuck at 1 in one bank's model, an SRAM data input stuck at 0
+       and pass, and no output is unknown. No bank has port A enabled for a
+       write and port B enabled for a read at one clock edge during the
+       test. The ``STATUS`` read latched exactly 1,200 ring cycles (6,000
+       core cycles) after the ``MBIST`` write shows done, so the bound holds
+       with no allowance for the ring or the crossing.
+     - a cell stuck at 1 in one bank's model, an SRAM data input stuck at
+       0, an SRAM read enable tied high, the input of the done flop tied low
    * - ``layout-ir``
      - the drop of ``VDD``, ``VDD_SW`` and ``VSS`` from the sign-off run's
        node files against 1.6%, with the current of each tap

@@ -5,10 +5,12 @@ GATESIM_POWER ?= build/gatesim/power
 SWOFF_CASES := tests/cases/gatesim
 
 # The negative inputs: the ready clamp of detector 9 removed or with its enable tied high, one
-# stuck cell in the model of bank 5, and data bit 5 of the detector 12 bank stuck at 0.
+# stuck cell in the model of bank 5, data bit 5 of the detector 12 bank stuck at 0, the read
+# enable of that bank tied high, and the MBIST done flop's input tied low.
 SWOFF_BAD_CLAMP := \u_clamp_ready.g_bit[0].u_cell
 MBIST_STUCK := +stuck_bank=5 +stuck_word=300 +stuck_bit=17 +stuck_value=1
 MBIST_BAD_BANK := \u_octet_sw.g_acc[3].u_acc.u_ram.u_sram
+MBIST_DONE_FLOP := mbist_done_sg13g2_dfrbpq_1_Q
 
 gatesim-case:
 	python3 gatesim/swoff_case.py
@@ -54,5 +56,13 @@ gatesim-mbist-negative:
 	    --instance '$(MBIST_BAD_BANK)' --pin A_DIN --bit 5 --value 0
 	gatesim/simulate.sh mbist_tb $(GATESIM_POWER)/mbist-negative/negombo_mev.v $(NETLIST_PG) \
 	    $(GATESIM_POWER)/mbist-negative 'banks 0800 fail'
+	python3 gatesim/mutate.py $(NETLIST) $(GATESIM_POWER)/mbist-overlap/negombo_mev.v \
+	    --instance '$(MBIST_BAD_BANK)' --pin B_MEN --value 1
+	gatesim/simulate.sh mbist_tb $(GATESIM_POWER)/mbist-overlap/negombo_mev.v $(NETLIST_PG) \
+	    $(GATESIM_POWER)/mbist-overlap 'bank was read and written in one cycle'
+	python3 gatesim/mutate.py $(NETLIST) $(GATESIM_POWER)/mbist-late/negombo_mev.v \
+	    --instance '$(MBIST_DONE_FLOP)' --pin D --value 0
+	gatesim/simulate.sh mbist_tb $(GATESIM_POWER)/mbist-late/negombo_mev.v $(NETLIST_PG) \
+	    $(GATESIM_POWER)/mbist-late 'no done 6,000 cycles after'
 
 .PHONY: gatesim-case gatesim-case-check gatesim-swoff gatesim-swoff-negative gatesim-mbist gatesim-mbist-negative

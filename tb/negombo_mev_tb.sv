@@ -206,6 +206,7 @@ module negombo_mev_tb;
   bit checks_on = 1'b0;
   bit ramp_busy = 1'b0;
   longint taken_total = 0;
+  longint latest_taken = 0;         // latest time of a word that a port has taken
   longint port_planned [PORTS];     // time of the last planned word of each port
 
   // merge rate window
@@ -241,6 +242,8 @@ module negombo_mev_tb;
     moved = hit_valid & ready_seen;
     for (int p = 0; p < PORTS; p++) begin
       if (moved[p]) begin
+        if (longint'(port_queue[p][0][63:32]) > latest_taken)
+          latest_taken = longint'(port_queue[p][0][63:32]);
         void'(port_queue[p].pop_front());
         taken_total++;
       end
@@ -366,9 +369,13 @@ module negombo_mev_tb;
     end
   end
 
-  always @(posedge ring_clk)
+  realtime ring_last_rise = 0;
+
+  always @(posedge ring_clk) begin
+    ring_last_rise = $realtime;
     if (ring_latch)
       ring_last_latch = $realtime;
+  end
 
   // RING SECTION MODEL
   // The bench follows the section bit by bit and checks ring_sdo at every falling edge. Read data
@@ -475,6 +482,8 @@ module negombo_mev_tb;
   // BANK OPERATIONS AGAINST CLOSING EVENTS
   localparam int OFFSET_FIRST = -24;
   localparam int OFFSET_LAST = 4;
+  localparam int START_OFFSET_FIRST = -15;
+  localparam int START_OFFSET_LAST = -7;
 
   // GATES, PILE-UP AND COINCIDENCES
   longint scenario_time;
@@ -1033,8 +1042,9 @@ module negombo_mev_tb;
       frames.push_back(write_frame(ADDR_CLEAR, 0));
       frames.push_back(read_frame(ADDR_STATUS));
       frames.push_back(write_frame(ADDR_RUN_START, 32'(start_time % WRAP)));
+      // ring_run returns at the last frame's latch edge, and the frames latch 41 ring cycles apart.
       ring_run(frames, returned);
-      clear_latch = ring_last_latch - 2 * 41 * RING_PERIOD;
+      clear_latch = $realtime - 2 * 41 * RING_PERIOD;
 
       // A STATUS snapshot taken 580 cycles after the request must show the clear finished, which
       // bounds its start to the first 68 cycles plus the crossing. The figures leave 80 cycles.
@@ -1083,6 +1093,47 @@ module negombo_mev_tb;
       if (model_count(ACCEPTED) < 50)
         fail("bench: the workload accepted too few events to judge");
       check_readout("workload");
+      pass();
+    endtask
+
+    // MEMORY TEST WITH EVERY PORT SATURATED
+    // No run is armed, so the hits merge without events, and the test finds the event unit idle.
+    task test_workload_mbist();
+      bit [31:0] status;
+      realtime request;
+      realtime done_seen;
+      longint unsigned read_write_before;
+      cycle_limit = 40000;
+      start_up();
+      switch_on(1000, "workload_mbist");
+      traffic_begin(1000);
+      plan_traffic(14000, ALL_PORTS, 40, 40, 100);
+      commit_plan();
+      fence_ports(ALL_PORTS, 64'd1 << 40);
+      wait_cycles(300);
+
+      window_cycles = 0;
+      window_taken = 0;
+      window_short = 0;
+      window_on = 1'b1;
+      read_write_before = read_write_total();
+      ring_command(ADDR_MBIST, request);
+      model_zero_banks(1, 16);
+      mbist_status(request, read_write_before, "workload_mbist", status, done_seen);
+      check_one_operation(read_write_before, "workload_mbist");
+      window_on = 1'b0;
+      if ((status & (STATUS_BANK_BUSY | STATUS_MBIST_DONE | STATUS_MBIST_PASS | STATUS_ERRORS)) !=
+          (STATUS_MBIST_DONE | STATUS_MBIST_PASS))
+        fail($sformatf("workload_mbist: STATUS %h after the test, expected done and pass", status));
+      if (window_short != 0)
+        fail($sformatf("workload_mbist: ports idle in %0d cycles around the memory test", window_short));
+
+      // The window bounds the test from outside: it cannot start before its request latches, and it
+      // has ended by the first snapshot that shows it done, which lies at most one frame later.
+      $display("FIGURE mbist_start_ns %0.1f", request);
+      $display("FIGURE mbist_end_ns %0.1f", done_seen);
+      expect_register(ADDR_MBIST_RESULT, 32'hFFFF_0000, "workload_mbist");
+      check_errors(0, "workload_mbist");
       pass();
     endtask
 
@@ -1393,6 +1444,8 @@ module negombo_mev_tb;
       longint quiet_from;
       longint leave_time;
       realtime request;
+      realtime done_seen;
+      longint unsigned read_write_before;
       bit [39:0] frames [$];
       bit [39:0] returned [$];
       bit [31:0] status;
@@ -1419,9 +1472,8 @@ module negombo_mev_tb;
         fail("bench: the banks hold no counts before the memory test");
 
       // sixteen banks, with hits merging and a second request that must be refused
-      frames.push_back(write_frame(ADDR_MBIST, 0));
-      ring_run(frames, returned);
-      request = ring_last_latch;
+      read_write_before = read_write_total();
+      ring_command(ADDR_MBIST, request);
       model_zero_banks(1, 16);
       start_ramp(ALL_PORTS, quiet_from, quiet_from + 200000, 40);
       frames.delete();
@@ -1433,11 +1485,11 @@ module negombo_mev_tb;
       if ((returned[3][31:0] & (STATUS_BANK_BUSY | STATUS_OPERATION | STATUS_MBIST_DONE)) !=
           (STATUS_BANK_BUSY | STATUS_OPERATION))
         fail($sformatf("mbist: STATUS %h during the test does not show it running", returned[3][31:0]));
-      wait_until(request + 6020.0 * core_period);
-      ring_read(ADDR_STATUS, status);
+      mbist_status(request, read_write_before, "mbist on sixteen banks", status, done_seen);
+      check_one_operation(read_write_before, "mbist on sixteen banks");
       if ((status & (STATUS_BANK_BUSY | STATUS_MBIST_DONE | STATUS_MBIST_PASS | STATUS_ERRORS)) !=
           (STATUS_MBIST_DONE | STATUS_MBIST_PASS | STATUS_CMD_REFUSED))
-        fail($sformatf("mbist: STATUS %h 6,020 cycles after the request, expected done, pass and CMD_REFUSED", status));
+        fail($sformatf("mbist: STATUS %h after the test, expected done, pass and CMD_REFUSED", status));
       expect_register(ADDR_MBIST_RESULT, 32'hFFFF_0000, "mbist on sixteen banks");
       ring_write(ADDR_ERROR_CLEAR, 0);
       check_errors(0, "mbist after ERROR_CLEAR");
@@ -1463,17 +1515,105 @@ module negombo_mev_tb;
       wait_idle("mbist");
       if (bank_total(1, 8) == 0)
         fail("bench: banks 1 to 8 hold no counts before the second memory test");
-      ring_write(ADDR_MBIST, 0);
-      request = ring_last_latch;
+      read_write_before = read_write_total();
+      ring_command(ADDR_MBIST, request);
       model_zero_banks(1, 8);
-      wait_until(request + 6020.0 * core_period);
-      ring_read(ADDR_STATUS, status);
+      mbist_status(request, read_write_before, "mbist on eight banks", status, done_seen);
+      check_one_operation(read_write_before, "mbist on eight banks");
       if ((status & (STATUS_BANK_BUSY | STATUS_MBIST_DONE | STATUS_MBIST_PASS | STATUS_ERRORS)) !=
           (STATUS_MBIST_DONE | STATUS_MBIST_PASS))
-        fail($sformatf("mbist: STATUS %h 6,020 cycles after the request with the domain off", status));
+        fail($sformatf("mbist: STATUS %h after the test with the domain off", status));
       expect_register(ADDR_MBIST_RESULT, 32'h00FF_0000, "mbist on eight banks");
       check_readout("readout after mbist on eight banks");
       pass();
+    endtask
+
+    // MEMORY TEST TIMING
+    // The core answers a read from a snapshot two to three core edges after its latch (two
+    // synchronizer stages, then the reply register), and takes a command as quickly. The test
+    // cannot start before the core has taken its request and needs 5,120 operation cycles, so a
+    // STATUS snapshot up to 5,120 cycles after the request's latch must not show it done. With the
+    // block idle it starts within 16 cycles of being taken and must show done 6,000 cycles later,
+    // so every snapshot from 3 + 16 + 6,000 = 6,019 cycles after the request's latch must show done.
+    // STATUS is read in back-to-back frames from the last ring edge that gives a snapshot by the
+    // 5,120th cycle until it shows done.
+    localparam int MBIST_LEAST = 5120;
+    localparam int MBIST_DONE_BY = 6019;
+    localparam int MBIST_POLLS = 6;
+
+    // Writes a command and gives the time of its latch edge.
+    task ring_command(input bit [6:0] address, output realtime latch);
+      realtime earlier_start = ring_frame_start;
+      ring_returns.delete();
+      ring_frames.push_back(write_frame(address, 0));
+      while (ring_frame_start == earlier_start)
+        @(negedge ring_clk);
+      latch = ring_frame_start + 40.5 * RING_PERIOD;
+      wait_frame_done();
+    endtask
+
+    // Edges at which any bank was written on port A and read on port B.
+    function automatic longint unsigned read_write_total();
+      read_write_total = 0;
+      for (int i = 0; i < BANKS; i++)
+        read_write_total += mev_bank_hook::read_write_edges[i];
+    endfunction
+
+    task check_one_operation(longint unsigned earlier_total, string what);
+      if (read_write_total() != earlier_total)
+        fail($sformatf("%s: a bank was read and written at one edge %0d times during the memory test",
+                       what, read_write_total() - earlier_total));
+    endtask
+
+    task mbist_status(input realtime request, input longint unsigned read_write_before, input string what,
+                      output bit [31:0] status, output realtime done_seen);
+      realtime first_latch = ring_last_rise;
+      realtime earlier_start = ring_frame_start;
+      bit [39:0] frames [$];
+      bit [39:0] returned [$];
+      phase = what;
+      while (first_latch + RING_PERIOD + 3.0 * core_period <= request + MBIST_LEAST * core_period)
+        first_latch += RING_PERIOD;
+      if (ring_frames.size() != 0 || ring_position != -1 || $realtime > first_latch - 41.0 * RING_PERIOD)
+        fail($sformatf("bench: %s cannot place the STATUS reads", what));
+      #(first_latch - 41.0 * RING_PERIOD + 1.0 - $realtime);
+      for (int i = 0; i < MBIST_POLLS; i++)
+        frames.push_back(read_frame(ADDR_STATUS));
+      frames.push_back(read_frame(ADDR_ID));
+      frames.push_back(read_frame(ADDR_ID));
+      fork
+        ring_run(frames, returned);
+        begin
+          while (ring_frame_start == earlier_start)
+            @(negedge ring_clk);
+          if (ring_frame_start + 40.5 * RING_PERIOD - first_latch > 0.01 ||
+              first_latch - ring_frame_start - 40.5 * RING_PERIOD > 0.01)
+            fail($sformatf("bench: %s STATUS read latches at %0.2f ns, not at %0.2f ns", what,
+                           ring_frame_start + 40.5 * RING_PERIOD, first_latch));
+        end
+      join
+      check_one_operation(read_write_before, what);
+      done_seen = 0;
+      for (int i = 0; i < MBIST_POLLS; i++) begin
+        realtime latch = first_latch + i * 41.0 * RING_PERIOD;
+        real after = (latch - request) / core_period;
+        if (returned[i + 2][39:32] !== {1'b0, ADDR_STATUS})
+          fail($sformatf("%s: STATUS read returned frame %010h", what, returned[i + 2]));
+        status = returned[i + 2][31:0];
+        if (i == 0 && (status & (STATUS_BANK_BUSY | STATUS_OPERATION | STATUS_MBIST_DONE)) !=
+                      (STATUS_BANK_BUSY | STATUS_OPERATION))
+          fail($sformatf("%s: STATUS %h in a snapshot by %0.1f cycles after the request, expected the test running",
+                         what, status, after + 3.0));
+        if ((status & STATUS_MBIST_DONE) != 0 && done_seen == 0)
+          done_seen = latch + 3.0 * core_period;
+        if (after + 2.0 >= MBIST_DONE_BY) begin
+          if ((status & (STATUS_BANK_BUSY | STATUS_MBIST_DONE)) != STATUS_MBIST_DONE)
+            fail($sformatf("%s: STATUS %h in a snapshot from %0.1f cycles after the request, expected the test done",
+                           what, status, after + 2.0));
+          return;
+        end
+      end
+      fail($sformatf("bench: %s STATUS reads end before the bound", what));
     endtask
 
     // INCREMENTS CLOSE TOGETHER
@@ -1630,6 +1770,156 @@ module negombo_mev_tb;
         wait_idle(what);
     endtask
 
+    // A bank request taken in the cycles around the start of a run. Each point starts from a core
+    // reset, with bin 100 of every bank preloaded, a run from start to start + 200 and one event in it
+    // (a muon at start + 100, a positron 50 units later, bin 0 of detector 1 at the reset settings).
+    // The word at the start is released offset cycles from the command's latch, and STATUS one
+    // frame later tells the outcome. The muon finds the gate shut only where the operation runs,
+    // and a readout that runs has begun its stream by then.
+    localparam int OUTCOME_RUNS = 0;
+    localparam int OUTCOME_DROPPED = 1;
+    localparam int OUTCOME_WAITS = 2;
+
+    task request_against_start(bit [6:0] address, int offset, int point, output int outcome);
+      longint start_time = scenario_time + 1000;
+      bit [31:0] preload = 32'h0001_0000 + 32'(point);
+      bit [1:0] code = address == ADDR_CLEAR ? 2'd1 : address == ADDR_READOUT ? 2'd2 : 2'd3;
+      string name = address == ADDR_CLEAR ? "clear" : address == ADDR_READOUT ? "readout" : "mbist";
+      string what = $sformatf("bank_ops: %s with the start word released %0d cycles after its latch", name, offset);
+      bit [31:0] status;
+      bit [31:0] expected [$];
+      bit [6:0] addresses [$];
+      bit [31:0] values [$];
+      int unsigned counts [6];
+
+      // fresh core, preloaded banks, words up to the start taken
+      pulse_core_reset(4);
+      wait_cycles(10);
+      mev_bank_hook::preload_bin = 9'd100;
+      mev_bank_hook::preload_value = preload;
+      mev_bank_hook::preload_serial++;
+      @(negedge core_clk);
+      for (int b = 1; b <= BANKS; b++)
+        model_hist[b][100] = preload;
+      plan_fill(AO_PORTS, scenario_time, start_time - 1);
+      plan_markers(AO_PORTS, start_time);
+      plan_hit(0, start_time + 100);
+      plan_hit(1, start_time + 150);
+      plan_markers(AO_PORTS, start_time + 160);
+      plan_fill(AO_PORTS, start_time + 200, start_time + 80101, '0, 4096);
+      model_on = 1'b0;
+      commit_plan();
+      model_on = 1'b1;
+      scenario_time = start_time + 80102;
+      fence_ports(AO_PORTS, start_time);
+      wait_taken(AO_PORTS, 2000, what);
+      wait_cycles(40);
+      ring_write(ADDR_RUN_START, 32'(start_time % WRAP));
+      ring_write(ADDR_RUN_STOP, 32'((start_time + 200) % WRAP));
+
+      // the request against the start word, the muon and the positron
+      ro_words.delete();
+      if (address == ADDR_READOUT)
+        open_readout();
+      request_at(write_frame(address, 0), offset, AO_PORTS, start_time + 161);
+      ring_read(ADDR_STATUS, status);
+      if ((status & (STATUS_RUN | STATUS_START_ARMED)) != STATUS_RUN)
+        fail($sformatf("%s: STATUS %h, the run has not started", what, status));
+      if ((status & STATUS_CMD_REFUSED) != 0)
+        fail($sformatf("%s: STATUS %h, the request was refused", what, status));
+      if ((status & (STATUS_CLEAR_LATE | STATUS_BANK_BUSY | STATUS_OPERATION | STATUS_GATE_OPEN)) ==
+          (STATUS_CLEAR_LATE | STATUS_BANK_BUSY | (32'(code) << 5)))
+        outcome = OUTCOME_RUNS;
+      else if ((status & (STATUS_CLEAR_LATE | STATUS_BANK_BUSY | STATUS_OPERATION | STATUS_GATE_OPEN)) ==
+               (STATUS_CLEAR_LATE | STATUS_GATE_OPEN))
+        outcome = OUTCOME_DROPPED;
+      else if ((status & (STATUS_CLEAR_LATE | STATUS_BANK_BUSY | STATUS_OPERATION | STATUS_GATE_OPEN)) ==
+               (STATUS_BANK_BUSY | (32'(code) << 5) | STATUS_GATE_OPEN))
+        outcome = OUTCOME_WAITS;
+      else if ((status & (STATUS_CLEAR_LATE | STATUS_BANK_BUSY)) == 0)
+        fail($sformatf("%s: STATUS %h, the request was dropped without CLEAR_LATE", what, status));
+      else
+        fail($sformatf("%s: STATUS %h in the run fits no outcome", what, status));
+      if (address == ADDR_READOUT && (ro_words.size() != 0) != (outcome == OUTCOME_RUNS))
+        fail($sformatf("%s: %0d readout words in the run with STATUS %h", what, ro_words.size(), status));
+
+      // the run ends, the gate closes, and what the outcome implies
+      fence_ports(AO_PORTS, scenario_time);
+      wait_taken(AO_PORTS, 2000, what);
+      wait_idle(what);
+      counts = '{default: 0};
+      if (outcome == OUTCOME_RUNS) begin
+        counts[DEADTIME] = 1;
+      end else begin
+        counts[ACCEPTED] = address == ADDR_CLEAR && outcome == OUTCOME_WAITS ? 0 : 1;
+        model_hist[1][0]++;
+      end
+      if (address == ADDR_READOUT && outcome != OUTCOME_DROPPED) begin
+        model_readout(expected);
+        compare_readout(expected, what, 1'b0);
+      end else begin
+        wait_cycles(100);
+        ro_expected = 1'b0;
+        if (ro_words.size() != 0)
+          fail($sformatf("%s: %0d readout words from a dropped readout", what, ro_words.size()));
+      end
+      if (address != ADDR_READOUT && outcome != OUTCOME_DROPPED)
+        model_zero_banks(1, 8);
+      for (int i = 0; i < 6; i++)
+        addresses.push_back(ADDR_EVENTS_ACCEPTED + 7'(i));
+      addresses.push_back(ADDR_STATUS);
+      addresses.push_back(ADDR_MBIST_RESULT);
+      ring_read_many(addresses, values);
+      for (int i = 0; i < 6; i++)
+        if (values[i] !== counts[i])
+          fail($sformatf("%s: counter 0x%02h reads %0d, expected %0d (outcome %0d)", what, addresses[i], values[i],
+                         counts[i], outcome));
+      status = values[6] & (STATUS_ERRORS | STATUS_MBIST_DONE | STATUS_MBIST_PASS);
+      if (status != ((outcome != OUTCOME_WAITS ? STATUS_CLEAR_LATE : 0) |
+                     (address == ADDR_MBIST && outcome != OUTCOME_DROPPED ? STATUS_MBIST_DONE | STATUS_MBIST_PASS : 0)))
+        fail($sformatf("%s: STATUS %h at the end, outcome %0d", what, values[6], outcome));
+      if (values[7] !== (address == ADDR_MBIST && outcome != OUTCOME_DROPPED ? 32'h00FF_0000 : 32'h0))
+        fail($sformatf("%s: MBIST_RESULT %h, outcome %0d", what, values[7], outcome));
+      if (!(address == ADDR_READOUT && outcome != OUTCOME_DROPPED))
+        check_readout(what);
+    endtask
+
+    // The request moves one cycle later against the start at each point. The outcomes must follow
+    // the table of the interface specification: the operation runs while the request is taken two
+    // or more cycles before the start fires, is dropped at one cycle before and in the firing cycle,
+    // and waits from one cycle after. The sweep has to reach from three cycles before to three
+    // after, so it holds two runs and three waits at least. The merge latency places the firing
+    // cycle, so the offsets were found by a run and the bench judges only the pattern.
+    task sweep_against_start(bit [6:0] address);
+      int outcomes [$];
+      string line = "";
+      int dropped_first = -1;
+      int dropped = 0;
+      string name = address == ADDR_CLEAR ? "clear" : address == ADDR_READOUT ? "readout" : "mbist";
+      for (int offset = START_OFFSET_LAST; offset >= START_OFFSET_FIRST; offset--) begin
+        int outcome;
+        request_against_start(address, offset, START_OFFSET_LAST - offset, outcome);
+        outcomes.push_back(outcome);
+        line = {line, outcome == OUTCOME_RUNS ? " runs" : outcome == OUTCOME_DROPPED ? " dropped" : " waits"};
+      end
+      $display("bank_ops: %s with the start word released from %0d down to %0d cycles after its latch:%s", name,
+               START_OFFSET_LAST, START_OFFSET_FIRST, line);
+      foreach (outcomes[i]) begin
+        if (outcomes[i] == OUTCOME_DROPPED) begin
+          if (dropped_first < 0)
+            dropped_first = i;
+          dropped++;
+        end
+        if (i > 0 && outcomes[i] < outcomes[i - 1])
+          fail($sformatf("bank_ops: outcomes against the start go back at offset %0d:%s", START_OFFSET_LAST - i,
+                         line));
+      end
+      if (dropped != 2)
+        fail($sformatf("bank_ops: %0d offsets drop the request, expected 2:%s", dropped, line));
+      if (dropped_first < 2 || outcomes.size() - dropped_first - 2 < 3)
+        fail($sformatf("bank_ops: the sweep does not reach three cycles either side of the start:%s", line));
+    endtask
+
     task test_bank_ops();
       longint gate = 1000;
       longint t = 5000;
@@ -1640,7 +1930,7 @@ module negombo_mev_tb;
       bit [6:0] addresses [$];
       bit [31:0] values [$];
       bit [31:0] status;
-      cycle_limit = 400000;
+      cycle_limit = 1200000;
       start_up();
       clear_banks("bank operations");
       write_settings(gate, 500, 0, 1);
@@ -1766,6 +2056,12 @@ module negombo_mev_tb;
       ring_write(ADDR_ERROR_CLEAR, 0);
       check_errors(0, "late clear after ERROR_CLEAR");
       check_readout("late clear");
+
+      // requests against the start of a run
+      scenario_time = stop_time + 1000;
+      sweep_against_start(ADDR_CLEAR);
+      sweep_against_start(ADDR_READOUT);
+      sweep_against_start(ADDR_MBIST);
       pass();
     endtask
 
@@ -2399,6 +2695,107 @@ module negombo_mev_tb;
       plan_markers(AO_PORTS, traffic_time);
     endfunction
 
+    // CORE RESET AGAINST A RING ACCESS
+    // The core reset is asserted a quarter period after the core edge that lies offset cycles after
+    // the access's latch, from before the core takes the access until its reply has fallen, and held
+    // for 4, 7 and 12 cycles. A write of GATE_LENGTH must then read back as written (the core had not
+    // taken it) or as 80,000 (it had). A read of MERGED_TIME with traffic running must return the
+    // snapshot of a time merged before the reset (taken), or 0 (not taken: a waiting read is taken as
+    // the reset ends, before a word can merge again). Which of the two depends only on the point, so
+    // the outcome must change once, from not taken to taken, at one offset for every length, and a
+    // reset asserted up to the latch must find the access not taken.
+    localparam int ACCESS_OFFSET_FIRST = -3;
+    localparam int ACCESS_OFFSET_LAST = 24;
+    string sweep_faults [$];
+
+    task reset_against_access(bit write, int offset, int length, int point, output bit taken);
+      bit [31:0] written = 32'(1000 + point);
+      bit [6:0] address = write ? ADDR_GATE_LENGTH : ADDR_MERGED_TIME;
+      bit [31:0] value;
+      longint before_reset;
+      realtime latch;
+      realtime earlier_start = ring_frame_start;
+      string access = write ? "write of GATE_LENGTH" : "read of MERGED_TIME";
+      string what = $sformatf("resets: core reset of %0d cycles at %0d cycles from the latch of a %s", length, offset,
+                              access);
+      if (!write) begin
+        traffic_begin(traffic_time + 1000);
+        plan_marker_traffic(900);
+        commit_plan();
+        wait_cycles(60);
+      end
+      ring_returns.delete();
+      ring_frames.push_back(write ? write_frame(address, written) : read_frame(address));
+      while (ring_frame_start == earlier_start)
+        @(negedge ring_clk);
+      latch = ring_frame_start + 40.5 * RING_PERIOD;
+      wait_until(latch + (offset - 1) * core_period);
+      @(posedge core_clk);
+      #(core_period / 4.0);
+      core_rst_n = 1'b0;
+      model_reset_core();
+      #(core_period * length);
+      before_reset = latest_taken;
+      core_rst_n = 1'b1;
+      wait_frame_done();
+      if (write) begin
+        ring_read(address, value);
+      end else begin
+        bit [39:0] frames [$];
+        bit [39:0] returned [$];
+        frames = '{read_frame(ADDR_ID), read_frame(ADDR_ID)};
+        ring_run(frames, returned);
+        if (returned[1][39:32] !== {1'b0, address})
+          fail($sformatf("%s: the read returned frame %010h", what, returned[1]));
+        value = returned[1][31:0];
+      end
+      if (write) begin
+        if (value !== written && value !== 80000)
+          fail($sformatf("%s: GATE_LENGTH reads %0d, neither the written %0d nor the reset value", what, value,
+                         written));
+        taken = value !== written;
+      end else begin
+        if (value > before_reset)
+          fail($sformatf("%s: MERGED_TIME reads %0d, later than every word taken before the reset (%0d)", what,
+                         value, before_reset));
+        taken = value != 0;
+      end
+      if (taken && offset <= 0)
+        fail($sformatf("%s: the access counts as taken by a reset asserted before its latch", what));
+      wait_taken(AO_PORTS, 5000, what);
+    endtask
+
+    // Faults of the outcome pattern are collected, so that both sweeps are seen before the verdict.
+    task sweep_reset_against_access(bit write, output int switch_offset);
+      int lengths [3] = '{4, 7, 12};
+      string kind = write ? "write" : "read";
+      switch_offset = 0;
+      foreach (lengths[i]) begin
+        string line = "";
+        int first_taken = ACCESS_OFFSET_LAST + 1;
+        for (int offset = ACCESS_OFFSET_FIRST; offset <= ACCESS_OFFSET_LAST; offset++) begin
+          bit taken;
+          reset_against_access(write, offset, lengths[i], (offset - ACCESS_OFFSET_FIRST) + 100 * i, taken);
+          line = {line, taken ? " T" : " -"};
+          if (taken && first_taken > ACCESS_OFFSET_LAST)
+            first_taken = offset;
+          if (!taken && first_taken <= ACCESS_OFFSET_LAST)
+            sweep_faults.push_back($sformatf("resets: a %s reset of %0d cycles at %0d cycles finds the access %s:%s",
+                                             kind, lengths[i], offset, "not taken after taken", line));
+        end
+        $display("resets: %s, core reset of %0d cycles from %0d to %0d cycles after the latch (T taken):%s",
+                 kind, lengths[i], ACCESS_OFFSET_FIRST, ACCESS_OFFSET_LAST, line);
+        if (first_taken > ACCESS_OFFSET_LAST)
+          sweep_faults.push_back($sformatf("resets: no %s reset of %0d cycles finds the access taken", kind,
+                                           lengths[i]));
+        if (i > 0 && first_taken != switch_offset)
+          sweep_faults.push_back($sformatf("resets: a %s counts as taken from offset %0d with a %0d-cycle reset, %s",
+                                           kind, first_taken, lengths[i],
+                                           $sformatf("from %0d with %0d", switch_offset, lengths[i - 1])));
+        switch_offset = first_taken;
+      end
+    endtask
+
     task test_resets();
       bit [39:0] frames [$];
       bit [39:0] returned [$];
@@ -2410,9 +2807,10 @@ module negombo_mev_tb;
       longint t;
       longint first_transfer;
       realtime latch;
-      realtime asserted;
       realtime released;
-      cycle_limit = 200000;
+      int write_switch;
+      int read_switch;
+      cycle_limit = 400000;
 
       // From the start state (random with +verilator+rand+reset+2), both resets at their minimum
       // length. The ring domain leaves reset through its two-stage synchronizer two edges after
@@ -2597,36 +2995,19 @@ module negombo_mev_tb;
         expect_register(ADDR_ID, ID_VALUE, $sformatf("resets: read after a ring reset %0d cycles into a read", k));
       end
 
-      // core reset in each core cycle around the latch of a write
-      for (int k = -3; k <= 10; k++) begin
-        bit [31:0] written = 32'(200 + k + 3);
-        ring_returns.delete();
-        ring_frames.push_back(write_frame(ADDR_BIN_OFFSET, written));
-        begin
-          realtime earlier_start = ring_frame_start;
-          while (ring_frame_start == earlier_start)
-            @(negedge ring_clk);
-        end
-        latch = ring_frame_start + 40.5 * RING_PERIOD;
-        wait_until(latch + (k - 1) * core_period);
-        @(posedge core_clk);
-        #(core_period / 4.0);
-        asserted = $realtime;
-        core_rst_n = 1'b0;
-        #(core_period * 4);
-        core_rst_n = 1'b1;
-        released = $realtime;
-        model_reset_core();
-        wait_frame_done();
-        ring_read(ADDR_BIN_OFFSET, value);
-        if (asserted < latch && released > latch) begin
-          if (value !== written)
-            fail($sformatf("resets: a write latched during core reset reads %0d, expected %0d", value, written));
-        end else if (value !== written && value !== 0) begin
-          fail($sformatf("resets: core reset %0d cycles from a write's latch left BIN_OFFSET at %0d", k, value));
-        end
-        model_offset = value;
-      end
+      // core reset against a write and a read in the crossing
+      sweep_reset_against_access(1'b1, write_switch);
+      sweep_reset_against_access(1'b0, read_switch);
+      if (read_switch != write_switch)
+        sweep_faults.push_back($sformatf("resets: a read counts as taken from offset %0d and a write from %0d",
+                                         read_switch, write_switch));
+      foreach (sweep_faults[i])
+        $display("%s", sweep_faults[i]);
+      if (sweep_faults.size() > 0)
+        fail(sweep_faults[0]);
+      expect_register(ADDR_ID, ID_VALUE, "resets: read after the sweeps");
+      model_gate_length = 80000;
+      ring_write(ADDR_GATE_LENGTH, 80000);
 
       // core reset in each core cycle after the latch of a read
       for (int k = 0; k < 8; k++) begin
@@ -2687,6 +3068,23 @@ module negombo_mev_tb;
         fail("resets: readout words after a core reset ended the readout");
       ro_expected = 1'b0;
       clear_banks("resets: clear after the interrupted readout");
+
+      // A command latched while the core reset is low must be taken once after it. Taken twice,
+      // the second CLEAR would be refused and set CMD_REFUSED.
+      ring_returns.delete();
+      ring_frames.push_back(write_frame(ADDR_CLEAR, 0));
+      begin
+        realtime earlier_start = ring_frame_start;
+        while (ring_frame_start == earlier_start)
+          @(negedge ring_clk);
+      end
+      latch = ring_frame_start + 40.5 * RING_PERIOD;
+      wait_until(latch - 2.0 * core_period);
+      pulse_core_reset(4);
+      model_clear();
+      wait_frame_done();
+      wait_cycles(700);
+      expect_register(ADDR_STATUS, 0, "resets: STATUS after a clear latched in a core reset");
 
       // the domain goes off at core reset
       switch_on(traffic_time + 5, "resets");
@@ -2768,6 +3166,7 @@ module negombo_mev_tb;
       "cases": bench.test_cases();
       "readout": bench.test_readout();
       "mbist": bench.test_mbist();
+      "workload_mbist": bench.test_workload_mbist();
       "forwarding": bench.test_forwarding();
       "bank_ops": bench.test_bank_ops();
       "switching": bench.test_switching();

@@ -2,11 +2,13 @@
 
 // TEST HOOKS
 // The testbench sees the banks only through these variables, never by a path into the design.
-// It counts each bank's clock edges to tell a still clock, and it can set one bin of every bank
-// to a given count while the banks are idle, to reach counts that no short run can.
+// It counts each bank's clock edges to tell a still clock, and the edges at which a bank is
+// written on port A and read on port B. It can set one bin of every bank to a given count while
+// the banks are idle, to reach counts that no short run can.
 package mev_bank_hook;
     int unsigned banks = 0;
     longint unsigned clock_edges [32];
+    longint unsigned read_write_edges [32];
     int unsigned preload_serial = 0;
     bit [8:0] preload_bin = '0;
     bit [31:0] preload_value = '0;
@@ -136,8 +138,11 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     int unsigned hook_index;
     initial hook_index = enrol();
 
-    always @(posedge A_CLK)
+    always @(posedge A_CLK) begin
         clock_edges[hook_index] = clock_edges[hook_index] + 1;
+        if (A_MEN !== 1'b0 && A_WEN !== 1'b0 && B_MEN !== 1'b0 && B_REN !== 1'b0)
+            read_write_edges[hook_index] = read_write_edges[hook_index] + 1;
+    end
 
     always @(preload_serial)
         memory[preload_bin] = preload_value;
