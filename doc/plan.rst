@@ -1340,11 +1340,11 @@ full readout with the bench's model.
      -
    * - +test=workload_mbist
      - MBIST on all sixteen banks with every port saturated and no run
-       armed, with the bounds of +test=mbist. A port that goes idle during
-       the test fails the run. It prints a window that holds the test
-       (``mbist_start_ns`` at the request's latch, ``mbist_end_ns`` at the
-       first snapshot that shows done, at most one frame late) for the
-       power and ir runs.
+       armed, with the bounds and the bank model's count of +test=mbist. A
+       port that goes idle during the test fails the run. It prints a
+       window inside the test (``mbist_start_ns`` 19 cycles and
+       ``mbist_end_ns`` 5,120 cycles after the request's latch) for the
+       power run.
      -
    * - +test=forwarding
      - 120 bursts of six events into up to three bins of one or two banks,

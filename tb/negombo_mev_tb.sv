@@ -1128,10 +1128,10 @@ module negombo_mev_tb;
       if (window_short != 0)
         fail($sformatf("workload_mbist: ports idle in %0d cycles around the memory test", window_short));
 
-      // The window bounds the test from outside: it cannot start before its request latches, and it
-      // has ended by the first snapshot that shows it done, which lies at most one frame later.
-      $display("FIGURE mbist_start_ns %0.1f", request);
-      $display("FIGURE mbist_end_ns %0.1f", done_seen);
+      // The window lies inside the test, as the clear's does: the test has started 19 cycles after
+      // the request's latch, and it runs for at least 5,120 cycles.
+      $display("FIGURE mbist_start_ns %0.1f", request + (MBIST_DONE_BY - 6000) * core_period);
+      $display("FIGURE mbist_end_ns %0.1f", request + MBIST_LEAST * core_period);
       expect_register(ADDR_MBIST_RESULT, 32'hFFFF_0000, "workload_mbist");
       check_errors(0, "workload_mbist");
       pass();
