@@ -1478,12 +1478,18 @@ runs them all after the sign-off command on the final layout.
      - one four-state Icarus bench on the RTL and on the netlist, from
        unknown flops and from random states loaded through the chains, each
        reset at its minimum length, alone, together and in each cycle of a
-       ring transfer. No output is ever unknown, no port takes a word and
+       ring transfer, and the core reset for 4, 7 and 12 cycles in each core
+       cycle from 3 before to 24 after the latch of a ``MERGED_TIME`` read
+       with traffic running. No output is ever unknown, no port takes a word and
        ``ro_valid`` stays low up to the second rising edge after the pin
        rises, the first word is taken by the fourth, ports 9 to 16 are
        ready only from ``SW_ON`` to the next core reset, and a write across
-       a reset stands or not as the interface specification states.
-     - the reset of the ``ro_valid`` flop tied off
+       a reset stands or not as the interface specification states. The
+       reply data of every ring read stay unchanged from the core's reply
+       to the ring edge that captures them, and a read across a core reset
+       is taken once and returns the snapshot of that reply.
+     - the reset of the ``ro_valid`` flop tied off, and the RTL with the
+       crossing's request synchronizer cleared by the core reset
    * - ``gatesim-swoff``
      - two cases, with every PD_SW output forced unknown and its state lost
        while ``VDD_SW`` is off. In ``swoff`` the domain is off twice for at

@@ -11,6 +11,7 @@ module reset_tb;
   localparam [16:0] SW_PORTS = 17'h1FE00;
   localparam integer CORE_RESET_CYCLES = 4;
   localparam integer RING_RESET_CYCLES = 4;
+  localparam [23:0] REPLY_RESET_CYCLES = {8'd12, 8'd7, 8'd4};   // a byte each
   localparam [6:0] ADDR_GATE_LENGTH = 7'h01;
   localparam [6:0] ADDR_PILEUP_WINDOW = 7'h02;
   localparam [6:0] ADDR_BIN_OFFSET = 7'h03;
@@ -201,16 +202,20 @@ module reset_tb;
   end
 
   // Each reset is asserted a quarter period after a rising edge of its clock and held for
-  // exactly its minimum length.
-  task core_reset;
+  // exactly its minimum length, unless a length is given.
+  task core_reset_for(input integer cycles);
     begin
       @(posedge core_clk);
       #(CORE_PERIOD / 4.0);
       core_rst_n = 1'b0;
       core_resets = core_resets + 1;
-      #(CORE_PERIOD * CORE_RESET_CYCLES);
+      #(CORE_PERIOD * cycles);
       core_rst_n = 1'b1;
     end
+  endtask
+
+  task core_reset;
+    core_reset_for(CORE_RESET_CYCLES);
   endtask
 
   task ring_reset;
@@ -223,6 +228,120 @@ module reset_tb;
       ring_rst_n = 1'b1;
     end
   endtask
+
+  // REPLY HOLD
+  // The reply data of a read must not change from the rise of the core's reply until the ring
+  // has captured them. The ring captures at the edge where it lowers its request, so the window
+  // ends at the last ring edge before the request falls. A ring reset lowers the request without
+  // a capture, and then the window ends unjudged, as it does when the checks stop for a load of
+  // random state. The data are sampled 1 ns after the reply rises, since the reply and its data
+  // switch at the same core edge.
+  wire        reply_net = dut.core_reply;
+  wire        request_net = dut.ring_request;
+  wire        request_write_net = dut.ring_request_write;
+`ifdef RTL
+  wire [31:0] reply_data_net = dut.core_reply_data;
+`else
+  wire [31:0] reply_data_net = {dut.\core_reply_data[31] , dut.\core_reply_data[30] , dut.\core_reply_data[29] ,
+                                dut.\core_reply_data[28] , dut.\core_reply_data[27] , dut.\core_reply_data[26] ,
+                                dut.\core_reply_data[25] , dut.\core_reply_data[24] , dut.\core_reply_data[23] ,
+                                dut.\core_reply_data[22] , dut.\core_reply_data[21] , dut.\core_reply_data[20] ,
+                                dut.\core_reply_data[19] , dut.\core_reply_data[18] , dut.\core_reply_data[17] ,
+                                dut.\core_reply_data[16] , dut.\core_reply_data[15] , dut.\core_reply_data[14] ,
+                                dut.\core_reply_data[13] , dut.\core_reply_data[12] , dut.\core_reply_data[11] ,
+                                dut.\core_reply_data[10] , dut.\core_reply_data[9] , dut.\core_reply_data[8] ,
+                                dut.\core_reply_data[7] , dut.\core_reply_data[6] , dut.\core_reply_data[5] ,
+                                dut.\core_reply_data[4] , dut.\core_reply_data[3] , dut.\core_reply_data[2] ,
+                                dut.\core_reply_data[1] , dut.\core_reply_data[0] };
+`endif
+  integer     requests = 0;
+  realtime    ring_edge = 0.0;
+  reg         hold_open = 1'b0;
+  reg  [31:0] hold_value;
+  realtime    hold_start;
+  realtime    hold_change;      // first change in the window, negative while none
+  reg  [31:0] hold_changed_to;
+  integer     hold_windows = 0;
+  reg         sweeping = 1'b0;  // the reply sweep collects its misses
+  string      hold_broken;
+
+  // The watched request is the read of one point of the reply sweep.
+  integer     watched = -1;
+  integer     watched_replies = 0;
+  reg  [31:0] watched_first;
+  reg  [23:0] watched_newest;   // newest word offered when the reply rose
+  reg         watched_captured = 1'b0;
+  realtime    watched_capture;
+  reg         watched_taken = 1'b0;
+  realtime    watched_reset;
+
+  always @(posedge request_net)
+    requests = requests + 1;
+
+  always @(posedge ring_clk)
+    ring_edge = $realtime;
+
+  always @(negedge core_rst_n)
+    if (requests == watched) begin
+      watched_taken = watched_replies > 0;
+      watched_reset = $realtime;
+    end
+
+  function [23:0] newest_word(input integer dummy);
+    integer port;
+    begin
+      newest_word = 24'h0;
+      for (port = 0; port <= 16; port = port + 1)
+        if (ports_on[port] && word_time(word_index[port]) > newest_word)
+          newest_word = word_time(word_index[port]);
+    end
+  endfunction
+
+  always @(posedge reply_net)
+    if (checks_on && request_net === 1'b1 && request_write_net === 1'b0) begin
+      #1;
+      if (requests == watched) begin
+        watched_replies = watched_replies + 1;
+        if (watched_replies == 1) begin
+          watched_first = reply_data_net;
+          watched_newest = newest_word(0);
+        end
+      end
+      if (!hold_open) begin
+        hold_open = 1'b1;
+        hold_value = reply_data_net;
+        hold_start = $realtime - 1;
+        hold_change = -1.0;
+      end
+    end
+
+  always @(negedge checks_on)
+    hold_open = 1'b0;
+
+  always @(reply_data_net)
+    if (hold_open && hold_change < 0 && reply_data_net !== hold_value) begin
+      hold_change = $realtime;
+      hold_changed_to = reply_data_net;
+    end
+
+  always @(negedge request_net)
+    if (hold_open) begin
+      hold_open = 1'b0;
+      if (ring_rst_n !== 1'b0) begin
+        hold_windows = hold_windows + 1;
+        if (requests == watched) begin
+          watched_captured = 1'b1;
+          watched_capture = ring_edge;
+        end
+        if (hold_change >= 0 && hold_change <= ring_edge) begin
+          hold_broken = $sformatf("reply data changed from %h to %h %0.1f ns after the reply, %0.1f ns before the ring captured them at %0.1f ns",
+                                  hold_value, hold_changed_to, hold_change - hold_start, ring_edge - hold_change,
+                                  ring_edge);
+          if (!sweeping)
+            fail(hold_broken);
+        end
+      end
+    end
 
   // Both pins fall together and each rises after its own minimum.
   task both_resets;
@@ -375,8 +494,82 @@ module reset_tb;
     end
   endtask
 
+  // REPLY SWEEP
+  // A read of MERGED_TIME while the ports run, with a core reset of the given length asserted
+  // offset core cycles after the latch edge. The core raises its reply about three core cycles
+  // after the latch and the ring captures about twelve later, so the offsets cover a reset
+  // before the read is taken, one while the reply waits for the ring, and one after the capture.
+  // The read must return the snapshot taken with the one reply that the core raises for it,
+  // which lies before the reset if the reply was up when the reset was asserted. Every miss is
+  // listed, and the sweep fails at its end.
+  integer     reply_points = 0;
+  integer     reply_misses = 0;
+  integer     reply_missed_points = 0;
+  integer     reply_interrupted = 0;
+  string      reply_first_miss = "";
+
+  task reply_miss(input string where, input string why);
+    begin
+      $display("GATESIM MISS %0s: %0s", where, why);
+      if (reply_misses == 0)
+        reply_first_miss = {where, ": ", why};
+      reply_misses = reply_misses + 1;
+    end
+  endtask
+
+  task read_reply_with_reset(input integer length, input integer offset);
+    realtime latch;
+    reg [31:0] value;
+    reg        word;
+    integer    misses;
+    string     where;
+    begin
+      where = $sformatf("MERGED_TIME read, core reset of %0d cycles asserted %0d core cycles after the latch",
+                        length, offset);
+      phase = where;
+      misses = reply_misses;
+      hold_broken = "";
+      watched_replies = 0;
+      watched_captured = 1'b0;
+      watched_taken = 1'b0;
+      @(posedge ring_clk);
+      watched = requests + 1;
+      latch = $realtime + 41 * RING_PERIOD;
+      fork
+        ring_read(ADDR_MERGED_TIME, value);
+        begin
+          wait_until(latch + (offset - 1) * CORE_PERIOD);
+          core_reset_for(length);
+        end
+      join
+      reply_points = reply_points + 1;
+      if (watched_taken && watched_captured && watched_reset < watched_capture)
+        reply_interrupted = reply_interrupted + 1;
+
+      if (hold_broken != "")
+        reply_miss(where, hold_broken);
+      if (!watched_captured)
+        reply_miss(where, "the ring's request fell without a capture");
+      if (watched_replies != 1)
+        reply_miss(where, $sformatf("the core raised its reply %0d times for the read", watched_replies));
+      if (watched_replies > 0 && value !== watched_first)
+        reply_miss(where, $sformatf("the read returned %h, not %h, the snapshot taken %0s the reset", value,
+                                    watched_first, watched_taken ? "before" : "after"));
+      word = watched_first[31:24] == 8'h0 && watched_first[23:0] >= BASE
+             && (watched_first[23:0] - BASE) % STEP == 0 && watched_first[23:0] <= watched_newest;
+      if (watched_replies > 0 && !(word || (!watched_taken && watched_first === 32'h0)))
+        reply_miss(where, $sformatf("the snapshot %h %0s the reset is no merged time up to the newest word %h",
+                                    watched_first, watched_taken ? "before" : "after", watched_newest));
+      if (reply_misses != misses)
+        reply_missed_points = reply_missed_points + 1;
+      outcomes = {outcomes, reply_misses != misses ? "x" : watched_taken ? "T" : "A"};
+      watched = -1;
+    end
+  endtask
+
   // RUN
   integer     k;
+  integer     n;
   integer     sweeps = 0;
   reg [23:0]  last;
   reg [31:0]  status;
@@ -429,6 +622,8 @@ module reset_tb;
         @(negedge core_clk);
       checks_on = 1'b0;
       load_random_state(1'b0);
+      // The SW state is random until the core reset, so its ports may be ready until then.
+      sw_ready_allowed = 1'b1;
       traffic_start(AO_PORTS);
       if (k == 0) begin
         fork
@@ -528,6 +723,26 @@ module reset_tb;
     check_merge(phase);
     phases = {phases, ", each alone in mid-traffic with the SW domain off and on"};
 
+    // REPLY SWEEP
+    sweeping = 1'b1;
+    for (n = 0; n < 3; n = n + 1) begin
+      outcomes = "";
+      for (k = -3; k <= 24; k = k + 1)
+        read_reply_with_reset(REPLY_RESET_CYCLES[8 * n +: 8], k);
+      $display("core reset of %0d cycles from 3 cycles before to 24 after the latch of a MERGED_TIME read: %0s (T: taken before the reset, A: after it, x: miss)",
+               REPLY_RESET_CYCLES[8 * n +: 8], outcomes);
+    end
+    sweeping = 1'b0;
+    phase = "reply sweep";
+    if (reply_misses > 0)
+      fail($sformatf("reply data not held or read wrong at %0d of %0d points, first at %0s",
+                     reply_missed_points, reply_points, reply_first_miss));
+    if (reply_interrupted == 0)
+      fail("no core reset of the reply sweep fell between a reply and the ring's capture");
+    check_merge("after the reply sweep");
+    phases = {phases, $sformatf(", %0d MERGED_TIME reads with a core reset of 4, 7 or 12 cycles (%0d between reply and capture)",
+                                reply_points, reply_interrupted)};
+
     // TRANSFER SWEEPS
     phase = "core reset in each cycle of a write";
     outcomes = "";
@@ -594,9 +809,9 @@ module reset_tb;
     if (first_edge_least < 3 || first_edge_most > 4)
       fail($sformatf("the first word after a core reset was taken at rising edge %0d to %0d after core_rst_n rose",
                      first_edge_least, first_edge_most));
-    $display("PASS gatesim-reset: %0d core and %0d ring resets at their minimum lengths (%0s), first word taken at rising edge %0d to %0d after core_rst_n rose, %0d hit words, outputs unknown at 0 of %0d cycles, %0d cycles",
+    $display("PASS gatesim-reset: %0d core and %0d ring resets, at their minimum lengths unless stated (%0s), first word taken at rising edge %0d to %0d after core_rst_n rose, %0d read replies held until captured, %0d hit words, outputs unknown at 0 of %0d cycles, %0d cycles",
              core_resets, ring_resets, phases.substr(1, phases.len() - 1), first_edge_least, first_edge_most,
-             words_taken, port_samples, cycle);
+             hold_windows, words_taken, port_samples, cycle);
     finished = 1'b1;
     $finish;
   end

@@ -13,6 +13,7 @@ LIBERTY = [KIT / "sg13g2_stdcell" / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib",
            KIT / "sg13g2_sram" / "lib" / "RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib"]
 FLOPS = {"$dff", "$aldff", "$adff", "$dffe", "$adffe", "$aldffe", "$sdff", "$sdffe", "$dlatch"}
 ENUM = re.compile(r"typedef\s+enum\b[^{]*\{[^}]*\}\s*(\w+)\s*;", re.S)
+STARTED = re.compile(r"^\s*logic\b[^;=(]*?\b(\w+)\s*=\s*[^;]+;", re.M)
 
 
 def enum_variables(sources):
@@ -22,6 +23,14 @@ def enum_variables(sources):
         text = re.sub(r"//[^\n]*", "", source.read_text())
         for kind in ENUM.findall(text):
             names |= set(re.findall(rf"^\s*{kind}\s+(\w+)\s*;", text, re.M))
+    return names
+
+
+def started_variables(sources):
+    """Names of variables that the RTL declares with a start value. Only its assertions use them."""
+    names = set()
+    for source in sources:
+        names |= set(STARTED.findall(re.sub(r"//[^\n]*", "", source.read_text())))
     return names
 
 
@@ -63,6 +72,7 @@ def main():
             registers |= {owner[bit] for bit in cell["connections"]["Q"] if bit in owner}
     arrays = {name.lstrip("\\"): memory["size"] for name, memory in design.get("memories", {}).items()}
     enums = enum_variables(sources)
+    started = started_variables(sources)
     skipped = sorted(name for name in registers if name.split(".")[-1] in enums)
     if not registers or not arrays:
         raise SystemExit(f"rtl_state.py: {len(registers)} registers and {len(arrays)} arrays found")
@@ -71,10 +81,12 @@ def main():
              f"// {len(registers) - len(skipped)} registers and {len(arrays)} arrays; the enum registers "
              f"{', '.join(skipped) or 'none'} keep their start value.",
              "task rtl_state_random;", "  integer index;", "  begin"]
-    # The RTL's assertions are armed by the first reset after a random start, as at power-up.
+    # The RTL's assertions are armed by the first reset after a random start, as at power-up, and
+    # their own registers start at zero. A random start can hold a reset synchronizer at 01, which
+    # resets the core for one edge, and a random history would then fail an assertion.
     for name in sorted(set(registers) - set(skipped)):
         words = ", ".join(["$random"] * ((width[name] + 31) // 32))
-        value = "1'b0" if name.endswith(".reset_seen") else f"{{{words}}}"
+        value = "0" if name.split(".")[-1] in started else f"{{{words}}}"
         lines.append(f"    dut.{name} = {value};")
     for name, size in sorted(arrays.items()):
         lines.append(f"    for (index = 0; index < {size}; index = index + 1) dut.{name}[index] = {{$random}};")

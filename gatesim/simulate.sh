@@ -2,6 +2,7 @@
 set -u
 
 # NETLIST rtl simulates the RTL, which has no supply pins, so NETLIST_PG is then not read.
+# GATESIM_RTL names another folder of RTL sources, for a bad input of a check.
 if [ $# -lt 5 ]; then
     echo "usage: gatesim/simulate.sh TOP NETLIST|rtl NETLIST_PG FOLDER pass|FAILURE_PATTERN [PLUSARG...]"
     exit 2
@@ -19,9 +20,10 @@ case $top in
     reset_tb) name=gatesim-reset ;;
     *) name=$top ;;
 esac
+rtl_folder=${GATESIM_RTL:-rtl}
 if [ "$netlist" = rtl ]; then
-    sources="-DRTL $(ls rtl/*.sv)"
-    inputs="rtl/negombo_mev.sv"
+    sources="-DRTL $(ls $rtl_folder/*.sv)"
+    inputs="$rtl_folder/negombo_mev.sv $rtl_folder/mev_cdc.sv"
 else
     sources=$netlist
     inputs="$netlist $netlist_pg"
