@@ -1,8 +1,9 @@
 Design review
 =============
 
-Findings R1 to R9 come from the review of the plan before design work, and
-S1 to S3 from a second review of the plan. Each row gives the case that fails, its severity, the
+Findings R1 to R9 come from the review of the plan before design work,
+S1 to S3 from a second review of the plan, and T1 to T4 from a reading of
+release 1.0's RTL against the interface specification and the plan. Each row gives the case that fails, its severity, the
 fix that the design plan and the interface specification now carry, and the
 test, run or proof that covers it. Testbench runs are named by their +test
 argument. Model cases are named by their folder under tests/cases, and
@@ -198,3 +199,69 @@ open.
      - tests/cases/sw_long_off (12,000,000 units off). +test=switching
        (12,800,000 units off, detector 12 holding a word in its front end
        through the switch-on).
+   * - T1
+     - MBIST on release 1.0. Each sweep cycle issues a read, and the write
+       follows one cycle later as a pipelined copy, so every tested bank
+       sees a port B read and a port A write in one cycle and the test
+       takes about 3,085 cycles. That makes the test the heaviest load on
+       the grid (about 16 x 64.2 pJ x 125 MHz = 128 mW of SRAM power,
+       against 70 mW for the clear), while the IR limit is judged at 1.25
+       times the clear.
+     - medium
+     - An element with a read and a write spends two cycles on each
+       address, the read and then the write. Each bank sees one operation a
+       cycle, and the test takes 5,120 operation cycles, within the 6,000
+       that the interface allows.
+     - +test=mbist and +test=workload_mbist: the bank model counts every
+       edge at which a bank is written on port A and read on port B, and
+       none may fall in the test; ``STATUS`` must show the test running in
+       a snapshot taken by the 5,120th cycle after the request and done
+       from the 6,019th (the crossing's 3 cycles and the start's 16 on top
+       of the 6,000). ``gatesim-mbist`` checks the same on the final
+       netlist, with done in the ``STATUS`` read latched exactly 6,000
+       cycles after the request. ``+test=workload_mbist`` gives the power
+       window inside the test.
+   * - T2
+     - A clear, readout or MBIST request that the core takes in the cycle in
+       which ``RUN_START`` fires. The start's branch that drops a waiting
+       request has priority, so the request is dropped, while neither
+       ``CMD_REFUSED`` nor ``CLEAR_LATE`` is set. The run then counts on top
+       of the old bank contents.
+     - medium-low
+     - The request counts as waiting when the start fires: it is dropped and
+       ``CLEAR_LATE`` is set. The interface's table of requests that meet
+       gives the outcome at each offset.
+     - +test=bank_ops: a clear, a readout and an MBIST, each latched at
+       nine points one cycle apart against the start's word, must run, be
+       dropped with ``CLEAR_LATE`` (exactly two points) or wait, in that
+       order.
+   * - T3
+     - A ring write taken just before a core reset. After the core has
+       replied and the ring has dropped its request, a reset of 10 cycles
+       leaves ``GATE_LENGTH`` at its reset value, while one of 4 cycles
+       lets the core take the still-raised request again, so the outcome
+       depends on the reset's length.
+     - medium-low
+     - The core reset leaves the request synchronizer and the reply alone.
+       During the reset the reply can only fall, and no request is taken.
+       An access taken before the reset is never taken again, and one not
+       yet taken is taken once the reset has ended.
+     - +test=resets: the core reset at 4, 7 and 12 cycles in each core
+       cycle from 3 before to 24 after the latch of a ``GATE_LENGTH`` write
+       and a ``MERGED_TIME`` read. The outcome must change once, at one
+       offset for every length and both accesses, and a ``CLEAR`` latched
+       in a reset must be taken once.
+   * - T4
+     - A ring read interrupted by a core reset one or two cycles after the
+       reply. The core takes the still-raised request again after the reset
+       and reloads the reply data about 64 to 72 ns later, while the ring
+       captures them about 80 ns after the reply, so the ring's 32 capture
+       flops can sample a changing bus.
+     - medium-low
+     - As for T3. The reply data change only when a request is taken, which
+       a reset no longer repeats, so they stay stable from the reply until
+       the ring's capture.
+     - +test=resets as for T3, with each interrupted read's value checked.
+       ``gatesim-reset`` sweeps the same read on the RTL and on the final
+       netlist and asserts that the reply data hold from the core's reply
+       to the ring's capture edge.
