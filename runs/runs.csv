@@ -66,3 +66,19 @@ views_4,68f1ac0,views,,,,,,,"make views on the released database: every view bui
 negative_1,68f1ac0,own checks,,,,,,,"make signoff-negative on the released database: every own check fails on its bad input (scan 3 of 3, reset, switch-off clamp removed and enabled high, MBIST stuck cell and stuck data pin, layout checks, strict antenna deck, views)"
 acc_2,68f1ac0,placement,,,,,,,"the released database: the 152 named cells of each accumulator at a median of 28 to 42 um from their bank's pin edge; one cell in eight accumulators beyond 130 um"
 make_6,68f1ac0,ECO,0.04,0.00,0.10,0,0,,"make from an empty folder at the release commit (4 threads, 8 for the router, 61 min): route, ECO and final databases, DEF and netlists equal byte for byte to make_5c's; the GDS differs only in the dates of its BGNLIB record and its 256 BGNSTR records"
+tests_10,68f1ac0+af064ec,function,,,,,,,"release 1.0's RTL with release 1.1's testbench and bank model: bench 12 of 16; mbist and workload_mbist fail (a bank read and written at one edge 32704 times), bank_ops fails (a clear dropped without CLEAR_LATE), resets fails (a write taken from offset 6 with a 7-cycle reset and from 9 with 4; a read from 5 and from 7)"
+tests_11,af064ec,function,,,,,,,"release 1.1's RTL: bench 16 of 16; bank_ops runs/dropped/waits at every command; resets taken from offset 3 at every length, writes and reads"
+function_5,af064ec,function,,,,,,,"lock, design, bench, coverage and mutants on release 1.1's RTL: lines 99.33%, branches 99.04%, mutants 100% and control 100%"
+mutants_hand_1,af064ec,function,,,,,,,"six hand-made mutants of release 1.1's changed lines each fail the bench (MBIST read in the write cycle, MBIST left out of the firing-cycle flag, the flag without bank_busy, the request synchronizer reset again, reply following the request alone, awake left out of the take)"
+gatesim_10,68f1ac0+e74b66d,own checks,,,,,,,"gatesim-mbist and gatesim-reset of release 1.1 on release 1.0's final netlist: MBIST fails (2044 cycles, 32704 bank cycles with a read and a write); reset fails at 8 of 84 points (reply data changed 72 ns after the reply, before the ring's capture), on the RTL too"
+power_10c,68f1ac0+af064ec,power,,,,,,,"signoff --only power on release 1.0's final database with the clear window taken from the clear's own latch (28053.4 to 31509.4 ns): 131.15 mW; the recorded 109.3 mW came from a window one ring frame early, which held 1039 ns before the clear"
+power_10m,68f1ac0+751ba74,power,,,,,,,"signoff --only power on release 1.0's final database over its memory test (19 to 3076 cycles after the request; a bench copy with the 1.1 checks of the test taken out): 165.57 mW, above the clear's 131.15"
+irseg_10c,68f1ac0,own check,,,,,,,"layout-ir-segments on release 1.0's final database at 1.25 times power_10c: VDD 6.16 mV, VDD_SW 4.32 mV, VSS 7.42 mV (3.52/5.97/2.01); every segment within its share"
+skew_gr,68f1ac0+patch,global route,-0.22,-0.22,0.10,0,,,"the remainder loop's registers and cfg_bin_width on two shared leaves, the SW rd_data registers clocked later, on release 1.0's tree: loop path -0.245 to -0.031 ns before repair at global route; after repair -0.22 ns on one endpoint whose path a rebuffer chain of the third repair round carries (base -0.07)"
+make_7,7ad5d6b,ECO,0.18,0.00,0.10,0,0,,"make from an empty folder at release 1.1's RTL (4 threads, 8 for the router): global route +0.32 ns after repair, routed +0.21 ns (hold +0.08), ECO +0.18 ns and +0.10 ns; remainder loop +0.685 ns and rd_sel to rd_data +0.298 ns at the route stage (slow extraction, own session)"
+make_8,7ad5d6b+patch,ECO,-0.23,-0.23,0.10,0,0,,"make_7's placement with the shared leaves and the later rd_data clock: remainder loop's clock pessimism credit 0.337 ns against 0.141 and slack +0.653 ns at the route stage, rd_sel to rd_data +0.114 ns; routed +0.11 ns; the ECO ended at -0.23 ns on an MBIST fail flop in u_octet_sw; not kept"
+signoff_12,751ba74,sign-off,0.183,,0.072,,0,771902,"make signoff on make_7's final database: SIGNOFF FAIL, 28 checks pass, record fails (release 1.0's figures); own checks: gatesim-reset fails on the RTL's random start (an assertion's own history register loaded at random), the others pass"
+signoff_13,e74b66d,sign-off,0.183,,0.072,,0,771902,"make signoff --record on make_7's final database: SIGNOFF PASS, 28 checks; figures written to runs/signoff.csv; setup +0.183 ns (func) and +0.222 ns (func_swoff) slow, hold +0.072 ns fast; 131.06 mW over the clear window"
+own_7,e74b66d,own checks,,,,,,,"make signoff's own checks on make_7's final database: ten pass (gatesim-scan, -reset, -swoff, -mbist, layout-tm2, -util, -pins, -slew 0.113 ns, -antenna-strict 0 over the ratio, -ir VSS 0.54%); layout-ir-segments misses on VSS vias and rails, 2.42 mV against 2.16 mV (VDD 6.08, VDD_SW 4.13, VSS 7.24 mV in all)"
+power_11m,e74b66d,power,,,,,,,"signoff run signoff/negombo_mev_mbist.toml --only power on make_7's final database: 124.38 mW over the memory test (21005.4 to 61813.4 ns), below the clear window's 131.06 mW"
+make_9,e74b66d+patch,clock tree,-0.04,-0.05,0.05,,,,"make_7's placement with the shared leaves alone (no later rd_data clock): stopped in the route stage to free memory for sign-off; not judged"
