@@ -15,21 +15,30 @@ block. Port behaviour and the registers are specified in the interface
 specification (Negombo-MEV interface), and the reasons behind the numbers
 in the design plan (Negombo-MEV design plan). Neither is repeated here.
 
-The block is signed off, and this is release 1.0 (commit 68f1ac0). On its
-final database, the fourth layout, sign-off gave SIGNOFF PASS with 28
-checks passed (run signoff_11), and every one of our own layout and
-gate-level checks passes (own_6). Figures below name the run that made
-them. signoff_11 is the sign-off of the released database, own_6 our own
-checks on that same database, views_4 the views built from it, and
-offset_1 a timing session of ours on its extracted wires. A few figures
-that we have not read again on the fourth layout are those of an earlier
-layout (signoff_5 for the second, own_2), and they say so.
+This is release 1.1 (commit dc3ca9b). It fixes four faults of release
+1.0's RTL (commit 68f1ac0), the design review's findings T1 to T4, whose
+outcomes the interface specification now states, and its layout was built
+again by ``make`` from an empty build folder (run make_7), not patched from
+1.0's. On its final database sign-off gave SIGNOFF PASS with 29 checks
+passed, the record check among them (run signoff_14), and sign-off's
+release run on the same database gave SIGNOFF PASS with 29 checks passed
+(release_2). Ten of our eleven own layout and gate-level checks pass on
+that database (own_8). The eleventh, the split of the IR drop by grid
+segment, misses on the vias and rails of ``VSS``; signoff/pending lists
+it, and Open items at hand-off describes it.
+
+Figures below name the run that made them. signoff_14 is ``make signoff``
+at dc3ca9b on make_7's final database, own_8 our own checks on that same
+database in that run, and views_5 the views built from it. Where a figure
+was not read again on release 1.1 it is release 1.0's (signoff_11, own_6,
+and offset_1, a timing session of ours on 1.0's extracted wires) or that
+of an earlier layout (signoff_5 for the second, own_2), and it says so.
 
 Hand-off views
 --------------
 
 ``make views`` builds the views that the block hands over, into
-build/views/ (views_4 for the released database). These notes were written
+build/views/ (views_5 for release 1.1's database). These notes were written
 from the final database and sign-off's outputs, not from the views
 themselves.
 
@@ -79,7 +88,7 @@ slow corner for setup and the fast corner for hold, the worse of
 ``func`` and ``func_swoff``. A dash means that no endpoint has
 its worst path from that port, so sign-off lists no figure for it.
 
-.. list-table:: Port budgets and slack (ns, signoff_11)
+.. list-table:: Port budgets and slack (ns, signoff_14)
    :header-rows: 1
    :widths: 16 26 6 14 14 12 12
 
@@ -95,85 +104,85 @@ its worst path from that port, so sign-off lists no figure for it.
      - in
      - south, Metal2
      - 3.2 of ``core_clk``
-     - 0.69 (valid)
-     - 0.05 (data), 0.08 (valid)
+     - 0.61 (valid)
+     - 0.07 (data), 0.10 (valid)
    * -
      - ``detNN_ready``
      - out
      - south, Metal2
      - 3.6
-     - 1.85
-     - 0.15
+     - 1.52
+     - 0.16
    * - muon hits
      - ``muon_data[31:0]``, ``muon_valid``
      - in
      - south, Metal2
      - 3.2
-     - 1.05 (valid)
-     - 0.09 (data)
+     - 0.98 (valid)
+     - 0.24 (data)
    * -
      - ``muon_ready``
      - out
      - south, Metal2
      - 3.6
-     - 3.04
-     - 0.36
+     - 3.58
+     - 0.15
    * - readout
      - ``ro_data[31:0]``, ``ro_valid``
      - out
      - south, Metal2
      - 4.4
-     - 2.15 (data), 2.70 (valid)
-     - 0.16 (data), 0.17 (valid)
+     - 2.41 (data), 2.70 (valid)
+     - 0.17 (data), 0.17 (valid)
    * -
      - ``ro_ready``
      - in
      - south, Metal2
      - 4.0
-     - 0.52
-     - 0.13
+     - 0.57
+     - 0.15
    * - register ring
      - ``ring_sdi``, ``ring_latch``
      - in
      - west, Metal3
      - 16 of ``ring_clk``
-     - 19.51 (``ring_latch``)
-     - 0.28 (``ring_sdi``)
+     - 19.61 (``ring_latch``)
+     -
    * -
      - ``ring_sdo``
      - out
      - west, Metal3
      - 16
-     - 22.80
-     - 0.28
+     - 22.83
+     - 0.27
    * - resets
      - ``core_rst_n``
      - in
      - south, Metal2
      - asynchronous, 8 ns wire to its synchronizer
-     - 3.46 (recovery)
+     - 3.36 (recovery)
      -
    * -
      - ``ring_rst_n``
      - in
      - west, Metal3
      - 16 of ``ring_clk``, 40 ns wire to its synchronizer
-     - 22.38 (recovery)
+     - 22.33 (recovery)
      -
    * - scan
      - ``scan_in[15:0]``
      - in
      - west, Metal3
      - 3.2 (core chains), 16 (ring chain), 16 in ``scan_shift``
-     - 2.60
-     - 0.09
+     - 2.57
+     - 0.08
    * -
      - ``scan_out[15:0]``
      - out
      - west, Metal3
      - 3.6 (core chains), 16 (ring chain), 16 in ``scan_shift``
-     - 0.85
-     - 0.34
+     - 0.72
+     - 0.35
    * - test control
      - ``scan_en``, ``test_mode``
      - in
@@ -192,7 +201,7 @@ its worst path from that port, so sign-off lists no figure for it.
 The south edge holds 614 pins at a pitch of 4.80 to 5.28 um, in the front
 ends' order that the design plan gives under Floorplan, Pins. The west edge
 holds 39 pins at about 50 um. Both orders were checked on the final
-database (own_6, ``layout-pins``). Pin shapes are 0.2 x 1.0 um at the die
+database (own_8, ``layout-pins``). Pin shapes are 0.2 x 1.0 um at the die
 edge.
 
 Bits 30 to 24 of each hit word are front-end attributes that the block does
@@ -200,16 +209,19 @@ not read. Their 119 pins drive nothing inside the block. ``scan_en`` and
 ``test_mode`` must be held low in function, because the functional modes
 are timed with both at 0.
 
-The block meets every port budget at all three corners in signoff_11. The
-thinnest setup slack at the slow corner is that of ``ro_ready`` (0.52 ns)
-and ``detNN_valid`` (0.69 ns), so a late readout sink or front end will
-show there first. Hold slack at the hit, readout and scan inputs is 0.05 to
-0.13 ns at the fast corner.
+The block meets every port budget at all three corners in signoff_14. The
+thinnest setup slack at the slow corner is that of ``ro_ready`` (0.57 ns)
+and ``detNN_valid`` (0.61 ns), so a late readout sink or front end will
+show there first. Hold slack at the hit, readout and scan inputs is 0.07 to
+0.24 ns at the fast corner. The ring section's flop that ``ring_sdi``
+feeds has its worst hold path from its own output on release 1.1 (0.25 ns
+at the fast corner, signoff_14), so the table gives no hold figure for the
+ring inputs; the path from ``ring_sdi`` keeps at least that 0.25 ns.
 
 Clocks
 ------
 
-.. list-table:: Clocks (mean register arrival from signoff_11, ns)
+.. list-table:: Clocks (mean register arrival in ``func``, signoff_14, ns)
    :header-rows: 1
    :widths: 14 14 26 16 10 10 10
 
@@ -231,9 +243,9 @@ Clocks
      - 40.0 ns (25 MHz)
      - west edge at y = 32.3 um
      - 0.25, 0.05
-     - 0.90
-     - 0.58
-     - 0.40
+     - 0.98
+     - 0.63
+     - 0.43
 
 ``core_clk`` is the front ends' coarse-count clock. ``ring_clk`` clocks the
 daisy-chained register ring and has no phase relation to ``core_clk``. The
@@ -254,8 +266,8 @@ port budgets count from it, the chip's clock tree should deliver
 about this delay, and likewise ``ring_clk`` against the neighbouring
 sections of the ring. The registers on port paths lie within 0.20 ns of
 the mean arrival at the slow corner in ``func`` (signoff_5, second layout,
-not read again since); sign-off's port rule passes on the released database
-(signoff_11).
+not read again since); sign-off's port rule passes on release 1.1's
+database (signoff_14).
 
 In ``scan_shift`` the tester drives both clocks at 40 ns. Chains never mix
 clocks, so no shift path crosses between them.
@@ -281,33 +293,39 @@ The design plan derives it under Clocks, SRAM clock offset, and accepts
      - fast
      - run
    * - SRAM clock offset, 32 clock pins against the mean register arrival
-       (the flow's extraction, own session, estimate)
+       (release 1.0's database, the flow's extraction, own session,
+       estimate)
      - 1.42 to 1.55 ns
      - 0.56 to 0.61 ns
-     - offset_1
+     - offset_1 (release 1.0)
    * - SRAM input hold slack, worst of 832 pins
-     - 0.61 ns
+     - 0.62 ns
      - 0.28 ns
-     - signoff_11
+     - signoff_14
    * - SRAM input setup slack, worst
-     - 4.16 ns
+     - 4.58 ns
      - 
-     - signoff_11
+     - signoff_14
    * - read data to read register, setup slack
-     - 1.57 ns
+     - 1.48 ns
      - 
-     - signoff_11
+     - signoff_14
    * - read data to read register, hold slack
      - 
-     - 1.47 ns
-     - signoff_11
+     - 1.48 ns
+     - signoff_14
 
-offset_1 timed the released database with the flow's extraction in a
-session of ours, both corners loaded, and read the clock arrival at each
-SRAM clock pin and at every register's clock pin. Its mean register arrival
-(3.67 ns at the slow corner) is 0.17 ns above sign-off's (3.50 ns), which we
-have not explained, so the offset is an estimate; it lies within the plan's
-1.2 to 1.8 ns either way. The offset is internal and needs nothing from the
+The offset is release 1.0's. offset_1 timed release 1.0's final database
+with the flow's extraction in a session of ours, both corners loaded, and
+read the clock arrival at each SRAM clock pin and at every register's clock
+pin. Its mean register arrival (3.67 ns at the slow corner) is 0.17 ns above
+sign-off's (3.50 ns), which we have not explained, so the offset is an
+estimate; it lies within the plan's 1.2 to 1.8 ns either way. The offset
+has not been measured on release 1.1, whose tree the same flow/clock.tcl
+built again; sign-off's timing reports give no arrival at the SRAM clock
+pins. The slacks that the offset serves are 1.1's (signoff_14, worse of
+``func`` and ``func_swoff``); the SRAM input hold and the read data figures
+lie within 0.1 ns of 1.0's. The offset is internal and needs nothing from the
 chip except a clock within the slew limit below, since the SRAM figures
 behind it are taken at that slew.
 
@@ -318,8 +336,8 @@ The SDC limits the slew on clock paths to 0.15 ns, from the clock pins on.
 With the sg13g2_buf_4 driver of the SDC, the slew at the ``core_clk`` pin is
 0.058 ns and at the ``ring_clk`` pin 0.054 ns at the slow corner (own_2,
 second layout). Inside the block every clock-tree pin stays within the
-limit, at most 0.111 ns at the slow corner and 0.067 ns at the fast corner
-in every mode (own_6, ``layout-slew``), so the chip may bring the slew at
+limit, at most 0.113 ns at the slow corner and 0.062 ns at the fast corner
+in every mode (own_8, ``layout-slew``), so the chip may bring the slew at
 the clock pins up to that of sg13g2_buf_4 but must not exceed 0.15 ns.
 
 Each used data input drives one cell (sg13g2_buf_1, sg13g2_buf_2 or a hold
@@ -341,28 +359,29 @@ block's mean register arrival.
 
    * - check
      - the chip provides
-     - the block keeps (signoff_11)
+     - the block keeps (signoff_14)
    * - input hold
      - data changes no earlier than the block's mean arrival, that is 1.53
-       ns after the edge at the ``core_clk`` pin at the fast corner (0.40 ns
+       ns after the edge at the ``core_clk`` pin at the fast corner (0.43 ns
        for ``ring_clk``), with its own skew and OCV covered by its own delay
-     - 0.05 ns (``detNN_data``) to 0.28 ns (``ring_sdi``) at the fast corner
+     - 0.07 ns (``detNN_data``) to 0.24 ns (``muon_data``) at the fast
+       corner, and at least 0.25 ns at ``ring_sdi``
    * - input setup
      - data valid within the budget after the mean arrival, 6.70 ns after
        the edge at the ``core_clk`` pin for a hit input at the slow corner
-     - 0.69 ns (``detNN_valid``) and 0.52 ns (``ro_ready``) at the slow
+     - 0.61 ns (``detNN_valid``) and 0.57 ns (``ro_ready``) at the slow
        corner
    * - output hold
      - the capture register's hold time and its clock lateness against the
        block's mean arrival, covered by the chip's own path delay
-     - 0.15 ns (``detNN_ready``) at the fast corner
+     - 0.15 ns (``muon_ready``) at the fast corner
    * - output setup
      - at most 3.6 ns (ready) or 4.4 ns (readout) for its wire, the capture
        register's setup and its clock skew
-     - 1.85 ns (``detNN_ready``) at the slow corner
+     - 1.52 ns (``detNN_ready``) at the slow corner
    * - slew at clock pins
      - at most that of sg13g2_buf_4 at the pin, and within 0.15 ns
-     - 0.039 ns below the limit at the worst internal tree pin (own_6)
+     - 0.037 ns below the limit at the worst internal tree pin (own_8)
    * - load at outputs
      - 10 fF or a buffer near the pin
      -
@@ -379,6 +398,12 @@ clock stopped, SW reset asserted), whether ``VDD_SW`` is on or off. Until
 ``core_rst_n`` has been low, the isolation and SW control flops hold no
 known value, so ``core_rst_n`` must be low while ``VDD`` comes up.
 
+The chip may assert ``core_rst_n`` while the ring is accessing the block.
+What becomes of that access is defined in the interface specification
+under Resets: it is taken once, before or after the reset, and a read's
+reply data hold until the ring has captured them. Release 1.0 did not keep
+to this (design review, T3 and T4).
+
 In ``scan_shift`` the tester holds both resets high, and they are timed
 there as ordinary inputs with 16 ns budgets.
 
@@ -394,7 +419,7 @@ every 100 um, 10 um wide for ``VDD`` and ``VDD_SW`` and 14 um for ``VSS``) and M
 rails (flow/pdn.tcl). The SRAMs' ``VDD!`` and ``VDDARRAY!`` join the supply of
 their own domain.
 
-.. list-table:: Taps and their current (own_6, ``layout-ir`` on signoff_11's IR run)
+.. list-table:: Taps and their current (own_8, ``layout-ir`` on signoff_14's IR run)
    :header-rows: 1
    :widths: 14 14 24 24
 
@@ -405,79 +430,85 @@ their own domain.
    * - west
      - ``VDD``
      - 164
-     - 5.24
+     - 5.76
    * - west
      - ``VSS``
      - 491
-     - 11.79
+     - 13.43
    * - west
      - ``VDD``
      - 819
-     - 22.31
+     - 26.13
    * - west
      - ``VSS``
      - 1,146
-     - 22.11
+     - 26.70
    * - west
      - ``VDD``
      - 1,474
-     - 25.97
+     - 31.37
    * - west
      - ``VSS``
      - 1,801
-     - 18.83
+     - 22.83
    * - east
      - ``VDD``
      - 85
-     - 2.04
+     - 1.99
    * - east
      - ``VDD``
      - 210
-     - 1.76
+     - 1.73
    * - east
      - ``VDD_SW``
      - 386
-     - 3.20
+     - 3.97
    * - east
      - ``VSS``
      - 612
-     - 11.58
+     - 13.54
    * - east
      - ``VDD_SW``
      - 839
-     - 14.12
+     - 17.19
    * - east
      - ``VSS``
      - 1,066
-     - 16.41
+     - 19.61
    * - east
      - ``VDD_SW``
      - 1,293
-     - 13.71
+     - 17.07
    * - east
      - ``VSS``
      - 1,520
-     - 20.53
+     - 25.24
    * - east
      - ``VDD_SW``
      - 1,746
-     - 12.61
+     - 15.80
    * - east
      - ``VDD``
      - 1,899
-     - 0.29
+     - 0.34
 
 West taps span x = 0 to 230 um and east taps x = 2,914 to 3,144 um. The east
 ``VDD`` taps feed only the south channel and the north strip around the
-fence, so the west ``VDD`` taps carry 93% of the ``VDD`` current. ``VDD_SW``
+fence, so the west ``VDD`` taps carry 94% of the ``VDD`` current. ``VDD_SW``
 enters only at the four east taps, which are meant for the board's second
 regulator.
 
 The load is the heaviest case that the specification names, the run-start
 clear writing all sixteen banks every cycle while hits merge at full rate.
 Sign-off measured it in ``func`` at the slow corner, over the clear window of
-the testbench's workload run (26.41 to 29.87 us). The activity comes from a
-simulation without cell delays, so glitch power is left out.
+the testbench's workload run (28.05 to 31.51 us). The activity comes from a
+simulation without cell delays, so glitch power is left out. Release 1.0's
+recorded figure, 109.3 mW (signoff_11), came from a window one ring frame
+early (26.41 to 29.87 us) that began 1.04 us before the clear; over the
+clear itself 1.0's database gives 131.15 mW (power_10c), close to 1.1's.
+The memory test, which on release 1.0 read and wrote every bank at one edge
+and drew 165.57 mW over a window inside the test (power_10m), draws 124.38
+mW on 1.1 (power_11m), so on 1.1 the clear is the heaviest load again.
 
 .. list-table:: Rails at the workload's power (slow corner, 1.08 V)
    :header-rows: 1
@@ -486,43 +517,53 @@ simulation without cell delays, so glitch power is left out.
    * - net
      - taps
      - power (current times 1.08 V)
-     - current (own_6)
-     - worst drop (own_6)
-     - drop at 1.25 times the load (own_6)
+     - current (own_8)
+     - worst drop (own_8)
+     - drop at 1.25 times the load (own_8)
    * - ``VDD``
      - 6
-     - 62.2 mW
-     - 57.6 mA
-     - 4.62 mV (0.43%)
-     - 5.78 mV (0.53%)
+     - 72.7 mW
+     - 67.3 mA
+     - 4.87 mV (0.45%)
+     - 6.08 mV (0.56%)
    * - ``VDD_SW``
      - 4
-     - 47.1 mW
-     - 43.6 mA
-     - 3.11 mV (0.29%)
-     - 3.88 mV (0.36%)
+     - 58.4 mW
+     - 54.0 mA
+     - 3.30 mV (0.31%)
+     - 4.13 mV (0.38%)
    * - ``VSS``
      - 6
-     - 109.3 mW (signoff_11)
-     - 101.3 mA
-     - 5.42 mV (0.50%)
-     - 6.78 mV (0.63%)
+     - 131.1 mW (signoff_14)
+     - 121.4 mA
+     - 5.79 mV (0.54%)
+     - 7.24 mV (0.67%)
 
-Of the 109.3 mW, the SRAMs take 49.9 mW, the clock network 31.1 mW and
-leakage 0.08 mW (signoff_11). The specification's limit is 2% at 1.25 times
-this load, which the block checks as 1.6% at the load itself. The IR run
+Of the 131.1 mW, the SRAMs take 70.9 mW, the clock network 31.0 mW and
+leakage 0.08 mW (signoff_14). The specification's limit is 2% at 1.25
+times this load, which the block checks as 1.6% at the load itself. The IR run
 holds each tap at its ideal voltage, so the chip's grid up to the taps adds
 its own drop on top of the figures above. If the chip holds the sum to the
-same 2%, its grid may drop at most 15.8 mV on ``VDD``, 17.7 mV on
-``VDD_SW`` and 14.8 mV on ``VSS`` at 1.25 times the block's load, and the
-taps must then share the current about as in the table. Split by grid
-segment at 1.25 times the load, every part is within its share of the 2%
-(own_6, ``layout-ir-segments``). The nearest to its share are the vias and
-rails of ``VSS``, 2.01 mV against 2.16 mV at the SW clock gate's buffer,
-and the taps and TopMetal1 of ``VSS`` take 3.64 mV against 4.32 mV.
-Current density at the taps and straps has not been judged (own_6). The
-largest current in one grid segment is 6.28 mA, on a TopMetal1 strap of
-``VSS`` (own_6).
+same 2%, its grid may drop at most 15.5 mV on ``VDD``, 17.5 mV on
+``VDD_SW`` and 14.4 mV on ``VSS`` at 1.25 times the block's load, and the
+taps must then share the current about as in the table.
+
+Split by grid segment at 1.25 times the load, every part is within its
+share of the 2% but one (own_8, ``layout-ir-segments``, listed in
+signoff/pending): the vias and rails of ``VSS`` reach 2.42 mV against their
+2.16 mV share, at the root buffer of the SW clock (``clk_sw_root_buf``, at
+1,677 x 1,043 um), nearly all of it on Metal1 (2.24 mV). The Metal1 rails
+of the switched grid end at the fence's west edge, and the first ``VSS``
+strap on TopMetal1 inside the fence stands 135 um east of that edge,
+because flow/pdn.tcl adds half a pitch to the switched grid's strap offset
+without taking it modulo the pitch; the SW clock's root buffers and its
+gate sit at the west end of those rails. Release 1.0 has the same gap and
+read 2.01 mV there (own_6). The fix changes the grid and is not in release
+1.1. The taps and TopMetal1 of ``VSS`` take 3.48 mV against 4.32 mV. The
+miss is against the plan's split only: the whole drop of ``VSS`` is 7.24
+mV against 21.6 mV. Current density at the taps and straps has not been
+judged (own_8). The largest current in one grid segment is 7.61 mA, on a
+TopMetal1 strap of ``VSS`` (own_8).
 
 Power domains and switching
 ---------------------------
@@ -618,7 +659,7 @@ timestamp wrap, with detectors 9 to 16 holding valid throughout and hits on
 the muon port and detectors 1 to 8 while off, during the SW-only clear and
 around the rejoin. No output went unknown, the readout of 8,208 words
 matched the reference model bin by bin, and banks 9 to 16 held no unknown
-word (acceptance runs on the released final netlist, own_6, ``gatesim-swoff``). The
+word (acceptance runs on release 1.1's final netlist, own_8, ``gatesim-swoff``). The
 long off period lasted only 19,954 cycles (160 us), because each always-on
 port sent a marker every 4,096 units.
 
@@ -645,22 +686,29 @@ the ring.
   specification, Readout and clears).
 - Poll ``STATUS`` until bit 12 (done) is set, at most 6,000 core cycles
   (48 us at 125 MHz) after the start. Bit 13 is set when all tested banks
-  passed.
+  passed. The test takes 5,120 operation cycles, and each bank sees one
+  operation a cycle, a read or a write, never both (interface
+  specification, Memory test).
 - Read ``MBIST_RESULT`` (address 0x21). Bits 31:16 give the tested banks
   and bits 15:0 the failing ones, bit 0 for bank 1.
 
 Banks 9 to 16 are tested only while the SW state is ``ON``. The test leaves
-every tested bank at zero. On the final netlist it tested sixteen banks and
-found none failing (own_6, ``gatesim-mbist``).
+every tested bank at zero. On release 1.1's final netlist it tested sixteen
+banks and found none failing, with the bank operations in 5,120 cycles, no
+bank read and written in one cycle, and done shown in ``STATUS`` 5,180
+cycles after the ring's ``MBIST`` write (own_8, ``gatesim-mbist``).
+Release 1.0's test read and wrote every bank at one edge and took about
+3,085 cycles (design review, T1); its power over the test is given under
+Supplies and taps.
 
 Scan and test mode
 ------------------
 
-All 6,076 flops are scan flops, stitched by flow/scan.tcl after global
+All 6,068 flops are scan flops, stitched by flow/scan.tcl after global
 placement into 16 chains. Chains never mix clocks or power domains, and
 the SW chains leave PD_SW through clamps like every other SW output.
 
-.. list-table:: Chains (final netlist, own_6)
+.. list-table:: Chains (release 1.1's final netlist, own_8)
    :header-rows: 1
    :widths: 18 20 16 22 24
 
@@ -672,7 +720,7 @@ the SW chains leave PD_SW through clamps like every other SW output.
    * - ``scan_in`` and ``scan_out`` 0 to 8
      - ``core_clk``
      - PD_AO
-     - 401 to 402
+     - 400 to 401
      - direct
    * - ``scan_in`` and ``scan_out`` 9
      - ``ring_clk``
@@ -694,9 +742,11 @@ through the control flops never clamps a chain or resets a domain. In
 functional modes each scan port is timed with the budgets of its chain's
 clock (3.2 and 3.6 ns for the core chains, 16 ns for the ring chain).
 
-A shift of all 16 chains on the final netlist from random flop values, with
-the nine control flops toggled by the pattern, read every bit back with none
-wrong or unknown (own_6, ``gatesim-scan``).
+A shift of all 16 chains on release 1.1's final netlist from random flop
+values, 1,203 shifts with the nine control flops toggled at least 400 times
+by the pattern, read every bit back with none wrong or unknown (own_8,
+``gatesim-scan``). Release 1.0 had 6,076 flops, 8 more in the always-on
+core chains (401 to 402 a chain).
 
 Note that only shift is constrained. No capture mode with ``test_mode``
 high has been timed, no ATPG patterns were generated and no fault coverage
@@ -718,14 +768,21 @@ What the chip must add
 - TopMetal2 spacing. Fill and chip wires on TopMetal2 must keep 5 um from
   each 30 um tap where they run beside it for over 50 um (the kit's
   TM2.bR). Our check found no such pair in the block's own layout, without
-  fill (own_6, ``layout-tm2``).
+  fill (own_8, ``layout-tm2``).
 - TopMetal2 at the taps only. The block uses Metal1 to TopMetal1 for signals
   and TopMetal2 only for its 16 taps. The chip connects its supplies there,
   and the block leaves TopMetal2 free over the rest of its area.
 - The kit's extra rules. The block's sign-off runs the kit's main DRC
   rules and leaves out its extra rule set, which the sign-off configuration
-  allows for a block of over 10,000 cells. The chip's DRC must run them on
-  the whole die.
+  allows for a block of over 10,000 cells. For release 1.1 the extra rules
+  also ran on the block's GDS, in a DRC run of sign-off with them switched
+  on (extra_11, signoff/negombo_mev_extra.toml).
+  Its back-end part (metal, via, fill and slot rules) and three of its four
+  latch-up parts ended without a marker. Its front-end part (wells,
+  active, poly, devices, seal ring and pads) and the last latch-up part
+  (LU.c and LU.c1) had not ended after 2 h 20 min, so the block has not
+  passed the extra rules. The chip's DRC must run them on the whole die,
+  with the fill and the chip's own wiring in place.
 - The supplies to the taps as described above, with ``VDD_SW`` on a net of
   its own from the board's second regulator.
 - The block's SRAMs are the kit's macros and are black boxes in sign-off's
@@ -734,24 +791,45 @@ What the chip must add
 Open items at hand-off
 ----------------------
 
-Sign-off passes on the released database (signoff_11), and so do all of
-our own checks (own_6); signoff/pending is empty. What the block leaves to
-the chip is listed under What the chip must add: metal fill and the kit's
-density and extra rules, not built and not run here.
+Sign-off passes on release 1.1's database (signoff_14, and the release
+run release_2). As on release 1.0, the release run notes that the kit's
+extra rules were not run, as for any release of over 10,000 cells, and
+that density was not checked. The extra rules were started on their own
+in extra_11, and two of their six parts had not ended (What the chip must
+add).
 
-Setup is met with +0.041 ns in ``func`` and ``func_swoff`` at the slow
-corner, +1.81 ns at typical, +2.48 ns at fast and +18.03 ns in
-``scan_shift``. Hold is met with +0.052 ns at the fast corner (``func`` and
-``scan_shift``), +0.083 ns in ``func_swoff``, +0.14 ns at typical and +0.30
-ns at slow. Routing, parasitics, DRC, LVS, antennas, the electrical limits,
-the clocks and the IR drop of every rail pass (signoff_11), the clock-tree
-pins stay at or under 0.111 ns of slew (own_6, ``layout-slew``), every grid
-segment is within its share of the IR limit (own_6,
-``layout-ir-segments``), and the kit's strict antenna deck gives no marker
-(own_6, ``layout-antenna-strict``). Utilization is 53.4% (own_6,
-``layout-util``). The released database was built by ``make`` from an
-empty build folder (run make_5b), with the ECO, final and picture stages
-run again by ``make`` after one change to the ECO (make_5c); a second
-``make`` from an empty folder gave the same routed database byte for byte
-(make_5a2), and one ``make`` from an empty folder at the release commit the
-same final database (make_6).
+Ten of our eleven own checks pass on release 1.1's database (own_8). The
+eleventh, ``layout-ir-segments``, misses on the vias and rails of ``VSS``,
+2.42 mV against their 2.16 mV share of the IR split at 1.25 times the
+clear window, and signoff/pending lists it with its cause (Supplies and
+taps): the switched grid's first ``VSS`` strap on TopMetal1 stands 135 um
+inside the fence, since flow/pdn.tcl does not take its offset modulo the
+pitch. Taking it modulo the pitch puts a strap at the fence's west end, but
+it changes the grid, so the layout below the floorplan would be built
+again; it is not in release 1.1. The whole drop of each rail is within the
+limit. What the block leaves to the chip is listed under What the chip must
+add: metal fill and the kit's density rules, not built and not run here,
+and the kit's extra rules on the whole die.
+
+Setup is met with +0.183 ns in ``func`` and +0.222 ns in ``func_swoff`` at
+the slow corner, +1.80 ns at typical, +2.49 ns at fast and +17.44 ns in
+``scan_shift``. Hold is met with +0.072 ns at the fast corner (``func`` and
+``scan_shift``), +0.087 ns in ``func_swoff``, +0.16 ns at typical and +0.31
+ns at slow (signoff_14). Routing, parasitics, DRC, LVS, antennas, the
+electrical limits, the clocks and the IR drop of every rail pass
+(signoff_14), and the clock-tree pins stay at or under 0.113 ns of slew
+(own_8, ``layout-slew``). The kit's antenna deck made stricter gives 28
+markers at 6 gate places, none over the ratio that the check lets stand
+(1.1 times the rule; worst 201.7 against a rule of 200), where release 1.0
+gave none (own_8 and own_6, ``layout-antenna-strict``). Utilization is
+53.4% (own_8, ``layout-util``).
+Release 1.1's database was built by ``make`` from an empty build folder at
+commit 7ad5d6b (make_7); the flow, the constraints and the RTL are the same
+at dc3ca9b, and ``make`` there rebuilt nothing. A second ``make`` from an
+empty folder, which gave release 1.0's final database again (make_6), has
+not been run for release 1.1.
+
+Not measured again on release 1.1, and given above as release 1.0's or an
+earlier layout's: the SRAM clock offset (offset_1, release 1.0), the slew
+at the clock pins themselves (own_2, second layout) and the spread of the
+port registers' arrivals about the mean (signoff_5, second layout).

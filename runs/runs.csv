@@ -82,3 +82,10 @@ signoff_13,e74b66d,sign-off,0.183,,0.072,,0,771902,"make signoff --record on mak
 own_7,e74b66d,own checks,,,,,,,"make signoff's own checks on make_7's final database: ten pass (gatesim-scan, -reset, -swoff, -mbist, layout-tm2, -util, -pins, -slew 0.113 ns, -antenna-strict 0 over the ratio, -ir VSS 0.54%); layout-ir-segments misses on VSS vias and rails, 2.42 mV against 2.16 mV (VDD 6.08, VDD_SW 4.13, VSS 7.24 mV in all)"
 power_11m,e74b66d,power,,,,,,,"signoff run signoff/negombo_mev_mbist.toml --only power on make_7's final database: 124.38 mW over the memory test (21005.4 to 61813.4 ns), below the clear window's 131.06 mW"
 make_9,e74b66d+patch,clock tree,-0.04,-0.05,0.05,,,,"make_7's placement with the shared leaves alone (no later rd_data clock): stopped in the route stage to free memory for sign-off; not judged"
+signoff_14,dc3ca9b,sign-off,0.183,,0.072,,0,771902,"make signoff at the release commit on make_7's database (make rebuilt nothing; SIGNOFF_JOBS=4): SIGNOFF PASS, 29 checks pass (record among them)"
+own_8,dc3ca9b,own checks,,,,,,,"make signoff's own checks on release 1.1's database: ten pass (gatesim-scan 16 chains, -reset with 727 read replies held until captured, -swoff, -mbist 5120 operation cycles and none overlapping, layout-tm2, -util 53.4%, -pins, -slew 0.113 ns, -antenna-strict 0 over the ratio, -ir VSS 0.54%); layout-ir-segments open: VSS vias and rails 2.42 mV against 2.16 mV"
+release_2,dc3ca9b,release,0.183,,0.072,,0,771902,"signoff run --release on release 1.1's database: SIGNOFF PASS, 29 checks; notes: the kit's extra rules not run (over 10,000 cells), density not checked"
+views_5,dc3ca9b,views,,,,,,,"make views on release 1.1's database: every view builds and views-check passes at all three corners"
+negative_2,dc3ca9b,own checks,,,,,,,"make signoff-negative on release 1.1's database: every own check fails on its bad input (scan 3 of 3, reset with ro_valid's reset lost and with 1.0's crossing, switch-off clamp, MBIST stuck cell, stuck data pin, read enable tied high and done flop tied low, layout checks, strict antenna deck, views)"
+extra_10,68f1ac0,DRC,,,,,,,"signoff run with the kit's extra rules (--only drc) on release 1.0's GDS: main parts and four extra parts without a marker; the front-end part and the LU.c latch-up part not ended after 2 h 23 min, stopped to free memory"
+extra_11,dc3ca9b,DRC,,,,,,,"signoff run signoff/negombo_mev_extra.toml --only drc on release 1.1's GDS (from 15:55, 4 jobs): main parts, the back-end part and three latch-up parts without a marker; the front-end part (179 rules, flat) and the LU.c/LU.c1 part not ended after 2 h 20 min"

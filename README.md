@@ -17,71 +17,79 @@ doc/design_review.rst (the review findings and what covers them).
 
 ## Status
 
-**Release 1.0 is commit 68f1ac0 (tag v1.0).** The block is signed off as
-the requirements define it: on its final database the signoff command gives
-**SIGNOFF PASS** with all 29 applicable checks passed, the record check
-among them, and every own check of the project passes (signoff_11, own_6).
-signoff/pending is empty. `signoff run signoff/negombo_mev.toml --release`
-on the same database also gives **SIGNOFF PASS** with 29 checks passed
-(release_1). The commits after 68f1ac0 change only README.md, doc/ and
-runs/. Its notes say that the kit's extra rules were not run, as for
-any release of over 10,000 cells, and that density was not checked; both
-are left to the chip (doc/integration.rst, What the chip must add).
+**Release 1.1 is commit dc3ca9b.** On its final database the signoff
+command gives **SIGNOFF PASS** with all 29 applicable checks passed, the
+record check among them (signoff_14), and `signoff run
+signoff/negombo_mev.toml --release` gives **SIGNOFF PASS** (release_2). Ten
+of the project's eleven own checks pass (own_8). The eleventh,
+`layout-ir-segments`, misses on one segment and stands in signoff/pending:
+the vias and rails of `VSS` reach 2.42 mV against their 2.16 mV share of
+the IR split, beside the SW clock root buffer, because the switched grid's
+first `VSS` strap on TopMetal1 stands 135 um inside the fence (its offset
+in flow/pdn.tcl is not taken modulo the strap pitch). The total drop of
+`VSS` is 7.24 mV against 21.6 mV. The kit's extra DRC rules were started
+on the 1.1 GDS (extra_11, `signoff run signoff/negombo_mev_extra.toml --only
+drc`): its back-end part and three of its four latch-up parts ended
+without a marker, and its front-end part and the last latch-up part (LU.c,
+LU.c1) had not ended after 2 h 20 min, so the extra rules are not passed.
+The commits after dc3ca9b change only README.md, doc/ and runs/.
+
+| release | commit | sign-off | what changed |
+|---|---|---|---|
+| 1.0 | 68f1ac0 | signoff_11, release_1 | first release |
+| 1.1 | dc3ca9b | signoff_14, release_2 | four RTL faults fixed (doc/design_review.rst, T1 to T4): MBIST gives each bank one operation a cycle, a bank request taken as the start fires is dropped with `CLEAR_LATE`, and the core reset leaves the ring crossing's reply alone, so an access is taken once and its reply data hold until the ring has them; the power window of the clear corrected; the final stage times with the built tree; the layout built again from an empty folder (runs/release_1_1.rst) |
+
+`make` from an empty build folder builds each release's database from
+committed files. The 1.1 database is make_7's, `make` from an empty folder
+at 7ad5d6b, whose flow, constraints, RTL and RTL list in design.json are
+those of dc3ca9b; `make` at dc3ca9b in that folder rebuilt nothing. No
+`make` from an empty folder has been run at dc3ca9b itself. For 1.0,
+make_6 rebuilt its database byte for byte at 68f1ac0.
 
 Setup and hold are met in func, func_swoff and scan_shift at the slow,
-typical and fast corners, routing, DRC, LVS and antennas are clean, no slew
-or load is over its limit, every clock-tree pin stays under the SDC's 0.15
-ns, and the IR drop of each rail and of each grid segment is within its
-share of the limit. runs/closure.rst follows each class of miss of the
-second and third layouts to its cause and fix.
+typical and fast corners, with more margin than release 1.0 in func and
+func_swoff. Routing, DRC, LVS and antennas are clean, no slew or load is
+over its limit, every clock-tree pin stays under the SDC's 0.15 ns, and
+the IR drop of each rail is within the limit.
 
 Figures come from the runs named in the last column (runs/runs.csv), all on
-one database. `make_5b` is `make` from an empty build folder at commit
-c239d7a, on four threads and eight for the router. Its ECO stopped (runs/closure.rst,
-Repair at global route), and `make_5c` is `make` at commit 6794fd6 in the same
-folder, which reran only the ECO, final and picture stages, since their
-inputs alone changed (the stages' stamps hold their inputs' checksums).
-`make` at 68f1ac0 in that folder rebuilt nothing; flow/, constraints/,
-rtl/ and design.json are the same at 6794fd6 and 68f1ac0. A second `make`
-from an empty folder at c239d7a (make_5a2, which had begun at a0d2261)
-wrote the same routed database byte for byte, and one `make` from an empty
-folder at 68f1ac0 (make_6, 61 minutes) wrote the same ECO and final
-databases, DEF and netlists byte for byte as make_5c, and a GDS that
-differs only in the dates of its library and cell records. `signoff_10` is `make
-signoff SIGNOFF_ARGS=--record` at 6794fd6, which wrote runs/signoff.csv,
-committed as 68f1ac0. At 68f1ac0, in that clean checkout: `make
-signoff` (signoff_11 and its own checks own_6), `make views` (views_4),
-`make signoff-negative` (negative_1) and the release run (release_1).
+make_7's database. signoff_13 is `make signoff SIGNOFF_ARGS=--record`,
+which wrote runs/signoff.csv, committed as dc3ca9b. At dc3ca9b: `make
+signoff` (signoff_14 and its own checks own_8), the release run
+(release_2), `make views` (views_5), `make signoff-negative` (negative_2)
+and the extra rules of the kit's deck (extra_11). The memory test's power
+window (power_11m) ran on the same database at e74b66d.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 125 MHz (8.0 ns) at every corner | setup +0.041 ns in func and func_swoff at the slow corner, +1.81 ns at typical, +2.48 ns at fast; scan_shift +18.03 ns | signoff_11 |
-| hold | no negative slack | +0.052 ns in func and scan_shift and +0.083 ns in func_swoff at the fast corner, +0.14 ns at typical, +0.30 ns at slow | signoff_11 |
-| routing, DRC, LVS, antennas | clean | global route without overflow, the router without markers; sign-off routing, parasitics, DRC (without the kit's extra rules and density) and LVS pass; no antenna net (sign-off) and no marker of the kit's deck made stricter | make_5c, signoff_11, own_6 |
-| static IR drop | at most 1.6% at the workload's power, 2% at 1.25 times the heaviest load, split by segment | VDD 0.43%, VDD_SW 0.29%, VSS 0.50% at the workload's 109.3 mW; at 1.25 times the clear window VDD 5.78 mV, VDD_SW 3.88 mV, VSS 6.78 mV (0.63%) against 21.6 mV, each segment within its share (VSS taps and TopMetal1 3.64 mV against 4.32) | signoff_11, own_6 |
-| clock tree | SRAM offset 1.2 to 1.8 ns (slow), slew 0.15 ns | tree pin slew at most 0.111 ns at the slow corner and 0.067 ns at the fast corner in every mode; SRAM offset 1.42 to 1.55 ns at the slow corner (estimate, own session on the flow's extraction) | own_6, offset_1 |
-| merge rate, every port saturated | at least 0.99 hits a cycle | 1.0000 | signoff_11 (`+test=workload`) |
-| size | about 31,000 cells | 30,807 logic cells (33,707 synthesized cells) | signoff_11 |
-| outline | 1.6:1 at 52% utilization | die 3,144 x 1,965 um (6.18 mm2), 53.4% (0.765 mm2 of cells and 2.410 mm2 of SRAM in a 5.95 mm2 core) | signoff_11, own_6 |
-| testbench | every run passes on the RTL and both netlists | bench 15 of 15 items, gatesim 22 of 22 | signoff_11 |
-| coverage | 90% of lines and branches | 99.3% lines, 99.0% branches | signoff_11 |
-| mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) | signoff_11 |
-| equivalence, crossings | proved, every crossing listed | equiv and rtl pass, 10 of 10 crossing items | signoff_11 |
-| own checks | scan, reset, switch-off, MBIST on the final netlist; IR, TopMetal2, utilization, pins, slew, strict antennas on the layout | all eleven pass: gatesim-scan, -reset, -swoff (off over 2^23 units), -mbist, layout-ir, -ir-segments, -tm2, -util, -pins, -slew, -antenna-strict; each fails on its bad input | own_6, negative_1 |
-| hand-off views | GDS, abstract LEF, Liberty at three corners, netlists, SPEF, SDC, UPF, checked against the database | every view builds; views-check passes at all three corners | views_4 |
+| clock | 125 MHz (8.0 ns) at every corner | setup +0.183 ns in func and +0.222 ns in func_swoff at the slow corner, +1.80 ns at typical, +2.49 ns at fast; scan_shift +17.44 ns | signoff_14 |
+| hold | no negative slack | +0.072 ns in func and scan_shift and +0.087 ns in func_swoff at the fast corner, +0.16 ns at typical, +0.31 ns at slow | signoff_14 |
+| routing, DRC, LVS, antennas | clean | global route without overflow, the router without markers; sign-off routing, parasitics, DRC (main rules) and LVS pass; the kit's extra rules not ended (see above); no antenna net (sign-off) and none over the standing ratio of the kit's deck made stricter | make_7, signoff_14, extra_11, own_8 |
+| static IR drop | at most 1.6% at the workload's power, 2% at 1.25 times the heaviest load, split by segment | VDD 0.45%, VDD_SW 0.31%, VSS 0.54% over the clear window (131.1 mW); at 1.25 times that load VDD 6.08 mV, VDD_SW 4.13 mV, VSS 7.24 mV against 21.6 mV; every segment within its share but VSS vias and rails (2.42 mV against 2.16) | signoff_14, own_8 |
+| heaviest load | the clear window | clear 131.1 mW, memory test 124.4 mW | signoff_14, power_11m |
+| clock tree | SRAM offset 1.2 to 1.8 ns (slow), slew 0.15 ns | tree pin slew at most 0.113 ns at the slow corner in every mode | own_8 |
+| merge rate, every port saturated | at least 0.99 hits a cycle | 1.0000 | signoff_14 (`+test=workload`) |
+| size | about 31,000 cells | 30,957 logic cells (33,814 synthesized cells) | signoff_14 |
+| outline | 1.6:1 at 52% utilization | die 3,144 x 1,965 um (6.18 mm2), 53.4% (0.764 mm2 of cells and 2.410 mm2 of SRAM in a 5.95 mm2 core) | signoff_14, own_8 |
+| testbench | every run passes on the RTL and both netlists | bench 16 of 16 items, gatesim on both netlists | signoff_14 |
+| coverage | 90% of lines and branches | 99.3% lines, 99.0% branches | signoff_14 |
+| mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) | signoff_14 |
+| equivalence, crossings | proved, every crossing listed | equiv and rtl pass, every crossing item passes | signoff_14 |
+| own checks | scan, reset, switch-off, MBIST on the final netlist; IR, TopMetal2, utilization, pins, slew, strict antennas on the layout | ten pass and each fails on its bad input; layout-ir-segments misses as above | own_8, negative_2 |
+| hand-off views | GDS, abstract LEF, Liberty at three corners, netlists, SPEF, SDC, UPF, checked against the database | every view builds; views-check passes at all three corners | views_5 |
 
-RTL freeze: the RTL was frozen at commit 8d9f48d. One change followed, with
-a report as its reason: commit 80698ef replaces the bin division's radix-4
-and radix-2 steps with one radix-8 step a cycle, since the remainder loop
-missed the slow corner by 0.55 ns after the clock tree and by about 0.9 ns at
-global route, 45 gates deep (runs/route_second.rst). The RTL is frozen again
-at 80698ef. The closure of the third and fourth layouts needed no RTL
-change (runs/closure.rst).
+RTL freeze: the RTL was frozen at commit 8d9f48d, and changed once before
+release 1.0 (commit 80698ef, the bin division's radix-8 step, for timing;
+runs/route_second.rst). Release 1.1 changes it again for the four faults
+T1 to T4 (commit 471ecbd), with the interface specification stating each
+outcome. The RTL is frozen at 471ecbd.
 
 Closed:
 - The specification (doc/), the reference model with its generated cases,
   the full-size RTL and the self-checking testbench, which passes on the RTL
   and on the synthesized and final netlists; every drawn mutant is caught.
+- Release 1.0's RTL faults T1 to T4: each has a test that fails on 1.0's RTL
+  and passes on 1.1's (runs/release_1_1.rst).
 - The accumulator proof (`make proof`), equivalence of the final netlist with
   the synthesized one and with the RTL, and every clock-domain crossing.
 - Timing in every mode and corner, with the flow's estimates fitted to
@@ -89,29 +97,33 @@ Closed:
   routes again only the nets that it changes (runs/closure.rst).
 - The clock tree's pin slew: tree nets that join two channels across a bank
   row are routed straight over the banks on TopMetal1 (runs/closure.rst).
-- Routing, DRC (without the kit's extra rules and without density), LVS,
-  antennas (sign-off's check and the kit's deck made stricter), slews and
-  loads, parasitics, static IR per rail and per grid segment.
+- Routing, DRC with the kit's main rules, LVS, antennas (sign-off's check
+  and the kit's deck made stricter), slews and loads, parasitics, static IR
+  per rail.
 - The acceptance runs on the released database (runs/acceptance.rst), the
   hand-off views and the integration notes (doc/integration.rst).
 
 Open:
-- Metal fill for the density rules is not built, and the density rules and
-  the kit's extra rules are not run; the chip adds fill (doc/integration.rst).
+- `VSS` vias and rails beside the SW clock root buffer, 2.42 mV against
+  their 2.16 mV share (own_8); the fix (the switched grid's `VSS` strap
+  offset taken modulo the pitch) is described in runs/release_1_1.rst and
+  not in this release.
+- The bin division's remainder loop still has its launch registers
+  (`cfg_bin_width`) on another half of the clock tree than its capture
+  registers, 0.39 ns of latency apart. It has +0.685 ns at the route stage
+  of 1.1. Shared leaves for both groups took the skew's cost from 0.25 to
+  0.03 ns but closed worse overall (make_8) and are not in this release
+  (runs/release_1_1.rst).
+- The kit's extra DRC rules on the 1.1 GDS: two of their six parts had not
+  ended (extra_11, above).
+- Metal fill for the density rules is not built and the density rules are
+  not run; the chip adds fill (doc/integration.rst).
 - The accumulators are held at their banks' pin edges by the placer alone,
-  without a placement guide: their named cells lie at a median of 28 to 42
-  um from their bank's pin edge, and one cell in each of eight accumulators
-  more than 130 um from it (acc_2, released database).
-- The SRAM clock offset comes from a session of ours (offset_1) whose
-  mean register arrival is 0.17 ns above sign-off's, which we have not
-  explained; the offset is within the plan's range with either mean.
-- A few figures in doc/integration.rst are still an earlier layout's, and
-  say so (the clock pins' own slew, the spread of the port registers'
-  arrivals).
-- The final stage's first-look timing report (build/flow/final_timing.rpt)
-  reads hold at -0.58 ns on SRAM data pins, because that session does not
-  propagate the clocks; the ECO stage before it reads +0.10 ns and sign-off
-  +0.052 ns. The report is not used as a figure.
+  without a placement guide (acc_2, release 1.0's database; not measured
+  on 1.1's).
+- The SRAM clock offset was measured on release 1.0's database in a session
+  of ours (offset_1), whose mean register arrival is 0.17 ns above
+  sign-off's; it was not measured again on 1.1's.
 
 ## Tools
 
