@@ -105,15 +105,15 @@ TopMetal1 carries current only a short way.
 
 .. figure:: ir_VDD.png
 
-   ``VDD`` on Metal1, ir_seg_1 (0 to 5.53 mV)
+   ``VDD`` on Metal1, release 1.1, own_8 (0 to 6.08 mV)
 
 .. figure:: ir_VDD_SW.png
 
-   ``VDD_SW`` on Metal1, ir_seg_1 (0 to 3.81 mV)
+   ``VDD_SW`` on Metal1, release 1.1, own_8 (0 to 4.13 mV)
 
 .. figure:: ir_VSS.png
 
-   ``VSS`` on Metal1, ir_seg_1 (0 to 6.44 mV)
+   ``VSS`` on Metal1, release 1.1, own_8 (0 to 7.24 mV)
 
 The make target took 3 min 21 s and 3 min 58 s in two runs on two threads,
 of which the check took about 32 s and 1.3 GB of memory.
@@ -124,9 +124,7 @@ Released layout
 ``make signoff`` runs the same target on the released database (own_6, at
 commit 68f1ac0, with signoff_11's power; the ``VSS`` straps on TopMetal1
 are 14 um there). Every segment of every rail is within its share. The
-maps ``runs/ir_VDD.png``, ``runs/ir_VDD_SW.png`` and ``runs/ir_VSS.png``
-are this run's (own_5 drew them on the same database and load, with the same
-figures).
+maps in runs/ are release 1.1's (below).
 
 .. list-table:: Drop by segment at 1.25 times the heaviest load, released layout (mV, own_6)
    :header-rows: 1
@@ -167,6 +165,55 @@ figures).
 The vias and rails of ``VSS`` are now the segment nearest its share (93%),
 at the buffer beside the SW clock gate, where the clock tree's strong
 buffers sit close together.
+
+Release 1.1
+-----------
+
+Release 1.1's layout (make_7) was judged at 1.25 times the clear window
+taken from the clear's own latch, 131.1 mW at sign-off's power (own_8).
+Release 1.0's window began one ring frame early and held 1,039 ns before
+the clear (runs/release_1_1.rst), which is why sign-off gave the SRAMs
+49.9 mW there; over the clear alone they take 70.9 mW, the plan's 70.1 mW
+for sixteen writes a cycle. On 1.0's database with the corrected window
+the drops are VDD 6.16, VDD_SW 4.32 and VSS 7.42 mV, every segment within
+its share (irseg_10c).
+
+.. list-table:: Drop by segment at 1.25 times the clear window, release 1.1 (mV, own_8)
+   :header-rows: 1
+
+   * - segment
+     - share
+     - VDD
+     - VDD_SW
+     - VSS
+   * - taps and TopMetal1
+     - 4.32
+     - 2.59
+     - 1.43
+     - 3.48
+   * - Metal5
+     - 15.12
+     - 5.73
+     - 3.67
+     - 5.97
+   * - vias and rails
+     - 2.16
+     - 0.92
+     - 0.81
+     - 2.42 (over)
+   * - total, worst cell pin
+     - 21.60
+     - 6.08
+     - 4.13
+     - 7.24
+
+The vias and rails of ``VSS`` miss their share at ``clk_sw_root_buf``
+(1677.1, 1043.0) um, 2.24 mV of it on Metal1. The switched grid's first
+``VSS`` strap on TopMetal1 stands at x = 1,807.7 um, 135 um inside the
+fence, because flow/pdn.tcl adds half a pitch to that grid's strap offset
+without taking it modulo the pitch, so the ``VSS`` rails at the fence's
+west edge run 135 um to their first strap. The SW clock's root buffers sit
+at that end. On 1.0 the same place read 2.01 mV (93% of the share).
 
 Sensitivity
 -----------
