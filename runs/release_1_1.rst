@@ -216,8 +216,12 @@ that strap, and the SW clock's root buffers and the clock gate sit at its
 west end. Release 1.0 had the same gap and read 2.01 mV there (93% of the
 share); on 1.0's database with the corrected window it still reads 2.01 mV
 (irseg_10c). The fix takes the offset modulo the pitch, which puts a
-strap at x = 1707.7 um. It changes the grid, so the whole layout below the
-floorplan would be built again, and it is not in release 1.1.
+strap at x = 1707.7 um. It changes the grid, so the layout is built again
+from the power grid. We ran that once on make_7's floorplan (make_10): the
+vias and rails of ``VSS`` read 1.24 mV and every segment is within its
+share (irseg_10fix, at that layout's 130.96 mW), but the layout routed at
+-0.06 ns and ended its ECO at -0.33 ns in the flow's extraction. It was not
+signed off, and the fix is not in release 1.1.
 
 .. list-table:: IR drop at 1.25 times the clear window (mV, largest taps and TopMetal1 / Metal5 / vias and rails parts)
    :header-rows: 1

@@ -105,9 +105,12 @@ Closed:
 
 Open:
 - `VSS` vias and rails beside the SW clock root buffer, 2.42 mV against
-  their 2.16 mV share (own_8); the fix (the switched grid's `VSS` strap
-  offset taken modulo the pitch) is described in runs/release_1_1.rst and
-  not in this release.
+  their 2.16 mV share (own_8). With the switched grid's `VSS` strap offset
+  taken modulo the pitch, a layout built again from the power grid reads
+  1.24 mV there and every segment is within its share (make_10,
+  irseg_10fix), but that layout ended its ECO at -0.33 ns (flow's
+  extraction) and is not signed off, so the fix is not in this release
+  (runs/release_1_1.rst).
 - The bin division's remainder loop still has its launch registers
   (`cfg_bin_width`) on another half of the clock tree than its capture
   registers, 0.39 ns of latency apart. It has +0.685 ns at the route stage
