@@ -32,7 +32,8 @@ on the 1.1 GDS (extra_11, `signoff run signoff/negombo_mev_extra.toml --only
 drc`): its back-end part and three of its four latch-up parts ended
 without a marker, and its front-end part and the last latch-up part (LU.c,
 LU.c1) had not ended after 2 h 20 min, so the extra rules are not passed.
-The commits after dc3ca9b change only README.md, doc/ and runs/.
+The commits after dc3ca9b change only README.md, doc/, runs/ and the
+reason of the row in signoff/pending.
 
 | release | commit | sign-off | what changed |
 |---|---|---|---|
