@@ -777,11 +777,11 @@ What the chip must add
   allows for a block of over 10,000 cells. For release 1.1 the extra rules
   also ran on the block's GDS, in a DRC run of sign-off with them switched
   on (extra_11, signoff/negombo_mev_extra.toml).
-  Its back-end part (metal, via, fill and slot rules) and three of its four
-  latch-up parts ended without a marker. Its front-end part (wells,
-  active, poly, devices, seal ring and pads) and the last latch-up part
-  (LU.c and LU.c1) had not ended after 2 h 20 min, so the block has not
-  passed the extra rules. The chip's DRC must run them on the whole die,
+  Its front-end part (wells, active, poly, devices, seal ring and pads),
+  its back-end part (metal, via, fill and slot rules) and three of its four
+  latch-up parts ended without a marker. The last latch-up part (LU.c and
+  LU.c1) had not ended after 3 h 12 min, so the block has not passed the
+  extra rules. The chip's DRC must run them on the whole die,
   with the fill and the chip's own wiring in place.
 - The supplies to the taps as described above, with ``VDD_SW`` on a net of
   its own from the board's second regulator.
@@ -795,7 +795,7 @@ Sign-off passes on release 1.1's database (signoff_14, and the release
 run release_2). As on release 1.0, the release run notes that the kit's
 extra rules were not run, as for any release of over 10,000 cells, and
 that density was not checked. The extra rules were started on their own
-in extra_11, and two of their six parts had not ended (What the chip must
+in extra_11, and one of their six parts had not ended (What the chip must
 add).
 
 Ten of our eleven own checks pass on release 1.1's database (own_8). The

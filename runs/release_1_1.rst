@@ -306,13 +306,13 @@ signoff/negombo_mev_extra.toml is the sign-off configuration with the kit's
 extra rules switched on, and ``signoff run signoff/negombo_mev_extra.toml
 --only drc`` ran it on the 1.1 GDS (extra_11, started at 15:55 on four
 jobs). Sign-off splits the deck into parts, each in one KLayout thread.
-The main rules' parts (front end, back end, wells) and four of the six
+The main rules' parts (front end, back end, wells) and five of the six
 extra parts ended without a marker: the back-end part (Metal1 to
-TopMetal2, the vias, fill and slot rules, 496 s) and three latch-up parts
-(726 to 1,181 s). The front-end part (wells, active, poly, contacts,
-devices, seal ring and pads, 179 rules in flat mode) and the latch-up part
-with LU.c and LU.c1 had not ended after 2 h 20 min, when this release was
-recorded. The same run on 1.0's GDS (extra_10) gave the same picture after
+TopMetal2, the vias, fill and slot rules, 496 s), three latch-up parts
+(726 to 1,181 s) and the front-end part (wells, active, poly, contacts,
+devices, seal ring and pads, 179 rules in flat mode, 10,418 s). The
+latch-up part with LU.c and LU.c1 had not ended after 3 h 12 min, when
+this release was recorded. The same run on 1.0's GDS (extra_10) gave the same picture after
 2 h 23 min and was stopped to free memory. The extra rules are therefore
 not passed on the block, and doc/integration.rst leaves them to the chip's
 DRC.
@@ -333,7 +333,7 @@ Not done or open
 ----------------
 
 - ``layout-ir-segments`` on ``VSS`` vias and rails (above).
-- The kit's extra rules: two of six parts not ended (above).
+- The kit's extra rules: the LU.c and LU.c1 part not ended (above).
 - The remainder loop keeps its split clock paths; it has +0.685 ns.
 - No second ``make`` from an empty folder was run at dc3ca9b, as make_6
   was for 1.0; make_7 ran from an empty folder at 7ad5d6b, whose flow, RTL

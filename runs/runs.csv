@@ -88,6 +88,6 @@ release_2,dc3ca9b,release,0.183,,0.072,,0,771902,"signoff run --release on relea
 views_5,dc3ca9b,views,,,,,,,"make views on release 1.1's database: every view builds and views-check passes at all three corners"
 negative_2,dc3ca9b,own checks,,,,,,,"make signoff-negative on release 1.1's database: every own check fails on its bad input (scan 3 of 3, reset with ro_valid's reset lost and with 1.0's crossing, switch-off clamp, MBIST stuck cell, stuck data pin, read enable tied high and done flop tied low, layout checks, strict antenna deck, views)"
 extra_10,68f1ac0,DRC,,,,,,,"signoff run with the kit's extra rules (--only drc) on release 1.0's GDS: main parts and four extra parts without a marker; the front-end part and the LU.c latch-up part not ended after 2 h 23 min, stopped to free memory"
-extra_11,dc3ca9b,DRC,,,,,,,"signoff run signoff/negombo_mev_extra.toml --only drc on release 1.1's GDS (from 15:55, 4 jobs): main parts, the back-end part and three latch-up parts without a marker; the front-end part (179 rules, flat) and the LU.c/LU.c1 part not ended after 2 h 20 min"
+extra_11,dc3ca9b,DRC,,,,,,,"signoff run signoff/negombo_mev_extra.toml --only drc on release 1.1's GDS (from 15:55, 4 jobs): main parts, the back-end part, three latch-up parts and the front-end part (179 rules, flat, 10418 s) without a marker; the LU.c/LU.c1 part not ended after 3 h 12 min"
 make_10,dc3ca9b+pdn,ECO,-0.33,,0.10,0,,,"make_7's floorplan with the switched grid's VSS strap offset taken modulo the pitch (a strap at x = 1707.7 um), built again from the power grid: routed -0.06 ns, ECO -0.33 ns (flow's extraction); not signed off"
 irseg_10fix,dc3ca9b+pdn,own check,,,,,,,"signoff --only power (130.96 mW) and layout-ir-segments on make_10's final database: VDD 6.02, VDD_SW 4.79, VSS 6.56 mV; VSS vias and rails 1.24 mV against 2.16 (2.42 in make_7); every segment within its share"

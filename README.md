@@ -29,9 +29,10 @@ first `VSS` strap on TopMetal1 stands 135 um inside the fence (its offset
 in flow/pdn.tcl is not taken modulo the strap pitch). The total drop of
 `VSS` is 7.24 mV against 21.6 mV. The kit's extra DRC rules were started
 on the 1.1 GDS (extra_11, `signoff run signoff/negombo_mev_extra.toml --only
-drc`): its back-end part and three of its four latch-up parts ended
-without a marker, and its front-end part and the last latch-up part (LU.c,
-LU.c1) had not ended after 2 h 20 min, so the extra rules are not passed.
+drc`): its front-end part (after 2 h 54 min), its back-end part and three
+of its four latch-up parts ended without a marker, and the last latch-up
+part (LU.c, LU.c1) had not ended after 3 h 12 min, so the extra rules are
+not passed.
 The commits after dc3ca9b change only README.md, doc/, runs/ and the
 reason of the row in signoff/pending.
 
@@ -118,8 +119,8 @@ Open:
   of 1.1. Shared leaves for both groups took the skew's cost from 0.25 to
   0.03 ns but closed worse overall (make_8) and are not in this release
   (runs/release_1_1.rst).
-- The kit's extra DRC rules on the 1.1 GDS: two of their six parts had not
-  ended (extra_11, above).
+- The kit's extra DRC rules on the 1.1 GDS: the latch-up part with LU.c and
+  LU.c1 had not ended (extra_11, above).
 - Metal fill for the density rules is not built and the density rules are
   not run; the chip adds fill (doc/integration.rst).
 - The accumulators are held at their banks' pin edges by the placer alone,
