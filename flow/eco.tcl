@@ -1,182 +1,42 @@
-set ::flow_corners {slow fast}
-source $::env(FLOW_DIR)/setup.tcl
-load_stage route
-set block [ord::get_db_block]
-set ::clock_tree_built 1
-setup_timing
-
 # ECO ON THE ROUTED DATABASE
 # Repair works against the routing stage's extraction (extract_routed in setup.tcl), and the nets
-# that it changes are routed again.
-
-# Each net's pins, with their cells' masters and places. A net whose entry changes is routed again.
-proc net_pins {} {
-  set block [ord::get_db_block]
-  set pins [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set entry {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend entry [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-        {*}[$inst getLocation] [$inst getOrient]]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend entry [$bterm getName]
-    }
-    dict set pins [$net getName] [lsort $entry]
-  }
-  return $pins
-}
-
-foreach corner {slow fast} {
-  read_spef -corner $corner $out_dir/route_$corner.spef
-}
-report_stage eco_before
-
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [[$inst getMaster] getName]
-}
-set pins_before [net_pins]
-
-# REPAIR
-# The tree's slew and the electrical limits first, then setup in one round, then hold with the
-# scan enable and test mode free. The global routes are held open meanwhile, so that only the nets that change are routed
-# again. Tree buffers are sized only close to the SDC's 0.15 ns.
-global_route -start_incremental
-repair_clock_slew 0.145
-repair_electrical
-# Rebuffer chains are not removed here: on the routed database remove_buffers stops the
-# incremental global route (GRT-0703 on the 61 chained cells that the route stage of make_5b had
-# kept on the remainder loop, where they carry the path).
-repair_timing -setup -setup_margin 0.1
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 0.1
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-
-# LEGALIZATION
-# Cells that kept their master and place are locked, so only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] == "PLACED" && [dict exists $cells_before $name]
-      && [dict get $cells_before $name] == [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-gather_fence_cells
-legalize_by_domain
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# REROUTING
-# The wires of each net whose pins changed or moved go, and those nets alone are routed again.
-set pins_after [net_pins]
-set changed 0
-dict for {name entry} $pins_after {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] != $entry} {
-    set net [$block findNet $name]
-    if {[$net getWire] != "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr changed
-  }
-}
-set cells_after [llength [$block getInsts]]
-puts "eco: [expr {$cells_after - [dict size $cells_before]}] cells more, $changed nets routed again"
-global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
-straight_clock_guides
-connect_supplies
-route_detailed $out_dir/eco_drc.rpt
-connect_supplies
-
-write_db $out_dir/eco.odb
-extract_routed eco
-
-# PARTLY EXTRACTED TIE NETS
-# The router can join a tie cell's SRAM pins through the SRAM's own pin shapes, which extraction
-# does not count as conductors, so a pin reached that way has no parasitics (A_BIST_REN of
-# u_octet_ao.g_acc[6]'s SRAM on the third layout). Each such pin gets a tie cell of its own
-# beside it, and both nets are routed again.
-proc partial_tie_pins {} {
-  global out_dir
-  report_parasitic_annotation -report_unannotated > $out_dir/eco_annotation.rpt
-  set pins {}
-  set driver ""
-  set partial 0
-  foreach line [split [exec cat $out_dir/eco_annotation.rpt] \n] {
-    if {[regexp {^Found \d+ partially unannotated drivers} $line]} {
-      set partial 1
-    } elseif {$partial && [regexp {^ (\S+)$} $line -> name]} {
-      set driver $name
-    } elseif {$partial && $driver ne "" && [regexp {^  (\S+)$} $line -> name]} {
-      lappend pins [list $driver $name]
-    }
-  }
-  return $pins
-}
-
-set partial [partial_tie_pins]
-if {[llength $partial] > 0} {
-  set old_cells [$block getInsts]
-  set rerouted {}
-  foreach entry $partial {
-    lassign $entry driver_name load_name
-    set driver [[sta::sta_to_db_pin [get_pins $driver_name]] getInst]
-    set load [sta::sta_to_db_pin [get_pins $load_name]]
-    if {![string match sg13g2_tie* [[$driver getMaster] getName]]} {
-      puts "FAIL eco: $load_name is not fully extracted and its driver $driver_name is no tie cell"
-      exit 1
-    }
-    set old_net [$load getNet]
-    set tie [odb::dbInst_create $block [$driver getMaster] [$driver getName]_[llength $rerouted]]
-    set net [odb::dbNet_create $block [$old_net getName]_[llength $rerouted]]
-    $load disconnect
-    $load connect $net
-    foreach iterm [$tie getITerms] {
-      if {[$iterm isOutputSignal]} {
-        $iterm connect $net
-      }
-    }
-    lassign [$load getAvgXY] found x y
-    $tie setLocation $x $y
-    $tie setPlacementStatus PLACED
-    lappend rerouted $old_net $net
-    puts "eco: $load_name given a tie cell of its own"
-  }
-  global_route -start_incremental
-  foreach net $rerouted {
-    if {[$net getWire] != "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  foreach inst $old_cells {
-    if {[$inst getPlacementStatus] == "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  gather_fence_cells
-  legalize_by_domain
-  foreach inst $old_cells {
-    if {[$inst getPlacementStatus] == "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  global_route -end_incremental
-  connect_supplies
-  route_detailed $out_dir/eco_drc.rpt
-  connect_supplies
-  write_db $out_dir/eco.odb
-  extract_routed eco
-  if {[llength [partial_tie_pins]] > 0} {
-    puts "FAIL eco: pins still without parasitics after their tie cells were split"
+# that it changes are routed again (flow/eco_round.tcl). A round's new buffers get their wires
+# only at its end, and legalization can move them, so a round can leave a path worse than its
+# repair saw it: the ECO of make_10 took the worst setup slack from -0.06 ns to -0.33 ns, on two
+# MBIST fail flops whose long nets had got x1 buffers. A further round therefore repairs against
+# the last round's own extraction, while the worst setup or hold slack is under 0.05 ns or a pin
+# is left without parasitics, for at most three rounds. The round with the best worst slack and
+# no such pin is the ECO's result; each round's database, extraction and report are kept.
+set out_dir $::env(FLOW_OUT)
+set from route
+set results {}
+for {set round 1} {$round <= 3} {incr round} {
+  set ::env(ECO_ROUND) $round
+  set ::env(ECO_FROM) $from
+  set log $out_dir/eco_round$round.log
+  if {[catch {exec openroad -no_init -no_splash -threads $::env(THREADS) -exit \
+                $::env(FLOW_DIR)/eco_round.tcl > $log 2>@1}]} {
+    puts [exec tail -30 $log]
+    puts "FAIL eco: round $round stopped (log eco_round$round.log)"
     exit 1
   }
+  set channel [open $out_dir/eco_round$round.result]
+  lassign [read $channel] setup hold partial
+  close $channel
+  puts [format "eco round %d: worst setup %.3f ns, worst hold %.3f ns, %d pins without parasitics" \
+    $round $setup $hold $partial]
+  lappend results [list $round [expr {min($setup, $hold)}] $partial]
+  set from eco_round$round
+  if {$setup >= 0.05 && $hold >= 0.05 && $partial == 0} {
+    break
+  }
 }
-report_stage eco_after
+set complete [lsearch -all -inline -index 2 -integer $results 0]
+if {[llength $complete] == 0} {
+  puts "FAIL eco: every round left pins without parasitics"
+  exit 1
+}
+lassign [lindex [lsort -real -decreasing -index 1 $complete] 0] best slack
+puts [format "eco: round %d of %d taken, worst slack %.3f ns" $best [llength $results] $slack]
+file copy -force $out_dir/eco_round$best.odb $out_dir/eco.odb
+file copy -force $out_dir/eco_round$best.rpt $out_dir/eco_after.rpt

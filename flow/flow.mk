@@ -50,7 +50,7 @@ $(FLOW_OUT)/clock.inputs: flow/setup.tcl flow/clock.tcl $(FLOW_OUT)/placed.odb $
 	$(call stamp,$(filter-out FORCE,$^),$(SETTINGS))
 $(FLOW_OUT)/route.inputs: flow/setup.tcl flow/route.tcl $(FLOW_OUT)/clock.odb $(SDC_INPUTS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(SETTINGS) $(ROUTE_THREADS) $(ROUTE_ITERATIONS))
-$(FLOW_OUT)/eco.inputs: flow/setup.tcl flow/eco.tcl $(FLOW_OUT)/route.odb $(SDC_INPUTS) FORCE
+$(FLOW_OUT)/eco.inputs: flow/setup.tcl flow/eco.tcl flow/eco_round.tcl $(FLOW_OUT)/route.odb $(SDC_INPUTS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(SETTINGS) $(ROUTE_THREADS) $(ROUTE_ITERATIONS))
 $(FLOW_OUT)/final.inputs: flow/setup.tcl flow/final.tcl flow/stream.py $(FLOW_OUT)/eco.odb $(SDC_INPUTS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(SETTINGS))

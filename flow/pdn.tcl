@@ -68,8 +68,11 @@ foreach {grid domain origin} [list core CORE $core switched PD_SW $fence] {
   set top1_start [expr {fmod($top1_offset - $shift_x + 100 * $top1_pitch, $top1_pitch)}]
   add_pdn_stripe -grid $grid -layer TopMetal1 -width $top1_width -pitch $top1_pitch \
     -offset $top1_start -nets [expr {$grid == "core" ? "VDD" : "VDD_SW"}]
+  # The VSS straps stand half a pitch from the supply straps, taken modulo the pitch, so that the
+  # first one lies within a pitch of the grid's west edge. Without the modulo the switched grid's
+  # first VSS strap stood 135 um inside the fence, over the SW clock root buffers.
   add_pdn_stripe -grid $grid -layer TopMetal1 -width $top1_vss_width -pitch $top1_pitch \
-    -offset [expr {$top1_start + ($top1_pitch + $top1_width - $top1_vss_width) / 2}] -nets VSS
+    -offset [expr {fmod($top1_start + ($top1_pitch + $top1_width - $top1_vss_width) / 2, $top1_pitch)}] -nets VSS
   foreach tap $taps {
     lassign $tap tap_grid net side y
     if {$tap_grid == $grid} {
