@@ -151,6 +151,47 @@ global_route -end_incremental -congestion_report_file $out_dir/eco_round${round}
 straight_clock_guides
 connect_supplies
 route_detailed $out_dir/eco_round${round}_drc.rpt
+
+# ROUTER'S CHECK
+# The router can end with no violation in its own count while its checker, run over the routed
+# block, still finds one (a TopMetal1 spacing between two nets rerouted in the third round on
+# make_10's database). The wires of each signal net in a marker are routed again, at most three
+# times, and a marker that is left stops the flow.
+set die [$block getDieArea]
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set report $out_dir/eco_round${round}_check.rpt
+  file delete -force $report
+  drt::check_drc -box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] -output_file $report \
+    -marker_name eco_check_$pass
+  set markers [[$block findMarkerCategory eco_check_$pass] getMarkerCount]
+  puts "eco round $round: $markers markers from the router's checker"
+  if {$markers == 0} {
+    break
+  }
+  if {$pass == 4} {
+    puts "FAIL eco: $markers markers left after three reroutes (eco_round${round}_check.rpt)"
+    exit 1
+  }
+  set nets {}
+  foreach name [regexp -all -inline {net:\S+} [exec cat $report]] {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net != "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
+      lappend nets $net
+    }
+  }
+  if {[llength $nets] == 0} {
+    puts "FAIL eco: the markers name no signal net to route again (eco_round${round}_check.rpt)"
+    exit 1
+  }
+  global_route -start_incremental
+  foreach net $nets {
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  route_detailed $out_dir/eco_round${round}_drc.rpt
+}
 connect_supplies
 
 # OUTPUTS

@@ -165,38 +165,40 @@ foreach net_name {VDD VDD_SW VSS} {
 }
 puts "grid: $stacked stacks added from rails to the Metal5 strap above them"
 
-# SHARED RAIL AT THE FENCE'S SOUTH EDGE
-# The VSS rail on the fence's south edge belongs to both grids. The core grid draws it whole and
-# stacks vias on it; the switched grid clips it at the edge and stacks a second, half-height set
-# 0.11 um away, which merges with the first into cuts of 0.19 x 0.30 um (V1.a to V4.a). The
-# switched grid's set is removed where the core grid's stands at the same place.
-set edge_y [$fence yMin]
+# SHARED RAILS AT THE FENCE'S EDGES
+# The VSS rails on the fence's south and north edges belong to both grids. The core grid draws
+# each whole and stacks vias on it; the switched grid clips it at the edge and stacks a second,
+# half-height set 0.11 um away wherever a VSS TopMetal1 strap of its own crosses it, which merges
+# with the first into cuts of 0.19 x 0.30 um (V1.a to V4.a). The switched grid's set is removed
+# where the core grid's stands at the same place.
 set net [$block findNet VSS]
-set full {}
-set half {}
-foreach swire [$net getSWires] {
-  foreach box [$swire getWires] {
-    if {![$box isVia] || [$box getBlockVia] == "NULL" || [$box yMin] > $edge_y || [$box yMax] < $edge_y
-        || ![regexp {^via([1-4])_} [[$box getBlockVia] getName] -> level]} {
-      continue
-    }
-    lassign [$box getViaXY] x y
-    if {$y == $edge_y} {
-      lappend full "$level $x"
-    } else {
-      lappend half [list "$level $x" $box]
-    }
-  }
-}
 set duplicates 0
-foreach entry $half {
-  lassign $entry key box
-  if {[lsearch -exact $full $key] >= 0} {
-    odb::dbSBox_destroy $box
-    incr duplicates
+foreach edge_y [list [$fence yMin] [$fence yMax]] {
+  set full {}
+  set half {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] == "NULL" || [$box yMin] > $edge_y || [$box yMax] < $edge_y
+          || ![regexp {^via([1-4])_} [[$box getBlockVia] getName] -> level]} {
+        continue
+      }
+      lassign [$box getViaXY] x y
+      if {$y == $edge_y} {
+        lappend full "$level $x"
+      } else {
+        lappend half [list "$level $x" $box]
+      }
+    }
+  }
+  foreach entry $half {
+    lassign $entry key box
+    if {[lsearch -exact $full $key] >= 0} {
+      odb::dbSBox_destroy $box
+      incr duplicates
+    }
   }
 }
-puts "grid: $duplicates half-height via arrays removed from the VSS rail at the fence's south edge"
+puts "grid: $duplicates half-height via arrays removed from the VSS rails at the fence's edges"
 
 # RAIL CHECK
 set floating 0
