@@ -70,6 +70,19 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [[$inst getMaster] getName]
 }
 set pins_before [net_pins]
+
+# GLOBAL ROUTES
+# A later round routes the block globally again first, with the routing stage's layers. The
+# guides in its database are older than the nets that the round before changed, and repair could
+# not estimate such a net from them (RSZ-0074 on make_14's second round). The new guides serve
+# repair's estimates and the nets routed again; every routed wire stays.
+if {$round > 1} {
+  set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+  set_global_routing_layer_adjustment Metal2 0.3
+  set_global_routing_layer_adjustment Metal3 0.2
+  set_global_routing_layer_adjustment Metal4-TopMetal1 0.0
+  global_route -allow_congestion -congestion_report_file $out_dir/eco_round${round}_global.rpt
+}
 global_route -start_incremental
 
 # TIE CELLS FOR PARTLY EXTRACTED PINS
