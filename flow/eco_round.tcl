@@ -70,19 +70,6 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [[$inst getMaster] getName]
 }
 set pins_before [net_pins]
-
-# GLOBAL ROUTES
-# A later round routes the block globally again first, with the routing stage's layers. The
-# guides in its database are older than the nets that the round before changed, and repair could
-# not estimate such a net from them (RSZ-0074 on make_14's second round). The new guides serve
-# repair's estimates and the nets routed again; every routed wire stays.
-if {$round > 1} {
-  set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-  set_global_routing_layer_adjustment Metal2 0.3
-  set_global_routing_layer_adjustment Metal3 0.2
-  set_global_routing_layer_adjustment Metal4-TopMetal1 0.0
-  global_route -allow_congestion -congestion_report_file $out_dir/eco_round${round}_global.rpt
-}
 global_route -start_incremental
 
 # TIE CELLS FOR PARTLY EXTRACTED PINS
@@ -122,7 +109,14 @@ if {$round == 1} {
   repair_clock_slew 0.145
   repair_electrical
 }
-repair_timing -setup -setup_margin 0.1
+# A later round sizes cells and swaps pins only. Buffer removal and rebuffering estimate their
+# nets from the guides of the session's global route, and on make_14's second round that stopped
+# repair on a net whose guides looked whole (RSZ-0074), or crashed it without them.
+if {$round == 1} {
+  repair_timing -setup -setup_margin 0.1
+} else {
+  repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.1
 set_case_analysis 0 [get_ports {scan_en test_mode}]
