@@ -15,30 +15,31 @@ block. Port behaviour and the registers are specified in the interface
 specification (Negombo-MEV interface), and the reasons behind the numbers
 in the design plan (Negombo-MEV design plan). Neither is repeated here.
 
-This is release 1.1 (commit dc3ca9b). It fixes four faults of release
-1.0's RTL (commit 68f1ac0), the design review's findings T1 to T4, whose
-outcomes the interface specification now states, and its layout was built
-again by ``make`` from an empty build folder (run make_7), not patched from
-1.0's. On its final database sign-off gave SIGNOFF PASS with 29 checks
-passed, the record check among them (run signoff_14), and sign-off's
-release run on the same database gave SIGNOFF PASS with 29 checks passed
-(release_2). Ten of our eleven own layout and gate-level checks pass on
-that database (own_8). The eleventh, the split of the IR drop by grid
-segment, misses on the vias and rails of ``VSS``; signoff/pending lists
-it, and Open items at hand-off describes it.
+This is release 1.2 (commit 04c8c53). It has release 1.1's RTL,
+constraints and testbench. Release 1.1 fixed four faults of release 1.0's
+RTL (commit 68f1ac0), the design review's findings T1 to T4, whose outcomes
+the interface specification states. Release 1.2 moves the switched grid's
+``VSS`` straps, which brings the last grid segment within its share of the
+IR split, and its layout was built again by ``make`` from an empty build
+folder (run make_14, with the ECO run again at 70e3d1f as make_14b). On its
+final database sign-off gave SIGNOFF PASS with 29 checks passed, the record
+check among them (run signoff_16), and sign-off's release run on the same
+database gave SIGNOFF PASS with 29 checks passed (release_3). All eleven of
+our own layout and gate-level checks pass on that database (own_10), and
+signoff/pending is empty.
 
-Figures below name the run that made them. signoff_14 is ``make signoff``
-at dc3ca9b on make_7's final database, own_8 our own checks on that same
-database in that run, and views_5 the views built from it. Where a figure
-was not read again on release 1.1 it is release 1.0's (signoff_11, own_6,
-and offset_1, a timing session of ours on 1.0's extracted wires) or that
-of an earlier layout (signoff_5 for the second, own_2), and it says so.
+Figures below name the run that made them. signoff_16 is ``make signoff``
+at the release commit on make_14b's final database, own_10 our own checks
+on that same database in that run, and views_6 the views built from it.
+Where a figure was not read again on release 1.2 it is release 1.1's
+(signoff_14, own_8), 1.0's (signoff_11, own_6) or that of an earlier layout
+(signoff_5 for the second, own_2), and it says so.
 
 Hand-off views
 --------------
 
 ``make views`` builds the views that the block hands over, into
-build/views/ (views_5 for release 1.1's database). These notes were written
+build/views/ (views_6 for release 1.2's database). These notes were written
 from the final database and sign-off's outputs, not from the views
 themselves.
 
@@ -88,7 +89,7 @@ slow corner for setup and the fast corner for hold, the worse of
 ``func`` and ``func_swoff``. A dash means that no endpoint has
 its worst path from that port, so sign-off lists no figure for it.
 
-.. list-table:: Port budgets and slack (ns, signoff_14)
+.. list-table:: Port budgets and slack (ns, signoff_16)
    :header-rows: 1
    :widths: 16 26 6 14 14 12 12
 
@@ -104,85 +105,85 @@ its worst path from that port, so sign-off lists no figure for it.
      - in
      - south, Metal2
      - 3.2 of ``core_clk``
-     - 0.61 (valid)
-     - 0.07 (data), 0.10 (valid)
+     - 0.60 (valid)
+     - 0.08 (data), 0.12 (valid)
    * -
      - ``detNN_ready``
      - out
      - south, Metal2
      - 3.6
-     - 1.52
-     - 0.16
+     - 1.54
+     - 0.17
    * - muon hits
      - ``muon_data[31:0]``, ``muon_valid``
      - in
      - south, Metal2
      - 3.2
-     - 0.98 (valid)
+     - 1.34 (valid)
      - 0.24 (data)
    * -
      - ``muon_ready``
      - out
      - south, Metal2
      - 3.6
-     - 3.58
-     - 0.15
+     - 3.49
+     - 0.17
    * - readout
      - ``ro_data[31:0]``, ``ro_valid``
      - out
      - south, Metal2
      - 4.4
-     - 2.41 (data), 2.70 (valid)
-     - 0.17 (data), 0.17 (valid)
+     - 2.41 (data), 2.53 (valid)
+     - 0.16 (data), 0.21 (valid)
    * -
      - ``ro_ready``
      - in
      - south, Metal2
      - 4.0
-     - 0.57
-     - 0.15
+     - 0.44
+     - 0.14
    * - register ring
      - ``ring_sdi``, ``ring_latch``
      - in
      - west, Metal3
      - 16 of ``ring_clk``
-     - 19.61 (``ring_latch``)
+     - 19.62 (``ring_latch``)
      -
    * -
      - ``ring_sdo``
      - out
      - west, Metal3
      - 16
-     - 22.83
-     - 0.27
+     - 22.98
+     - 0.23
    * - resets
      - ``core_rst_n``
      - in
      - south, Metal2
      - asynchronous, 8 ns wire to its synchronizer
-     - 3.36 (recovery)
+     - 3.24 (recovery)
      -
    * -
      - ``ring_rst_n``
      - in
      - west, Metal3
      - 16 of ``ring_clk``, 40 ns wire to its synchronizer
-     - 22.33 (recovery)
+     - 22.32 (recovery)
      -
    * - scan
      - ``scan_in[15:0]``
      - in
      - west, Metal3
      - 3.2 (core chains), 16 (ring chain), 16 in ``scan_shift``
-     - 2.57
-     - 0.08
+     - 2.46
+     - 0.11
    * -
      - ``scan_out[15:0]``
      - out
      - west, Metal3
      - 3.6 (core chains), 16 (ring chain), 16 in ``scan_shift``
-     - 0.72
-     - 0.35
+     - 0.75
+     - 0.37
    * - test control
      - ``scan_en``, ``test_mode``
      - in
@@ -201,7 +202,7 @@ its worst path from that port, so sign-off lists no figure for it.
 The south edge holds 614 pins at a pitch of 4.80 to 5.28 um, in the front
 ends' order that the design plan gives under Floorplan, Pins. The west edge
 holds 39 pins at about 50 um. Both orders were checked on the final
-database (own_8, ``layout-pins``). Pin shapes are 0.2 x 1.0 um at the die
+database (own_10, ``layout-pins``). Pin shapes are 0.2 x 1.0 um at the die
 edge.
 
 Bits 30 to 24 of each hit word are front-end attributes that the block does
@@ -209,10 +210,10 @@ not read. Their 119 pins drive nothing inside the block. ``scan_en`` and
 ``test_mode`` must be held low in function, because the functional modes
 are timed with both at 0.
 
-The block meets every port budget at all three corners in signoff_14. The
-thinnest setup slack at the slow corner is that of ``ro_ready`` (0.57 ns)
-and ``detNN_valid`` (0.61 ns), so a late readout sink or front end will
-show there first. Hold slack at the hit, readout and scan inputs is 0.07 to
+The block meets every port budget at all three corners in signoff_16. The
+thinnest setup slack at the slow corner is that of ``ro_ready`` (0.44 ns)
+and ``detNN_valid`` (0.60 ns), so a late readout sink or front end will
+show there first. Hold slack at the hit, readout and scan inputs is 0.08 to
 0.24 ns at the fast corner. The ring section's flop that ``ring_sdi``
 feeds has its worst hold path from its own output on release 1.1 (0.25 ns
 at the fast corner, signoff_14), so the table gives no hold figure for the
@@ -221,7 +222,7 @@ ring inputs; the path from ``ring_sdi`` keeps at least that 0.25 ns.
 Clocks
 ------
 
-.. list-table:: Clocks (mean register arrival in ``func``, signoff_14, ns)
+.. list-table:: Clocks (mean register arrival in ``func``, signoff_16, ns)
    :header-rows: 1
    :widths: 14 14 26 16 10 10 10
 
@@ -236,9 +237,9 @@ Clocks
      - 8.0 ns (125 MHz)
      - south edge at x = 1,740.5 um
      - 0.25, 0.05
-     - 3.50
-     - 2.22
-     - 1.53
+     - 3.54
+     - 2.25
+     - 1.55
    * - ``ring_clk``
      - 40.0 ns (25 MHz)
      - west edge at y = 32.3 um
@@ -266,8 +267,8 @@ port budgets count from it, the chip's clock tree should deliver
 about this delay, and likewise ``ring_clk`` against the neighbouring
 sections of the ring. The registers on port paths lie within 0.20 ns of
 the mean arrival at the slow corner in ``func`` (signoff_5, second layout,
-not read again since); sign-off's port rule passes on release 1.1's
-database (signoff_14).
+not read again since); sign-off's port rule passes on release 1.2's
+database (signoff_16).
 
 In ``scan_shift`` the tester drives both clocks at 40 ns. Chains never mix
 clocks, so no shift path crosses between them.
@@ -293,39 +294,37 @@ The design plan derives it under Clocks, SRAM clock offset, and accepts
      - fast
      - run
    * - SRAM clock offset, 32 clock pins against the mean register arrival
-       (release 1.0's database, the flow's extraction, own session,
-       estimate)
-     - 1.42 to 1.55 ns
-     - 0.56 to 0.61 ns
-     - offset_1 (release 1.0)
+       (release 1.2's database, the flow's extraction, own session, one
+       corner a session, estimate)
+     - 1.47 to 1.61 ns
+     - 0.65 to 0.71 ns
+     - paths_14
    * - SRAM input hold slack, worst of 832 pins
-     - 0.62 ns
-     - 0.28 ns
-     - signoff_14
+     - 0.65 ns
+     - 0.30 ns
+     - signoff_16
    * - SRAM input setup slack, worst
-     - 4.58 ns
+     - 4.49 ns
      - 
-     - signoff_14
+     - signoff_16
    * - read data to read register, setup slack
-     - 1.48 ns
+     - 1.45 ns
      - 
-     - signoff_14
+     - signoff_16
    * - read data to read register, hold slack
      - 
-     - 1.48 ns
-     - signoff_14
+     - 1.45 ns
+     - signoff_16
 
-The offset is release 1.0's. offset_1 timed release 1.0's final database
-with the flow's extraction in a session of ours, both corners loaded, and
-read the clock arrival at each SRAM clock pin and at every register's clock
-pin. Its mean register arrival (3.67 ns at the slow corner) is 0.17 ns above
-sign-off's (3.50 ns), which we have not explained, so the offset is an
-estimate; it lies within the plan's 1.2 to 1.8 ns either way. The offset
-has not been measured on release 1.1, whose tree the same flow/clock.tcl
-built again; sign-off's timing reports give no arrival at the SRAM clock
-pins. The slacks that the offset serves are 1.1's (signoff_14, worse of
-``func`` and ``func_swoff``); the SRAM input hold and the read data figures
-lie within 0.1 ns of 1.0's. The offset is internal and needs nothing from the
+paths_14 timed release 1.2's final database with the flow's extraction in
+a session of ours, one corner loaded at a time, and read the clock arrival
+at each SRAM clock pin and at every register's clock pin. Its mean register
+arrival (3.66 ns at the slow corner) is 0.13 ns above sign-off's
+(3.54 ns, signoff_16), which we have not explained, so the offset is an estimate; it lies within the plan's 1.2
+to 1.8 ns either way. Release 1.0's database gave 1.42 to 1.55 ns
+(offset_1, both corners loaded). Sign-off's timing reports give no arrival
+at the SRAM clock pins. The slacks that the offset serves are 1.2's
+(signoff_16, worse of ``func`` and ``func_swoff``). The offset is internal and needs nothing from the
 chip except a clock within the slew limit below, since the SRAM figures
 behind it are taken at that slew.
 
@@ -336,8 +335,8 @@ The SDC limits the slew on clock paths to 0.15 ns, from the clock pins on.
 With the sg13g2_buf_4 driver of the SDC, the slew at the ``core_clk`` pin is
 0.058 ns and at the ``ring_clk`` pin 0.054 ns at the slow corner (own_2,
 second layout). Inside the block every clock-tree pin stays within the
-limit, at most 0.113 ns at the slow corner and 0.062 ns at the fast corner
-in every mode (own_8, ``layout-slew``), so the chip may bring the slew at
+limit, at most 0.114 ns at the slow corner and 0.071 ns at the fast corner
+in every mode (own_10, ``layout-slew``), so the chip may bring the slew at
 the clock pins up to that of sg13g2_buf_4 but must not exceed 0.15 ns.
 
 Each used data input drives one cell (sg13g2_buf_1, sg13g2_buf_2 or a hold
@@ -359,29 +358,30 @@ block's mean register arrival.
 
    * - check
      - the chip provides
-     - the block keeps (signoff_14)
+     - the block keeps (signoff_16)
    * - input hold
-     - data changes no earlier than the block's mean arrival, that is 1.53
+     - data changes no earlier than the block's mean arrival, that is 1.55
        ns after the edge at the ``core_clk`` pin at the fast corner (0.43 ns
        for ``ring_clk``), with its own skew and OCV covered by its own delay
-     - 0.07 ns (``detNN_data``) to 0.24 ns (``muon_data``) at the fast
-       corner, and at least 0.25 ns at ``ring_sdi``
+     - 0.08 ns (``detNN_data``) to 0.24 ns (``muon_data``) at the fast
+       corner, and at least 0.25 ns at ``ring_sdi`` (release 1.1,
+       signoff_14)
    * - input setup
-     - data valid within the budget after the mean arrival, 6.70 ns after
+     - data valid within the budget after the mean arrival, 6.74 ns after
        the edge at the ``core_clk`` pin for a hit input at the slow corner
-     - 0.61 ns (``detNN_valid``) and 0.57 ns (``ro_ready``) at the slow
+     - 0.60 ns (``detNN_valid``) and 0.44 ns (``ro_ready``) at the slow
        corner
    * - output hold
      - the capture register's hold time and its clock lateness against the
        block's mean arrival, covered by the chip's own path delay
-     - 0.15 ns (``muon_ready``) at the fast corner
+     - 0.16 ns (``ro_data``) at the fast corner
    * - output setup
      - at most 3.6 ns (ready) or 4.4 ns (readout) for its wire, the capture
        register's setup and its clock skew
-     - 1.52 ns (``detNN_ready``) at the slow corner
+     - 1.54 ns (``detNN_ready``) at the slow corner
    * - slew at clock pins
      - at most that of sg13g2_buf_4 at the pin, and within 0.15 ns
-     - 0.037 ns below the limit at the worst internal tree pin (own_8)
+     - 0.036 ns below the limit at the worst internal tree pin (own_10)
    * - load at outputs
      - 10 fF or a buffer near the pin
      -
@@ -419,7 +419,7 @@ every 100 um, 10 um wide for ``VDD`` and ``VDD_SW`` and 14 um for ``VSS``) and M
 rails (flow/pdn.tcl). The SRAMs' ``VDD!`` and ``VDDARRAY!`` join the supply of
 their own domain.
 
-.. list-table:: Taps and their current (own_8, ``layout-ir`` on signoff_14's IR run)
+.. list-table:: Taps and their current (own_10, ``layout-ir`` on signoff_16's IR run)
    :header-rows: 1
    :widths: 14 14 24 24
 
@@ -430,47 +430,47 @@ their own domain.
    * - west
      - ``VDD``
      - 164
-     - 5.76
+     - 5.79
    * - west
      - ``VSS``
      - 491
-     - 13.43
+     - 13.40
    * - west
      - ``VDD``
      - 819
-     - 26.13
+     - 26.14
    * - west
      - ``VSS``
      - 1,146
-     - 26.70
+     - 26.57
    * - west
      - ``VDD``
      - 1,474
-     - 31.37
+     - 31.42
    * - west
      - ``VSS``
      - 1,801
-     - 22.83
+     - 22.80
    * - east
      - ``VDD``
      - 85
-     - 1.99
+     - 1.97
    * - east
      - ``VDD``
      - 210
-     - 1.73
+     - 1.72
    * - east
      - ``VDD_SW``
      - 386
-     - 3.97
+     - 3.89
    * - east
      - ``VSS``
      - 612
-     - 13.54
+     - 13.46
    * - east
      - ``VDD_SW``
      - 839
-     - 17.19
+     - 17.11
    * - east
      - ``VSS``
      - 1,066
@@ -478,15 +478,15 @@ their own domain.
    * - east
      - ``VDD_SW``
      - 1,293
-     - 17.07
+     - 17.09
    * - east
      - ``VSS``
      - 1,520
-     - 25.24
+     - 25.42
    * - east
      - ``VDD_SW``
      - 1,746
-     - 15.80
+     - 15.79
    * - east
      - ``VDD``
      - 1,899
@@ -505,10 +505,10 @@ the testbench's workload run (28.05 to 31.51 us). The activity comes from a
 simulation without cell delays, so glitch power is left out. Release 1.0's
 recorded figure, 109.3 mW (signoff_11), came from a window one ring frame
 early (26.41 to 29.87 us) that began 1.04 us before the clear; over the
-clear itself 1.0's database gives 131.15 mW (power_10c), close to 1.1's.
+clear itself 1.0's database gives 131.15 mW (power_10c), close to 1.2's.
 The memory test, which on release 1.0 read and wrote every bank at one edge
-and drew 165.57 mW over a window inside the test (power_10m), draws 124.38
-mW on 1.1 (power_11m), so on 1.1 the clear is the heaviest load again.
+and drew 165.57 mW over a window inside the test (power_10m), draws 124.29
+mW on 1.2 (power_14m), so the clear is the heaviest load.
 
 .. list-table:: Rails at the workload's power (slow corner, 1.08 V)
    :header-rows: 1
@@ -517,53 +517,48 @@ mW on 1.1 (power_11m), so on 1.1 the clear is the heaviest load again.
    * - net
      - taps
      - power (current times 1.08 V)
-     - current (own_8)
-     - worst drop (own_8)
-     - drop at 1.25 times the load (own_8)
+     - current (own_10)
+     - worst drop (own_10)
+     - drop at 1.25 times the load (own_10)
    * - ``VDD``
      - 6
-     - 72.7 mW
-     - 67.3 mA
-     - 4.87 mV (0.45%)
-     - 6.08 mV (0.56%)
+     - 72.8 mW
+     - 67.4 mA
+     - 4.82 mV (0.45%)
+     - 6.02 mV (0.56%)
    * - ``VDD_SW``
      - 4
-     - 58.4 mW
-     - 54.0 mA
-     - 3.30 mV (0.31%)
-     - 4.13 mV (0.38%)
+     - 58.2 mW
+     - 53.9 mA
+     - 3.83 mV (0.35%)
+     - 4.79 mV (0.44%)
    * - ``VSS``
      - 6
-     - 131.1 mW (signoff_14)
-     - 121.4 mA
-     - 5.79 mV (0.54%)
-     - 7.24 mV (0.67%)
+     - 130.97 mW (signoff_16)
+     - 121.3 mA
+     - 5.25 mV (0.49%)
+     - 6.56 mV (0.61%)
 
-Of the 131.1 mW, the SRAMs take 70.9 mW, the clock network 31.0 mW and
-leakage 0.08 mW (signoff_14). The specification's limit is 2% at 1.25
+Of the 130.97 mW, the SRAMs take 70.9 mW and leakage 0.08 mW (signoff_16,
+the sum of its instance figures). The specification's limit is 2% at 1.25
 times this load, which the block checks as 1.6% at the load itself. The IR run
 holds each tap at its ideal voltage, so the chip's grid up to the taps adds
 its own drop on top of the figures above. If the chip holds the sum to the
-same 2%, its grid may drop at most 15.5 mV on ``VDD``, 17.5 mV on
-``VDD_SW`` and 14.4 mV on ``VSS`` at 1.25 times the block's load, and the
+same 2%, its grid may drop at most 15.6 mV on ``VDD``, 16.8 mV on
+``VDD_SW`` and 15.0 mV on ``VSS`` at 1.25 times the block's load, and the
 taps must then share the current about as in the table.
 
 Split by grid segment at 1.25 times the load, every part is within its
-share of the 2% but one (own_8, ``layout-ir-segments``, listed in
-signoff/pending): the vias and rails of ``VSS`` reach 2.42 mV against their
-2.16 mV share, at the root buffer of the SW clock (``clk_sw_root_buf``, at
-1,677 x 1,043 um), nearly all of it on Metal1 (2.24 mV). The Metal1 rails
-of the switched grid end at the fence's west edge, and the first ``VSS``
-strap on TopMetal1 inside the fence stands 135 um east of that edge,
-because flow/pdn.tcl adds half a pitch to the switched grid's strap offset
-without taking it modulo the pitch; the SW clock's root buffers and its
-gate sit at the west end of those rails. Release 1.0 has the same gap and
-read 2.01 mV there (own_6). The fix changes the grid and is not in release
-1.1. The taps and TopMetal1 of ``VSS`` take 3.48 mV against 4.32 mV. The
-miss is against the plan's split only: the whole drop of ``VSS`` is 7.24
-mV against 21.6 mV. Current density at the taps and straps has not been
-judged (own_8). The largest current in one grid segment is 7.61 mA, on a
-TopMetal1 strap of ``VSS`` (own_8).
+share of the 2% (own_10, ``layout-ir-segments``). The segment nearest its
+share is the vias and rails of ``VDD_SW``, 1.88 mV against 2.16 mV, at the
+SW clock's buffers by the fence's west edge (``clk_sw_buf_0``, at 1,679 x
+1,054 um), 1.54 mV of it on Metal1. The vias and rails of ``VSS`` read 1.24
+mV. In release 1.1 they read 2.42 mV at the same place, because the
+switched grid's first ``VSS`` strap on TopMetal1 stood 135 um inside the
+fence; release 1.2 places it in line with the core grid's straps. The
+largest current in one grid segment is 7.60 mA, on a TopMetal1 strap of
+``VSS`` (own_10). Current density at the taps and straps has not been
+judged.
 
 Power domains and switching
 ---------------------------
@@ -659,7 +654,7 @@ timestamp wrap, with detectors 9 to 16 holding valid throughout and hits on
 the muon port and detectors 1 to 8 while off, during the SW-only clear and
 around the rejoin. No output went unknown, the readout of 8,208 words
 matched the reference model bin by bin, and banks 9 to 16 held no unknown
-word (acceptance runs on release 1.1's final netlist, own_8, ``gatesim-swoff``). The
+word (acceptance runs on release 1.2's final netlist, own_10, ``gatesim-swoff``). The
 long off period lasted only 19,954 cycles (160 us), because each always-on
 port sent a marker every 4,096 units.
 
@@ -693,10 +688,10 @@ the ring.
   and bits 15:0 the failing ones, bit 0 for bank 1.
 
 Banks 9 to 16 are tested only while the SW state is ``ON``. The test leaves
-every tested bank at zero. On release 1.1's final netlist it tested sixteen
+every tested bank at zero. On release 1.2's final netlist it tested sixteen
 banks and found none failing, with the bank operations in 5,120 cycles, no
 bank read and written in one cycle, and done shown in ``STATUS`` 5,180
-cycles after the ring's ``MBIST`` write (own_8, ``gatesim-mbist``).
+cycles after the ring's ``MBIST`` write (own_10, ``gatesim-mbist``).
 Release 1.0's test read and wrote every bank at one edge and took about
 3,085 cycles (design review, T1); its power over the test is given under
 Supplies and taps.
@@ -708,7 +703,7 @@ All 6,068 flops are scan flops, stitched by flow/scan.tcl after global
 placement into 16 chains. Chains never mix clocks or power domains, and
 the SW chains leave PD_SW through clamps like every other SW output.
 
-.. list-table:: Chains (release 1.1's final netlist, own_8)
+.. list-table:: Chains (release 1.2's final netlist, own_10)
    :header-rows: 1
    :widths: 18 20 16 22 24
 
@@ -742,9 +737,9 @@ through the control flops never clamps a chain or resets a domain. In
 functional modes each scan port is timed with the budgets of its chain's
 clock (3.2 and 3.6 ns for the core chains, 16 ns for the ring chain).
 
-A shift of all 16 chains on release 1.1's final netlist from random flop
+A shift of all 16 chains on release 1.2's final netlist from random flop
 values, 1,203 shifts with the nine control flops toggled at least 400 times
-by the pattern, read every bit back with none wrong or unknown (own_8,
+by the pattern, read every bit back with none wrong or unknown (own_10,
 ``gatesim-scan``). Release 1.0 had 6,076 flops, 8 more in the always-on
 core chains (401 to 402 a chain).
 
@@ -768,21 +763,23 @@ What the chip must add
 - TopMetal2 spacing. Fill and chip wires on TopMetal2 must keep 5 um from
   each 30 um tap where they run beside it for over 50 um (the kit's
   TM2.bR). Our check found no such pair in the block's own layout, without
-  fill (own_8, ``layout-tm2``).
+  fill (own_10, ``layout-tm2``).
 - TopMetal2 at the taps only. The block uses Metal1 to TopMetal1 for signals
   and TopMetal2 only for its 16 taps. The chip connects its supplies there,
   and the block leaves TopMetal2 free over the rest of its area.
 - The kit's extra rules. The block's sign-off runs the kit's main DRC
   rules and leaves out its extra rule set, which the sign-off configuration
-  allows for a block of over 10,000 cells. For release 1.1 the extra rules
-  also ran on the block's GDS, in a DRC run of sign-off with them switched
-  on (extra_11, signoff/negombo_mev_extra.toml).
-  Its front-end part (wells, active, poly, devices, seal ring and pads),
-  its back-end part (metal, via, fill and slot rules) and three of its four
-  latch-up parts ended without a marker. The last latch-up part (LU.c and
-  LU.c1) had not ended after 3 h 12 min, so the block has not passed the
-  extra rules. The chip's DRC must run them on the whole die,
-  with the fill and the chip's own wiring in place.
+  allows for a block of over 10,000 cells. The extra rules also ran on the
+  block's GDS in DRC runs of sign-off with them switched on
+  (signoff/negombo_mev_extra.toml). On release 1.1's GDS every part ended
+  without a marker but the latch-up part with LU.c and LU.c1, which had not
+  ended after 4 h 35 min (extra_12, and extra_11 before it, which stopped
+  after 3 h 12 min). On release 1.2's GDS the main parts, the back-end part
+  and three latch-up parts ended without a marker, and the front-end part
+  and the LU.c part had not ended after 1 h 10 min, when these notes were
+  written (extra_13). The block has therefore not passed the extra rules. The chip's DRC
+  must run them on the whole die, with the fill and the chip's own wiring
+  in place.
 - The supplies to the taps as described above, with ``VDD_SW`` on a net of
   its own from the board's second regulator.
 - The block's SRAMs are the kit's macros and are black boxes in sign-off's
@@ -791,45 +788,37 @@ What the chip must add
 Open items at hand-off
 ----------------------
 
-Sign-off passes on release 1.1's database (signoff_14, and the release
-run release_2). As on release 1.0, the release run notes that the kit's
-extra rules were not run, as for any release of over 10,000 cells, and
-that density was not checked. The extra rules were started on their own
-in extra_11, and one of their six parts had not ended (What the chip must
-add).
+Sign-off passes on release 1.2's database (signoff_16, and the release
+run release_3). As on the earlier releases, the release run notes that the
+kit's extra rules were not run, as for any release of over 10,000 cells,
+and that density was not checked. The extra rules ran on their own (What
+the chip must add).
 
-Ten of our eleven own checks pass on release 1.1's database (own_8). The
-eleventh, ``layout-ir-segments``, misses on the vias and rails of ``VSS``,
-2.42 mV against their 2.16 mV share of the IR split at 1.25 times the
-clear window, and signoff/pending lists it with its cause (Supplies and
-taps): the switched grid's first ``VSS`` strap on TopMetal1 stands 135 um
-inside the fence, since flow/pdn.tcl does not take its offset modulo the
-pitch. Taking it modulo the pitch puts a strap at the fence's west end, but
-it changes the grid, so the layout below the floorplan would be built
-again; it is not in release 1.1. The whole drop of each rail is within the
-limit. What the block leaves to the chip is listed under What the chip must
-add: metal fill and the kit's density rules, not built and not run here,
-and the kit's extra rules on the whole die.
+All eleven of our own checks pass on release 1.2's database (own_10), and
+signoff/pending is empty. The whole drop of each rail and of each grid
+segment is within its limit. What the block leaves to the chip is listed
+under What the chip must add: metal fill and the kit's density rules, not
+built and not run here, and the kit's extra rules on the whole die.
 
-Setup is met with +0.183 ns in ``func`` and +0.222 ns in ``func_swoff`` at
-the slow corner, +1.80 ns at typical, +2.49 ns at fast and +17.44 ns in
-``scan_shift``. Hold is met with +0.072 ns at the fast corner (``func`` and
-``scan_shift``), +0.087 ns in ``func_swoff``, +0.16 ns at typical and +0.31
-ns at slow (signoff_14). Routing, parasitics, DRC, LVS, antennas, the
+Setup is met with +0.092 ns in ``func`` and +0.419 ns in ``func_swoff`` at
+the slow corner, +1.72 ns at typical, +2.45 ns at fast and +17.24 ns in
+``scan_shift``. Hold is met with +0.078 ns at the fast corner (``func`` and
+``scan_shift``), +0.104 ns in ``func_swoff``, +0.17 ns at typical and +0.33
+ns at slow (signoff_16). Routing, parasitics, DRC, LVS, antennas, the
 electrical limits, the clocks and the IR drop of every rail pass
-(signoff_14), and the clock-tree pins stay at or under 0.113 ns of slew
-(own_8, ``layout-slew``). The kit's antenna deck made stricter gives 28
-markers at 6 gate places, none over the ratio that the check lets stand
-(1.1 times the rule; worst 201.7 against a rule of 200), where release 1.0
-gave none (own_8 and own_6, ``layout-antenna-strict``). Utilization is
-53.4% (own_8, ``layout-util``).
-Release 1.1's database was built by ``make`` from an empty build folder at
-commit 7ad5d6b (make_7); the flow, the constraints and the RTL are the same
-at dc3ca9b, and ``make`` there rebuilt nothing. A second ``make`` from an
-empty folder, which gave release 1.0's final database again (make_6), has
-not been run for release 1.1.
+(signoff_16), and the clock-tree pins stay at or under 0.114 ns of slew
+(own_10, ``layout-slew``). The kit's antenna deck made stricter gives no
+marker (own_10, ``layout-antenna-strict``). Utilization is 53.4% (own_10,
+``layout-util``).
+Release 1.2's database was built by ``make`` from an empty build folder at
+commit 73470c0 (make_14), after which ``make`` at 70e3d1f in the same
+folder ran the ECO and the final stage again (make_14b); the stages before
+the ECO have the same inputs at both commits. No ``make`` from an empty
+folder was run at 70e3d1f or at the release commit.
 
-Not measured again on release 1.1, and given above as release 1.0's or an
-earlier layout's: the SRAM clock offset (offset_1, release 1.0), the slew
-at the clock pins themselves (own_2, second layout) and the spread of the
-port registers' arrivals about the mean (signoff_5, second layout).
+Not measured again on release 1.2, and given above as an earlier
+release's or layout's: the hold path at the ring section's first flop
+(signoff_14, release 1.1), the slew at the clock pins themselves (own_2,
+second layout) and the spread of the port registers' arrivals about the
+mean (signoff_5, second layout). The SRAM clock offset (paths_14) comes
+from a session of ours and is an estimate.

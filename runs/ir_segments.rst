@@ -105,15 +105,15 @@ TopMetal1 carries current only a short way.
 
 .. figure:: ir_VDD.png
 
-   ``VDD`` on Metal1, release 1.1, own_8 (0 to 6.08 mV)
+   ``VDD`` on Metal1, release 1.2, own_10 (0 to 6.02 mV)
 
 .. figure:: ir_VDD_SW.png
 
-   ``VDD_SW`` on Metal1, release 1.1, own_8 (0 to 4.13 mV)
+   ``VDD_SW`` on Metal1, release 1.2, own_10 (0 to 4.79 mV)
 
 .. figure:: ir_VSS.png
 
-   ``VSS`` on Metal1, release 1.1, own_8 (0 to 7.24 mV)
+   ``VSS`` on Metal1, release 1.2, own_10 (0 to 6.56 mV)
 
 The make target took 3 min 21 s and 3 min 58 s in two runs on two threads,
 of which the check took about 32 s and 1.3 GB of memory.
@@ -214,6 +214,41 @@ fence, because flow/pdn.tcl adds half a pitch to that grid's strap offset
 without taking it modulo the pitch, so the ``VSS`` rails at the fence's
 west edge run 135 um to their first strap. The SW clock's root buffers sit
 at that end. On 1.0 the same place read 2.01 mV (93% of the share).
+
+Release 1.2
+-----------
+
+Release 1.2 takes the switched grid's ``VSS`` strap offset modulo the
+pitch, so the fence's first ``VSS`` strap stands at x = 1707.7 um, in line
+with the core grid's. On its layout (make_14b), at 1.25 times the clear
+window of signoff_16 (130.97 mW), every segment is within its share
+(own_10): ``VSS`` vias and rails read 1.24 mV against 2.16 mV, as on
+make_10 (irseg_10fix). The ``VDD_SW`` vias and rails rose to 1.88 mV, 87%
+of the share, and are now the segment nearest it.
+
+.. list-table:: Release 1.2 at 1.25 times the clear window (own_10, mV)
+   :header-rows: 1
+
+   * - rail
+     - total
+     - largest tap and TopMetal1
+     - Metal5
+     - vias and rails
+   * - VDD
+     - 6.02
+     - 2.60
+     - 5.72
+     - 0.83
+   * - VDD_SW
+     - 4.79
+     - 1.43
+     - 3.70
+     - 1.88
+   * - VSS
+     - 6.56
+     - 3.37
+     - 5.87
+     - 1.24
 
 Sensitivity
 -----------

@@ -91,3 +91,24 @@ extra_10,68f1ac0,DRC,,,,,,,"signoff run with the kit's extra rules (--only drc) 
 extra_11,dc3ca9b,DRC,,,,,,,"signoff run signoff/negombo_mev_extra.toml --only drc on release 1.1's GDS (from 15:55, 4 jobs): main parts, the back-end part, three latch-up parts and the front-end part (179 rules, flat, 10418 s) without a marker; the LU.c/LU.c1 part not ended after 3 h 12 min"
 make_10,dc3ca9b+pdn,ECO,-0.33,,0.10,0,,,"make_7's floorplan with the switched grid's VSS strap offset taken modulo the pitch (a strap at x = 1707.7 um), built again from the power grid: routed -0.06 ns, ECO -0.33 ns (flow's extraction); not signed off"
 irseg_10fix,dc3ca9b+pdn,own check,,,,,,,"signoff --only power (130.96 mW) and layout-ir-segments on make_10's final database: VDD 6.02, VDD_SW 4.79, VSS 6.56 mV; VSS vias and rails 1.24 mV against 2.16 (2.42 in make_7); every segment within its share"
+deck_1,dc3ca9b,DRC,,,,,,,"the kit's maximal deck (sg13g2_maximal.drc, extra rules) run by hand with KLayout in deep mode on four threads on release 1.1's checked GDS: no rule had written its output after 4 h 04 min, when it was stopped to free memory (a first attempt to stop it after 85 min missed the process)"
+extra_12,dc3ca9b,DRC,,,,,,,"signoff run signoff/negombo_mev_extra.toml --only drc on release 1.1's GDS again (from 19:53, 4 jobs): main parts, the back-end part, three latch-up parts and the front-end part (8862 s) without a marker; the LU.c/LU.c1 part not ended after 4 h 35 min, when this row was written"
+make_11,fd91930,ECO,0.12,0.00,0.10,0,0,,"make at fd91930 on make_10's routed database (the ECO alone, in rounds): round 1 -0.33 ns, round 2 +0.04 ns, round 3 +0.12 ns (flow's extraction); the script of that commit printed its figures in seconds and took round 1, so round 3's database went to the final stage by hand"
+signoff_15p,fd91930,sign-off,0.125,,0.083,,1,772630,"signoff run --only timing,routing,antenna,placement,drc on make_11's final database: setup +0.125 ns func, +0.411 ns func_swoff, +17.31 ns scan_shift (slow); hold +0.083 ns func and scan_shift, +0.104 ns func_swoff (fast); routing fails on one TopMetal1 spacing (also TM1.b in DRC) and DRC on V1.a to V4.a, 34 cuts each, at the fence's north edge; not a sign-off"
+check_1,fd91930,router check,,,,,,,"drt::check_drc over make_11's routed block in 30 s: one TopMetal1 spacing marker between net19045 and u_octet_sw._5204_, which the router's own count had missed; destroying both nets' wires and routing them again cleared it"
+make_12,fd91930,route,,,,,,,"make from an empty folder at fd91930: stopped in routing once signoff_15p had found the grid's double via arrays"
+make_13,73470c0,route,,,,,,,"make at 73470c0 in make_12's folder, from the power grid (64 half-height via arrays removed): the kernel's OOM killer ended its router (19.4 GB) beside make_14's router, deck_1 and extra_12"
+make_14,73470c0,ECO,,,,,,,"make from an empty folder at 73470c0: global route +0.32 ns after repair, no overflow; routed -0.10 ns (hold +0.09); ECO round 1 -0.59 ns; round 2 stopped on RSZ-0074 (also at d75fe64)"
+eco_r2test,d75fe64,ECO,,,,,,,"the ECO's second round alone on make_14's round 1, in a folder of its own: with a whole global route first, RSZ-0074 again; with placement estimates, a crash in buffer removal; with sizing and pin swaps only (70e3d1f), +0.09 ns"
+make_14b,70e3d1f,ECO,0.09,0.00,0.10,0,0,,"make at 70e3d1f in make_14's folder (the ECO and the final stage ran again): round 1 -0.59 ns, round 2 +0.09 ns and hold +0.10 ns (flow's extraction), 12 cells resized; the router's checker found no marker in either round; final stage +0.09 ns / +0.10 ns"
+paths_14,70e3d1f,own session,,,,,,,"flow's final extraction of make_14b at the slow corner alone in our own session: remainder loop +0.535 ns (launch 3.743, capture 3.439 ns, credit 0.144 ns), rd_sel to rd_data +0.156 ns; SRAM clock pins 2.048 to 2.188 ns against a register mean of 3.662 ns (offset 1.47 to 1.61 ns); with the fast corner alone 0.898 to 0.954 ns against 1.603 ns (offset 0.65 to 0.71 ns)"
+signoff_15,70e3d1f,sign-off,0.092,,0.078,,0,772610,"make signoff SIGNOFF_ARGS=--record on make_14b's final database (SIGNOFF_JOBS=4): SIGNOFF PASS, 28 checks; figures written to runs/signoff.csv (committed as 04c8c53); 130.97 mW over the clear window"
+own_9,70e3d1f,own checks,,,,,,,"make signoff's own checks on make_14b's final database: all eleven pass (gatesim-scan 16 chains, -reset 727 read replies held until captured, -swoff, -mbist 5120 operation cycles and none overlapping, layout-tm2, -util 53.4%, -pins, -slew 0.114 ns, -antenna-strict 0 markers, -ir VSS 0.49%, -ir-segments VSS vias and rails 1.24 mV and VDD_SW vias and rails 1.88 mV against 2.16 mV)"
+signoff_16,04c8c53,sign-off,0.092,,0.078,,0,772610,"make signoff at the release commit on make_14b's database (make rebuilt nothing; SIGNOFF_JOBS=4): SIGNOFF PASS, 29 checks pass (record among them); setup +0.092 ns func, +0.419 ns func_swoff, +17.24 ns scan_shift (slow); hold +0.078 ns func and scan_shift, +0.104 ns func_swoff (fast); 43,330 placed cells"
+own_10,04c8c53,own checks,,,,,,,"make signoff's own checks on release 1.2's database: all eleven pass with the figures of own_9; layout-ir VDD 4.82, VDD_SW 3.83, VSS 5.25 mV at the workload; layout-ir-segments VDD 6.02, VDD_SW 4.79, VSS 6.56 mV at 1.25 times it"
+power_14m,04c8c53,power,,,,,,,"signoff run signoff/negombo_mev_mbist.toml --only power on make_14b's final database: 124.29 mW over the memory test (21005.4 to 61813.4 ns), below the clear window's 130.97 mW"
+views_6,04c8c53,views,,,,,,,"make views on release 1.2's database: every view builds and views-check passes at all three corners"
+extra_13,04c8c53,DRC,,,,,,,"signoff run signoff/negombo_mev_extra.toml --only drc on release 1.2's GDS (from 23:09, 4 jobs): main parts (front, back, wells), the back-end part (567 s) and three latch-up parts (813 to 1416 s) without a marker; the front-end part and the LU.c/LU.c1 part not ended after 1 h 10 min, when this row was written"
+negative_3,04c8c53,own checks,,,,,,,"make signoff-negative on release 1.2's database: every own check fails on its bad input (scan 3 of 3, reset with ro_valid's reset lost and with 1.0's crossing, switch-off clamp, MBIST stuck cell, stuck data pin, read enable tied high and done flop tied low, layout checks, strict antenna deck, views)"
+ci_5,04c8c53,CI,,,,,,,"bash .ci/run in a clean clone with an empty environment: 9 of 9 steps pass"
+release_3,04c8c53,release,0.092,,0.078,,0,772610,"signoff run --release on release 1.2's database: SIGNOFF PASS, 29 checks; notes: the kit's extra rules not run (over 10,000 cells), density not checked"

@@ -17,74 +17,76 @@ doc/design_review.rst (the review findings and what covers them).
 
 ## Status
 
-**Release 1.1 is commit dc3ca9b.** On its final database the signoff
+**Release 1.2 is commit 04c8c53.** On its final database the signoff
 command gives **SIGNOFF PASS** with all 29 applicable checks passed, the
-record check among them (signoff_14), and `signoff run
-signoff/negombo_mev.toml --release` gives **SIGNOFF PASS** (release_2). Ten
-of the project's eleven own checks pass (own_8). The eleventh,
-`layout-ir-segments`, misses on one segment and stands in signoff/pending:
-the vias and rails of `VSS` reach 2.42 mV against their 2.16 mV share of
-the IR split, beside the SW clock root buffer, because the switched grid's
-first `VSS` strap on TopMetal1 stands 135 um inside the fence (its offset
-in flow/pdn.tcl is not taken modulo the strap pitch). The total drop of
-`VSS` is 7.24 mV against 21.6 mV. The kit's extra DRC rules were started
-on the 1.1 GDS (extra_11, `signoff run signoff/negombo_mev_extra.toml --only
-drc`): its front-end part (after 2 h 54 min), its back-end part and three
-of its four latch-up parts ended without a marker, and the last latch-up
-part (LU.c, LU.c1) had not ended after 3 h 12 min, so the extra rules are
-not passed.
-The commits after dc3ca9b change only README.md, doc/, runs/ and the
-reason of the row in signoff/pending.
+record check among them (signoff_16), and `signoff run
+signoff/negombo_mev.toml --release` gives **SIGNOFF PASS** (release_3). All
+eleven of the project's own checks pass (own_10), and signoff/pending is
+empty. Release 1.2 has release 1.1's RTL, constraints and testbench. Its
+layout was built again with the switched grid's `VSS` straps moved, which
+brings the `VSS` vias and rails beside the SW clock root buffer from 2.42
+mV to 1.24 mV against their 2.16 mV share, and with the ECO run in rounds
+(runs/release_1_2.rst). The kit's extra DRC rules,
+run by sign-off on their own, found no marker in any part that ended, on
+the 1.1 GDS and on the 1.2 GDS, but their latch-up part with LU.c and LU.c1
+has not ended in any run (4 h 35 min on the 1.1 GDS, extra_12), so the
+extra rules are not passed.
+The commits after 04c8c53 change only README.md, doc/ and runs/.
 
 | release | commit | sign-off | what changed |
 |---|---|---|---|
 | 1.0 | 68f1ac0 | signoff_11, release_1 | first release |
 | 1.1 | dc3ca9b | signoff_14, release_2 | four RTL faults fixed (doc/design_review.rst, T1 to T4): MBIST gives each bank one operation a cycle, a bank request taken as the start fires is dropped with `CLEAR_LATE`, and the core reset leaves the ring crossing's reply alone, so an access is taken once and its reply data hold until the ring has them; the power window of the clear corrected; the final stage times with the built tree; the layout built again from an empty folder (runs/release_1_1.rst) |
+| 1.2 | 04c8c53 | signoff_16, release_3 | the same RTL; the switched grid's `VSS` straps taken modulo their pitch, with the grid's double via arrays at the fence's north edge removed; the ECO in rounds against its own extraction, with the router's checker after each round; the layout built again from an empty folder (runs/release_1_2.rst) |
 
 `make` from an empty build folder builds each release's database from
-committed files. The 1.1 database is make_7's, `make` from an empty folder
-at 7ad5d6b, whose flow, constraints, RTL and RTL list in design.json are
-those of dc3ca9b; `make` at dc3ca9b in that folder rebuilt nothing. No
-`make` from an empty folder has been run at dc3ca9b itself. For 1.0,
-make_6 rebuilt its database byte for byte at 68f1ac0.
+committed files. The 1.2 database is make_14b's: `make` from an empty
+folder at 73470c0 (make_14), after which `make` at 70e3d1f in the same
+folder ran the ECO and the final stage again. A stage runs again only when
+the content of one of its inputs changes, and 70e3d1f changes only the
+ECO's scripts. No `make` from an empty folder was run at 70e3d1f or at the
+release commit, which adds only the recorded figures and the empty pending
+list. The 1.1 database is make_7's, from an empty folder at 7ad5d6b, and
+make_6 rebuilt 1.0's database byte for byte at 68f1ac0.
 
 Setup and hold are met in func, func_swoff and scan_shift at the slow,
 typical and fast corners, with more margin than release 1.0 in func and
-func_swoff. Routing, DRC, LVS and antennas are clean, no slew or load is
-over its limit, every clock-tree pin stays under the SDC's 0.15 ns, and
-the IR drop of each rail is within the limit.
+func_swoff and less than release 1.1 in func. Routing, DRC, LVS and
+antennas are clean, no slew or load is over its limit, every clock-tree pin
+stays under the SDC's 0.15 ns, and the IR drop of each rail and of each
+grid segment is within its limit.
 
 Figures come from the runs named in the last column (runs/runs.csv), all on
-make_7's database. signoff_13 is `make signoff SIGNOFF_ARGS=--record`,
-which wrote runs/signoff.csv, committed as dc3ca9b. At dc3ca9b: `make
-signoff` (signoff_14 and its own checks own_8), the release run
-(release_2), `make views` (views_5), `make signoff-negative` (negative_2)
-and the extra rules of the kit's deck (extra_11). The memory test's power
-window (power_11m) ran on the same database at e74b66d.
+make_14b's database. signoff_15 is `make signoff SIGNOFF_ARGS=--record` at
+70e3d1f, which wrote runs/signoff.csv, committed as 04c8c53. At 04c8c53:
+`make signoff` (signoff_16 and its own checks own_10), the release run
+(release_3), `make views` (views_6), `make signoff-negative` (negative_3),
+the memory test's power window (power_14m) and the extra rules of the kit's
+deck (extra_13).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 125 MHz (8.0 ns) at every corner | setup +0.183 ns in func and +0.222 ns in func_swoff at the slow corner, +1.80 ns at typical, +2.49 ns at fast; scan_shift +17.44 ns | signoff_14 |
-| hold | no negative slack | +0.072 ns in func and scan_shift and +0.087 ns in func_swoff at the fast corner, +0.16 ns at typical, +0.31 ns at slow | signoff_14 |
-| routing, DRC, LVS, antennas | clean | global route without overflow, the router without markers; sign-off routing, parasitics, DRC (main rules) and LVS pass; the kit's extra rules not ended (see above); no antenna net (sign-off) and none over the standing ratio of the kit's deck made stricter | make_7, signoff_14, extra_11, own_8 |
-| static IR drop | at most 1.6% at the workload's power, 2% at 1.25 times the heaviest load, split by segment | VDD 0.45%, VDD_SW 0.31%, VSS 0.54% over the clear window (131.1 mW); at 1.25 times that load VDD 6.08 mV, VDD_SW 4.13 mV, VSS 7.24 mV against 21.6 mV; every segment within its share but VSS vias and rails (2.42 mV against 2.16) | signoff_14, own_8 |
-| heaviest load | the clear window | clear 131.1 mW, memory test 124.4 mW | signoff_14, power_11m |
-| clock tree | SRAM offset 1.2 to 1.8 ns (slow), slew 0.15 ns | tree pin slew at most 0.113 ns at the slow corner in every mode | own_8 |
-| merge rate, every port saturated | at least 0.99 hits a cycle | 1.0000 | signoff_14 (`+test=workload`) |
-| size | about 31,000 cells | 30,957 logic cells (33,814 synthesized cells) | signoff_14 |
-| outline | 1.6:1 at 52% utilization | die 3,144 x 1,965 um (6.18 mm2), 53.4% (0.764 mm2 of cells and 2.410 mm2 of SRAM in a 5.95 mm2 core) | signoff_14, own_8 |
-| testbench | every run passes on the RTL and both netlists | bench 16 of 16 items, gatesim on both netlists | signoff_14 |
-| coverage | 90% of lines and branches | 99.3% lines, 99.0% branches | signoff_14 |
-| mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) | signoff_14 |
-| equivalence, crossings | proved, every crossing listed | equiv and rtl pass, every crossing item passes | signoff_14 |
-| own checks | scan, reset, switch-off, MBIST on the final netlist; IR, TopMetal2, utilization, pins, slew, strict antennas on the layout | ten pass and each fails on its bad input; layout-ir-segments misses as above | own_8, negative_2 |
-| hand-off views | GDS, abstract LEF, Liberty at three corners, netlists, SPEF, SDC, UPF, checked against the database | every view builds; views-check passes at all three corners | views_5 |
+| clock | 125 MHz (8.0 ns) at every corner | setup +0.092 ns in func and +0.419 ns in func_swoff at the slow corner, +1.72 ns at typical, +2.45 ns at fast; scan_shift +17.24 ns | signoff_16 |
+| hold | no negative slack | +0.078 ns in func and scan_shift and +0.104 ns in func_swoff at the fast corner, +0.17 ns at typical, +0.33 ns at slow | signoff_16 |
+| routing, DRC, LVS, antennas | clean | global route without overflow, the router and its checker without markers; sign-off routing, parasitics, DRC (main rules) and LVS pass; the kit's extra rules not passed, since their LU.c part never ended (see above); no antenna net (sign-off) and none over the standing ratio of the kit's deck made stricter | make_14b, signoff_16, extra_13, own_10 |
+| static IR drop | at most 1.6% at the workload's power, 2% at 1.25 times the heaviest load, split by segment | VDD 0.45%, VDD_SW 0.35%, VSS 0.49% over the clear window (130.97 mW); at 1.25 times that load VDD 6.02 mV, VDD_SW 4.79 mV, VSS 6.56 mV against 21.6 mV, every segment within its share (VSS vias and rails 1.24 mV against 2.16 mV) | signoff_16, own_10 |
+| heaviest load | the clear window | clear 130.97 mW, memory test 124.29 mW | signoff_16, power_14m |
+| clock tree | SRAM offset 1.2 to 1.8 ns (slow), slew 0.15 ns | offset 1.47 to 1.61 ns at the slow corner (own session on the flow's extraction, estimate); tree pin slew at most 0.114 ns at the slow corner in every mode | paths_14, own_10 |
+| merge rate, every port saturated | at least 0.99 hits a cycle | 1.0000 | signoff_16 (`+test=workload`) |
+| size | about 31,000 cells | 30,957 logic cells (33,814 synthesized cells) | signoff_16 |
+| outline | 1.6:1 at 52% utilization | die 3,144 x 1,965 um (6.18 mm2), 53.4% (0.765 mm2 of cells and 2.410 mm2 of SRAM in a 5.95 mm2 core) | signoff_16, own_10 |
+| testbench | every run passes on the RTL and both netlists | bench 16 of 16 items, gatesim on both netlists | signoff_16 |
+| coverage | 90% of lines and branches | 99.3% lines, 99.0% branches | signoff_16 |
+| mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) | signoff_16 |
+| equivalence, crossings | proved, every crossing listed | equiv and rtl pass, every crossing item passes | signoff_16 |
+| own checks | scan, reset, switch-off, MBIST on the final netlist; IR, TopMetal2, utilization, pins, slew, strict antennas on the layout | all eleven pass, and each fails on its bad input | own_10, negative_3 |
+| hand-off views | GDS, abstract LEF, Liberty at three corners, netlists, SPEF, SDC, UPF, checked against the database | every view builds; views-check passes at all three corners | views_6 |
 
 RTL freeze: the RTL was frozen at commit 8d9f48d, and changed once before
 release 1.0 (commit 80698ef, the bin division's radix-8 step, for timing;
 runs/route_second.rst). Release 1.1 changes it again for the four faults
 T1 to T4 (commit 471ecbd), with the interface specification stating each
-outcome. The RTL is frozen at 471ecbd.
+outcome. The RTL is frozen at 471ecbd; release 1.2 does not change it.
 
 Closed:
 - The specification (doc/), the reference model with its generated cases,
@@ -96,39 +98,38 @@ Closed:
   the synthesized one and with the RTL, and every clock-domain crossing.
 - Timing in every mode and corner, with the flow's estimates fitted to
   sign-off's extraction, repair on global-route parasitics, and an ECO that
-  routes again only the nets that it changes (runs/closure.rst).
+  routes again only the nets that it changes, in rounds against its own
+  extraction (runs/closure.rst, runs/release_1_2.rst).
 - The clock tree's pin slew: tree nets that join two channels across a bank
   row are routed straight over the banks on TopMetal1 (runs/closure.rst).
 - Routing, DRC with the kit's main rules, LVS, antennas (sign-off's check
   and the kit's deck made stricter), slews and loads, parasitics, static IR
-  per rail.
+  per rail and per grid segment (runs/release_1_2.rst).
 - The acceptance runs on the released database (runs/acceptance.rst), the
   hand-off views and the integration notes (doc/integration.rst).
 
 Open:
-- `VSS` vias and rails beside the SW clock root buffer, 2.42 mV against
-  their 2.16 mV share (own_8). With the switched grid's `VSS` strap offset
-  taken modulo the pitch, a layout built again from the power grid reads
-  1.24 mV there and every segment is within its share (make_10,
-  irseg_10fix), but that layout ended its ECO at -0.33 ns (flow's
-  extraction) and is not signed off, so the fix is not in this release
-  (runs/release_1_1.rst).
 - The bin division's remainder loop still has its launch registers
   (`cfg_bin_width`) on another half of the clock tree than its capture
-  registers, 0.39 ns of latency apart. It has +0.685 ns at the route stage
-  of 1.1. Shared leaves for both groups took the skew's cost from 0.25 to
-  0.03 ns but closed worse overall (make_8) and are not in this release
-  (runs/release_1_1.rst).
-- The kit's extra DRC rules on the 1.1 GDS: the latch-up part with LU.c and
-  LU.c1 had not ended (extra_11, above).
+  registers. On 1.2 it has +0.535 ns in a session of ours on the flow's
+  extraction (paths_14). Shared leaves for both groups took the skew's cost
+  from 0.25 to 0.03 ns but closed worse overall (make_8) and are in no
+  release (runs/release_1_1.rst).
+- The kit's extra DRC rules. Their LU.c and LU.c1 part ran 4 h 35 min on
+  the 1.1 GDS without ending (extra_12). On the 1.2 GDS the front-end part
+  and the LU.c part had not ended after 1 h 10 min, when this was written
+  (extra_13). Every other part of both runs ended without a marker.
 - Metal fill for the density rules is not built and the density rules are
   not run; the chip adds fill (doc/integration.rst).
 - The accumulators are held at their banks' pin edges by the placer alone,
   without a placement guide (acc_2, release 1.0's database; not measured
-  on 1.1's).
-- The SRAM clock offset was measured on release 1.0's database in a session
-  of ours (offset_1), whose mean register arrival is 0.17 ns above
-  sign-off's; it was not measured again on 1.1's.
+  on 1.1's or 1.2's).
+- The SRAM clock offset on 1.2 (paths_14) is from a session of ours whose
+  mean register arrival is 0.13 ns above sign-off's, so it is an estimate.
+- No `make` from an empty folder was run at the release commit (see
+  above).
+- `ID` reads `0x4D45_5601` in every release, so software cannot tell the
+  releases apart.
 
 ## Tools
 
