@@ -26,12 +26,11 @@ empty. Release 1.2 has release 1.1's RTL, constraints and testbench. Its
 layout was built again with the switched grid's `VSS` straps moved, which
 brings the `VSS` vias and rails beside the SW clock root buffer from 2.42
 mV to 1.24 mV against their 2.16 mV share, and with the ECO run in rounds
-(runs/release_1_2.rst). The kit's extra DRC rules,
-run by sign-off on their own, found no marker in any part that ended, on
-the 1.1 GDS and on the 1.2 GDS, but their latch-up part with LU.c and LU.c1
-has not ended in any run (4 h 35 min on the 1.1 GDS, extra_12), so the
-extra rules are not passed.
-The commits after 04c8c53 change only README.md, doc/ and runs/.
+(runs/release_1_2.rst). The kit's extra DRC rules, run by sign-off on
+their own, found no marker in any part that ended, on the 1.1 GDS and on
+the 1.2 GDS, but their latch-up part with LU.c and LU.c1 has not ended in
+any run (4 h 35 min on the 1.1 GDS, extra_12), so the extra rules are not
+passed. The commits after 04c8c53 change only README.md, doc/ and runs/.
 
 | release | commit | sign-off | what changed |
 |---|---|---|---|
@@ -128,6 +127,11 @@ Open:
   mean register arrival is 0.13 ns above sign-off's, so it is an estimate.
 - No `make` from an empty folder was run at the release commit (see
   above).
+- The ECO's first round still makes the MBIST fail paths worse, with x1
+  buffers from its electrical repair, before the second round mends them
+  (-0.59 ns, then +0.09 ns on make_14b; runs/release_1_2.rst).
+- The vias and rails of `VDD_SW` rose from 0.81 mV in 1.1 to 1.88 mV, 87%
+  of their share, at the SW clock's buffers; the cause was not traced.
 - `ID` reads `0x4D45_5601` in every release, so software cannot tell the
   releases apart.
 
