@@ -112,3 +112,4 @@ extra_13,04c8c53,DRC,,,,,,,"signoff run signoff/negombo_mev_extra.toml --only dr
 negative_3,04c8c53,own checks,,,,,,,"make signoff-negative on release 1.2's database: every own check fails on its bad input (scan 3 of 3, reset with ro_valid's reset lost and with 1.0's crossing, switch-off clamp, MBIST stuck cell, stuck data pin, read enable tied high and done flop tied low, layout checks, strict antenna deck, views)"
 ci_5,04c8c53,CI,,,,,,,"bash .ci/run in a clean clone with an empty environment: 9 of 9 steps pass"
 release_3,04c8c53,release,0.092,,0.078,,0,772610,"signoff run --release on release 1.2's database: SIGNOFF PASS, 29 checks; notes: the kit's extra rules not run (over 10,000 cells), density not checked"
+ci_6,dcee77e,CI,,,,,,,"bash .ci/run in a clean clone with an empty environment: 9 of 9 steps pass"
