@@ -552,7 +552,10 @@ Split by grid segment at 1.25 times the load, every part is within its
 share of the 2% (own_10, ``layout-ir-segments``). The segment nearest its
 share is the vias and rails of ``VDD_SW``, 1.88 mV against 2.16 mV, at the
 SW clock's buffers by the fence's west edge (``clk_sw_buf_0``, at 1,679 x
-1,054 um), 1.54 mV of it on Metal1. The vias and rails of ``VSS`` read 1.24
+1,054 um), 1.54 mV of it on Metal1. 1.38 mV of those lie on one link of
+the solver's mesh, where two abutting cells' ``VDD`` pin fingers overlap by
+0.01 um on a continuous rail (trace_1); the drawn rail gives less there, by
+an amount not measured. The vias and rails of ``VSS`` read 1.24
 mV. In release 1.1 they read 2.42 mV at the same place, because the
 switched grid's first ``VSS`` strap on TopMetal1 stood 135 um inside the
 fence; release 1.2 places it in line with the core grid's straps. The

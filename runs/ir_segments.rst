@@ -250,6 +250,40 @@ of the share, and are now the segment nearest it.
      - 5.87
      - 1.24
 
+Where the ``VDD_SW`` vias and rails rose
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run trace_1 follows the worst ``VDD_SW`` node of own_10's solver dump
+back to Metal5, link by link, with the split's own rules. It reads the
+dumps of release 1.1 (make_7) and 1.2 (make_14b) as they stand and solves
+nothing again.
+
+- Release 1.2: the worst node is ``clk_sw_buf_0``'s supply pin at
+  (1678.8, 1054.1) um. Its current runs 76 um east along the row's
+  Metal1 rail to a Via1-to-Via4 stack at x = 1,755.0 um. Of the 1.88 mV,
+  0.34 mV fall in that stack and 1.54 mV on Metal1. One link at
+  x = 1,730.7 um takes 1.38 mV of it: the solver models it at 0.055 S
+  (18 ohm), where the rail's own links beside it read 5 to 51 S.
+- Release 1.1: the worst node lay at (2402.9, 1576.3) um. Its path
+  crossed a link of the same kind at x = 2,447.7 um, at 0.16 S, which took
+  0.49 of its 0.81 mV.
+
+The rail at x = 1,730.7 um is one rectangle of the grid, 0.44 um tall,
+from x = 1,672.8 to 3,124.3 um. Two abutting cells, ``wire23808``
+(sg13g2_buf_8, flipped) and ``clkbuf_leaf_71_sw_clk`` (sg13g2_buf_16),
+each have a Metal1 finger of their ``VDD`` pin across the rail there,
+overlapping each other by 0.01 um in x. The solver joins the rail's nodes
+through those two fingers and the 0.01 um strip where they overlap, not
+along the rail. 0.055 S is what 1.34 um of Metal1 at 0.135 ohm a square
+gives at 0.01 um wide.
+
+So the rise from 1.1 to 1.2 comes from the solver's mesh of the rail, not
+from a via or strap that 1.2 lacks. The dumps hold 192 (1.1) and 197 (1.2)
+Metal1 links under 0.1 S on ``VDD_SW``, and 267 to 328 on each of the
+other rails. Where such a link lies on a worst node's path, the vias and
+rails part reads higher than the drawn rail gives. We have not solved the
+grid again without those links, so how much higher is not measured.
+
 Sensitivity
 -----------
 

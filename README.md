@@ -121,8 +121,11 @@ Open:
 - Metal fill for the density rules is not built and the density rules are
   not run; the chip adds fill (doc/integration.rst).
 - The accumulators are held at their banks' pin edges by the placer alone,
-  without a placement guide (acc_2, release 1.0's database; not measured
-  on 1.1's or 1.2's).
+  without a placement guide. On 1.2 each accumulator's cells lie at a
+  median of 32 to 51 um from the edge (acc_3; 32 to 52 um on 1.0 by the
+  same script, acc_3b). Beyond 130 um lie the MBIST fail flags of 12 of
+  the 16 accumulators, as on 1.0, and on 1.2 also 8 data registers of
+  bank 2 of `u_octet_ao` (up to 167 um).
 - The SRAM clock offset on 1.2 (paths_14) is from a session of ours whose
   mean register arrival is 0.13 ns above sign-off's, so it is an estimate.
 - No `make` from an empty folder was run at the release commit (see
@@ -131,7 +134,11 @@ Open:
   buffers from its electrical repair, before the second round mends them
   (-0.59 ns, then +0.09 ns on make_14b; runs/release_1_2.rst).
 - The vias and rails of `VDD_SW` rose from 0.81 mV in 1.1 to 1.88 mV, 87%
-  of their share, at the SW clock's buffers; the cause was not traced.
+  of their share, at the SW clock's buffers. 1.38 mV of it lie on one
+  Metal1 link of the solver's mesh (18 ohm) where two abutting cells' pin
+  fingers overlap by 0.01 um on a continuous rail (trace_1,
+  runs/ir_segments.rst). The grid has not been solved again without such
+  links, so the drawn rail's own figure is not known.
 - `ID` reads `0x4D45_5601` in every release, so software cannot tell the
   releases apart.
 
