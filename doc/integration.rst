@@ -816,8 +816,11 @@ marker (own_10, ``layout-antenna-strict``). Utilization is 53.4% (own_10,
 Release 1.2's database was built by ``make`` from an empty build folder at
 commit 73470c0 (make_14), after which ``make`` at 70e3d1f in the same
 folder ran the ECO and the final stage again (make_14b); the stages before
-the ECO have the same inputs at both commits. No ``make`` from an empty
-folder was run at 70e3d1f or at the release commit.
+the ECO have the same inputs at both commits. ``make`` from an empty folder
+at 76496a4, whose build files are the release commit's, gave the same
+database, DEF and netlist byte for byte, and a GDS that differs only in its
+header dates (make_16); sign-off on it passes with the same figures
+(signoff_17, release_4).
 
 Not measured again on release 1.2, and given above as an earlier
 release's or layout's: the hold path at the ring section's first flop

@@ -424,7 +424,12 @@ bank's pin edge, and one cell of each of seven accumulators lies more than
 130 um from it. The placer holds them at their banks on this floorplan, so
 no guide was added; the flow has none. On the released database (acc_2)
 the medians are 28 to 42 um, and one cell in each of eight accumulators
-lies more than 130 um from its edge.
+lies more than 130 um from its edge. A later script (acc_3b), which
+measures from each cell's centre to the nearest point of its bank's pin
+edge, reads medians of 32 to 52 um on the same database, and the MBIST
+fail flags of 12 accumulators beyond 130 um; on release 1.2's database it
+reads 32 to 51 um (acc_3). The two scripts' figures are not comparable
+with each other.
 
 Closing run
 -----------

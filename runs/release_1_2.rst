@@ -155,9 +155,11 @@ design plan's split of the 21.6 mV limit.
 Every segment is within its share. The ``VDD_SW`` vias and rails rose from
 0.81 to 1.88 mV, 87% of their share, and are the segment with the least
 margin in 1.2. Its worst node is at the SW clock's buffers by the fence's
-west edge (``clk_sw_buf_0``), 1.54 mV of it on Metal1. We have not traced
-why it rose; the switched grid's ``VDD_SW`` straps stand where they stood
-in 1.1.
+west edge (``clk_sw_buf_0``), 1.54 mV of it on Metal1. The switched
+grid's ``VDD_SW`` straps stand where they stood in 1.1. Run trace_1
+(runs/ir_segments.rst) finds 1.38 mV of the 1.88 mV on one link of the
+solver's mesh, where two abutting cells' pin fingers overlap by 0.01 um on
+a continuous rail.
 
 Release 1.1 against 1.2
 -----------------------
@@ -254,20 +256,44 @@ SIGNOFF_ARGS=--record`` at 70e3d1f on the same database, gave SIGNOFF PASS
 with 28 checks and wrote runs/signoff.csv, and its own checks (own_9) read
 as own_10.
 
+Rebuilt from an empty folder
+----------------------------
+
+make_16 is ``make`` from an empty build folder at commit 76496a4 (four
+threads, eight for the router), from 01:24 to 02:43. The files that the
+build reads are the same at 76496a4 as at the release commit 04c8c53: the
+commits between them change only README.md, doc/ and runs/. Every stage's
+own figures equal make_14's and make_14b's (global route +0.32 ns, routed
+-0.10 ns, ECO round 1 -0.59 ns, round 2 +0.09 ns with hold +0.10 ns). The
+final database, DEF and netlist are byte for byte make_14b's, and the GDS
+differs only in the dates of its library and structure headers (one
+BGNLIB and 254 BGNSTR records; every other of its 10,060,371 records is
+equal).
+
+On make_16's database, at 76496a4: ``make signoff`` gives SIGNOFF PASS
+with 29 checks, the record check among them (signoff_17), with every
+figure of signoff_16, and all eleven own checks pass (own_11). ``signoff
+run --release`` gives SIGNOFF PASS (release_4). ``make views`` builds every
+view and views-check passes at all three corners (views_7). ``make
+signoff-negative`` shows every own check failing on its bad input
+(negative_4). The lock check reads N/A in a clone; ``signoff lock`` in
+the project's own checkout gives LOCK PASS.
+
 Not done or open
 ----------------
 
 - The kit's extra rules: the LU.c and LU.c1 part has not ended on either
   GDS (above).
-- No ``make`` from an empty folder was run at 70e3d1f or at the release
-  commit; make_14 ran from an empty folder at 73470c0, and the ECO and the
-  final stage ran again at 70e3d1f.
-- The ``VDD_SW`` vias and rails rose to 87% of their share; the cause was
-  not traced.
+- The ``VDD_SW`` vias and rails rose to 87% of their share. 1.38 mV of
+  the 1.88 mV lie on one link of the solver's mesh across a continuous rail
+  (trace_1, runs/ir_segments.rst); the grid was not solved again without
+  such links.
 - ECO round 1 still makes the MBIST fail paths worse before round 2 mends
   them. Its electrical repair buffers long nets with x1 cells, and we did
   not change that.
 - The remainder loop keeps its split clock paths; it has +0.535 ns
   (paths_14), against +0.685 ns on 1.1 in the same kind of session.
-- The accumulators' placement (acc_2) was not measured again.
+- The accumulators are placed by the placer alone; on 1.2, 8 data
+  registers of bank 2 of ``u_octet_ao`` lie 130 to 167 um from its pin
+  edge (acc_3).
 - ``ID`` still reads ``0x4D45_5601``.

@@ -116,3 +116,9 @@ ci_6,dcee77e,CI,,,,,,,"bash .ci/run in a clean clone with an empty environment: 
 trace_1,04c8c53,IR,,,,,,,"the worst VDD_SW node's path in own_10's solver dump (1.2) and in release 1.1's own check's dump, link by link with the split's rules: 1.38 of 1.2's 1.88 mV vias and rails on one Metal1 link of 0.055 S at x = 1730.7 um, where two abutting cells' VDD pin fingers overlap by 0.01 um on a continuous rail (1.1: 0.49 of 0.81 mV on a 0.16 S link); 197 Metal1 links under 0.1 S on VDD_SW"
 acc_3,04c8c53,placement,,,,,,,"release 1.2's database (make_14b): each accumulator's 152 named cells at a median of 32 to 51 um from its bank's pin edge (distance from cell centre to the edge's segment); beyond 130 um: the MBIST fail flag of 12 of 16 accumulators (up to 958 um) and 8 data registers of u_octet_ao bank 2 (up to 167 um)"
 acc_3b,68f1ac0,placement,,,,,,,"acc_3's script on release 1.0's database (make_5c): medians 32 to 52 um; beyond 130 um only the MBIST fail flag of 12 of 16 accumulators (up to 984 um)"
+make_16,76496a4,final,0.09,0.00,0.10,0,0,,"make from an empty folder at 76496a4 (the build's files as at 04c8c53), 01:24 to 02:43: global route +0.32 ns, routed -0.10 ns, ECO round 1 -0.59 ns, round 2 +0.09 ns and hold +0.10 ns; final database, DEF and netlist byte for byte make_14b's, GDS equal but for the dates of 1 BGNLIB and 254 BGNSTR records"
+signoff_17,76496a4,sign-off,0.092,,0.078,,0,772610,"make signoff on make_16's database (SIGNOFF_JOBS=4): SIGNOFF PASS, 29 checks pass (record among them), every figure as signoff_16"
+own_11,76496a4,own checks,,,,,,,"make signoff's own checks on make_16's database: all eleven pass with the figures of own_10"
+views_7,76496a4,views,,,,,,,"make views on make_16's database: every view builds and views-check passes at all three corners"
+negative_4,76496a4,own checks,,,,,,,"make signoff-negative on make_16's database: every own check fails on its bad input (47 cases)"
+release_4,76496a4,release,0.092,,0.078,,0,772610,"signoff run --release on make_16's database: SIGNOFF PASS, 29 checks; notes: the kit's extra rules not run (over 10,000 cells), density not checked"

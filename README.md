@@ -36,17 +36,22 @@ passed. The commits after 04c8c53 change only README.md, doc/ and runs/.
 |---|---|---|---|
 | 1.0 | 68f1ac0 | signoff_11, release_1 | first release |
 | 1.1 | dc3ca9b | signoff_14, release_2 | four RTL faults fixed (doc/design_review.rst, T1 to T4): MBIST gives each bank one operation a cycle, a bank request taken as the start fires is dropped with `CLEAR_LATE`, and the core reset leaves the ring crossing's reply alone, so an access is taken once and its reply data hold until the ring has them; the power window of the clear corrected; the final stage times with the built tree; the layout built again from an empty folder (runs/release_1_1.rst) |
-| 1.2 | 04c8c53 | signoff_16, release_3 | the same RTL; the switched grid's `VSS` straps taken modulo their pitch, with the grid's double via arrays at the fence's north edge removed; the ECO in rounds against its own extraction, with the router's checker after each round; the layout built again from an empty folder (runs/release_1_2.rst) |
+| 1.2 | 04c8c53 | signoff_16, release_3; rebuilt from an empty folder: signoff_17, release_4 | the same RTL; the switched grid's `VSS` straps taken modulo their pitch, with the grid's double via arrays at the fence's north edge removed; the ECO in rounds against its own extraction, with the router's checker after each round; the layout built again from an empty folder (runs/release_1_2.rst) |
 
 `make` from an empty build folder builds each release's database from
-committed files. The 1.2 database is make_14b's: `make` from an empty
+committed files. make_16 is `make` from an empty folder at 76496a4, whose
+build files are those of 04c8c53 (the commits between them change only
+README.md, doc/ and runs/). Its database, DEF and netlist are byte for
+byte those of make_14b, on which 1.2 was recorded, and its GDS differs only
+in the dates of its headers. On make_16's database `make signoff` gives
+SIGNOFF PASS with 29 checks, the record check among them (signoff_17), all
+eleven own checks pass (own_11), the release run passes (release_4), the
+views build and pass their check (views_7), and every own check fails on
+its bad input (negative_4). make_14b itself was `make` from an empty
 folder at 73470c0 (make_14), after which `make` at 70e3d1f in the same
-folder ran the ECO and the final stage again. A stage runs again only when
-the content of one of its inputs changes, and 70e3d1f changes only the
-ECO's scripts. No `make` from an empty folder was run at 70e3d1f or at the
-release commit, which adds only the recorded figures and the empty pending
-list. The 1.1 database is make_7's, from an empty folder at 7ad5d6b, and
-make_6 rebuilt 1.0's database byte for byte at 68f1ac0.
+folder ran the ECO and the final stage again. The 1.1 database is make_7's,
+from an empty folder at 7ad5d6b, and make_6 rebuilt 1.0's database byte
+for byte at 68f1ac0.
 
 Setup and hold are met in func, func_swoff and scan_shift at the slow,
 typical and fast corners, with more margin than release 1.0 in func and
@@ -61,7 +66,8 @@ make_14b's database. signoff_15 is `make signoff SIGNOFF_ARGS=--record` at
 `make signoff` (signoff_16 and its own checks own_10), the release run
 (release_3), `make views` (views_6), `make signoff-negative` (negative_3),
 the memory test's power window (power_14m) and the extra rules of the kit's
-deck (extra_13).
+deck (extra_13). The same figures come again from make_16's database
+(signoff_17, own_11, release_4).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -128,8 +134,6 @@ Open:
   bank 2 of `u_octet_ao` (up to 167 um).
 - The SRAM clock offset on 1.2 (paths_14) is from a session of ours whose
   mean register arrival is 0.13 ns above sign-off's, so it is an estimate.
-- No `make` from an empty folder was run at the release commit (see
-  above).
 - The ECO's first round still makes the MBIST fail paths worse, with x1
   buffers from its electrical repair, before the second round mends them
   (-0.59 ns, then +0.09 ns on make_14b; runs/release_1_2.rst).
