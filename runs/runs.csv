@@ -122,3 +122,4 @@ own_11,76496a4,own checks,,,,,,,"make signoff's own checks on make_16's database
 views_7,76496a4,views,,,,,,,"make views on make_16's database: every view builds and views-check passes at all three corners"
 negative_4,76496a4,own checks,,,,,,,"make signoff-negative on make_16's database: every own check fails on its bad input (47 cases)"
 release_4,76496a4,release,0.092,,0.078,,0,772610,"signoff run --release on make_16's database: SIGNOFF PASS, 29 checks; notes: the kit's extra rules not run (over 10,000 cells), density not checked"
+ci_7,0678e41,CI,,,,,,,"bash .ci/run in a clean clone with an empty environment: 9 of 9 steps pass"
