@@ -777,10 +777,10 @@ What the chip must add
   (signoff/negombo_mev_extra.toml). On release 1.1's GDS every part ended
   without a marker but the latch-up part with LU.c and LU.c1, which had not
   ended after 4 h 35 min (extra_12, and extra_11 before it, which stopped
-  after 3 h 12 min). On release 1.2's GDS the main parts, the back-end part
-  and three latch-up parts ended without a marker, and the front-end part
-  and the LU.c part had not ended after 1 h 10 min, when these notes were
-  written (extra_13). The block has therefore not passed the extra rules. The chip's DRC
+  after 3 h 12 min). On release 1.2's GDS every part ended without a
+  marker, the front-end part after 10,442 s, but the LU.c and LU.c1 part,
+  which had not ended after 4 h 20 min (extra_14). The block has therefore
+  not passed the extra rules. The chip's DRC
   must run them on the whole die, with the fill and the chip's own wiring
   in place.
 - The supplies to the taps as described above, with ``VDD_SW`` on a net of

@@ -233,11 +233,22 @@ LU.c1 had not ended on 1.1's GDS after 4 h 35 min. On 1.2's GDS the
 front-end part and the LU.c part had run 1 h 10 min when this record was
 written. The extra rules are therefore not passed on either release.
 
+A second run on release 1.2's GDS (extra_14, from 01:24, four jobs, beside
+make_16 and its sign-off) let the front-end part end: no marker, after
+10,442 s. So on 1.2's GDS every part but the LU.c and LU.c1 part has ended
+without a marker. That part had run 4 h 20 min without ending when this
+record was written.
+
 LU.c and LU.c1 grow each abutted tie's contacts by 6 um inside the active
-area, in steps of 0.21 um, over the whole flat layout, which is where the
-time goes. We also ran the kit's whole extra deck (sg13g2_maximal.drc) by
+area, in steps of 0.21 um, over the whole flat layout; we take that to be where
+the time goes, but have not profiled it. We also ran the kit's whole extra deck (sg13g2_maximal.drc) by
 hand in KLayout's deep mode on four threads, on 1.1's GDS (deck_1): no rule
 had written its output after 4 h 04 min, and it was stopped to free memory.
+On make_16's GDS we ran a copy of the kit's deck cut to its layer
+derivations and the LU.c and LU.c1 rules, flat, in tiles of 400 um with 20
+um borders on six threads (lu_1). It is no check of the project and was not
+shown to fail on a bad input. It had written nothing after 75 min and held
+33 GB, and was stopped so that extra_14 kept its memory.
 
 Runs at the release commit
 --------------------------

@@ -123,3 +123,5 @@ views_7,76496a4,views,,,,,,,"make views on make_16's database: every view builds
 negative_4,76496a4,own checks,,,,,,,"make signoff-negative on make_16's database: every own check fails on its bad input (47 cases)"
 release_4,76496a4,release,0.092,,0.078,,0,772610,"signoff run --release on make_16's database: SIGNOFF PASS, 29 checks; notes: the kit's extra rules not run (over 10,000 cells), density not checked"
 ci_7,0678e41,CI,,,,,,,"bash .ci/run in a clean clone with an empty environment: 9 of 9 steps pass"
+extra_14,04c8c53,DRC,,,,,,,"signoff run signoff/negombo_mev_extra.toml --only drc on release 1.2's GDS (from 01:24, 4 jobs, beside make_16 and its sign-off): every part without a marker, the front-end part after 10,442 s; the LU.c/LU.c1 part not ended after 4 h 20 min, when this row was written"
+lu_1,04c8c53,DRC,,,,,,,"by hand, not a check: the kit's maximal deck cut to its layer derivations and LU.c/LU.c1, in KLayout's flat mode with 400 um tiles, 20 um borders and 6 threads, on make_16's GDS: no output after 75 min, 33 GB, stopped to keep memory for extra_14"

@@ -29,8 +29,9 @@ mV to 1.24 mV against their 2.16 mV share, and with the ECO run in rounds
 (runs/release_1_2.rst). The kit's extra DRC rules, run by sign-off on
 their own, found no marker in any part that ended, on the 1.1 GDS and on
 the 1.2 GDS, but their latch-up part with LU.c and LU.c1 has not ended in
-any run (4 h 35 min on the 1.1 GDS, extra_12), so the extra rules are not
-passed. The commits after 04c8c53 change only README.md, doc/ and runs/.
+any run (4 h 35 min on the 1.1 GDS, extra_12; 4 h 20 min on the 1.2 GDS,
+extra_14), so the extra rules are not passed. The commits after 04c8c53
+change only README.md, doc/ and runs/.
 
 | release | commit | sign-off | what changed |
 |---|---|---|---|
@@ -66,14 +67,14 @@ make_14b's database. signoff_15 is `make signoff SIGNOFF_ARGS=--record` at
 `make signoff` (signoff_16 and its own checks own_10), the release run
 (release_3), `make views` (views_6), `make signoff-negative` (negative_3),
 the memory test's power window (power_14m) and the extra rules of the kit's
-deck (extra_13). The same figures come again from make_16's database
+deck (extra_13, extra_14). The same figures come again from make_16's database
 (signoff_17, own_11, release_4).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock | 125 MHz (8.0 ns) at every corner | setup +0.092 ns in func and +0.419 ns in func_swoff at the slow corner, +1.72 ns at typical, +2.45 ns at fast; scan_shift +17.24 ns | signoff_16 |
 | hold | no negative slack | +0.078 ns in func and scan_shift and +0.104 ns in func_swoff at the fast corner, +0.17 ns at typical, +0.33 ns at slow | signoff_16 |
-| routing, DRC, LVS, antennas | clean | global route without overflow, the router and its checker without markers; sign-off routing, parasitics, DRC (main rules) and LVS pass; the kit's extra rules not passed, since their LU.c part never ended (see above); no antenna net (sign-off) and none over the standing ratio of the kit's deck made stricter | make_14b, signoff_16, extra_13, own_10 |
+| routing, DRC, LVS, antennas | clean | global route without overflow, the router and its checker without markers; sign-off routing, parasitics, DRC (main rules) and LVS pass; the kit's extra rules not passed, since their LU.c part never ended (see above); no antenna net (sign-off) and none over the standing ratio of the kit's deck made stricter | make_14b, signoff_16, extra_14, own_10 |
 | static IR drop | at most 1.6% at the workload's power, 2% at 1.25 times the heaviest load, split by segment | VDD 0.45%, VDD_SW 0.35%, VSS 0.49% over the clear window (130.97 mW); at 1.25 times that load VDD 6.02 mV, VDD_SW 4.79 mV, VSS 6.56 mV against 21.6 mV, every segment within its share (VSS vias and rails 1.24 mV against 2.16 mV) | signoff_16, own_10 |
 | heaviest load | the clear window | clear 130.97 mW, memory test 124.29 mW | signoff_16, power_14m |
 | clock tree | SRAM offset 1.2 to 1.8 ns (slow), slew 0.15 ns | offset 1.47 to 1.61 ns at the slow corner (own session on the flow's extraction, estimate); tree pin slew at most 0.114 ns at the slow corner in every mode | paths_14, own_10 |
@@ -121,9 +122,9 @@ Open:
   from 0.25 to 0.03 ns but closed worse overall (make_8) and are in no
   release (runs/release_1_1.rst).
 - The kit's extra DRC rules. Their LU.c and LU.c1 part ran 4 h 35 min on
-  the 1.1 GDS without ending (extra_12). On the 1.2 GDS the front-end part
-  and the LU.c part had not ended after 1 h 10 min, when this was written
-  (extra_13). Every other part of both runs ended without a marker.
+  the 1.1 GDS (extra_12) and 4 h 20 min on the 1.2 GDS (extra_14) without
+  ending. Every other part ended without a marker on both GDS files, the
+  front-end part on 1.2's after 10,442 s (extra_14).
 - Metal fill for the density rules is not built and the density rules are
   not run; the chip adds fill (doc/integration.rst).
 - The accumulators are held at their banks' pin edges by the placer alone,
