@@ -125,3 +125,4 @@ release_4,76496a4,release,0.092,,0.078,,0,772610,"signoff run --release on make_
 ci_7,0678e41,CI,,,,,,,"bash .ci/run in a clean clone with an empty environment: 9 of 9 steps pass"
 extra_14,04c8c53,DRC,,,,,,,"signoff run signoff/negombo_mev_extra.toml --only drc on release 1.2's GDS (from 01:24, 4 jobs, beside make_16 and its sign-off): every part without a marker, the front-end part after 10,442 s; the LU.c/LU.c1 part not ended after 4 h 20 min, when this row was written"
 lu_1,04c8c53,DRC,,,,,,,"by hand, not a check: the kit's maximal deck cut to its layer derivations and LU.c/LU.c1, in KLayout's flat mode with 400 um tiles, 20 um borders and 6 threads, on make_16's GDS: no output after 75 min, 33 GB, stopped to keep memory for extra_14"
+ci_8,b95d66a,CI,,,,,,,"bash .ci/run in a clean clone with an empty environment: 9 of 9 steps pass"
