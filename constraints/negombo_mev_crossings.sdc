@@ -41,8 +41,8 @@ set reply_sync [get_pins {u_ring.u_*_sync.*/D}]
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks core_clk] -to $reply_sync
 set_false_path -hold -from [get_clocks core_clk] -to $reply_sync
 
-# The reply data is loaded with the reply and held until the next request, and the ring takes it
-# one ring cycle after the synchronized reply at the earliest. One ring period is enough.
+# The reply data is loaded a cycle before the reply and held until the next request, and the ring
+# takes it one ring cycle after the synchronized reply at the earliest. One ring period is enough.
 set reply_data {}
 foreach pin [crossing_endpoints core_clk ring_clk] {
   if {$pin ni $reply_sync} {

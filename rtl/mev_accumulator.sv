@@ -71,15 +71,17 @@ module mev_accumulator #(
   assign operation_read = op_rd && op_sel;
   assign operation_write = op_wr && op_sel;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The SRAM enables, and the increment flags that select what the SRAM registers load, take the
+  // reset on a clock edge. An asynchronous clear could fall inside the macro's setup and hold
+  // window, or switch the write register's inputs between the increment and the bank operation
+  // bus while they sample, and corrupt a stored word, and bank contents survive a reset.
+  always_ff @(posedge clk) begin
     if (!rst_n)
       request_inc <= 1'b0;
     else
       request_inc <= inc_hit;
   end
 
-  // The SRAM enables take the reset on a clock edge. An asynchronous clear could fall inside the
-  // macro's setup and hold window and corrupt a stored word, and bank contents survive a reset.
   always_ff @(posedge clk) begin
     if (!rst_n)
       request_read <= 1'b0;
@@ -92,7 +94,7 @@ module mev_accumulator #(
   end
 
   // READ IN FLIGHT
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n)
       access_inc <= 1'b0;
     else
@@ -110,7 +112,7 @@ module mev_accumulator #(
   assign match_middle = write_enable && write_address == access_address;
   assign match_oldest = previous_enable && previous_address == access_address;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n)
       data_inc <= 1'b0;
     else

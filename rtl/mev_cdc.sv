@@ -79,6 +79,7 @@ module mev_cdc (
   logic        request_seen;
   logic        awake;
   logic        execute;
+  logic        executed;
   logic        write;
   logic        read;
   logic        setting_write;
@@ -93,6 +94,10 @@ module mev_cdc (
   // The core reset leaves the synchronizer and the reply alone, so a request taken before a
   // reset is never taken again and its reply data stay put until the ring has them. During the
   // reset the reply only falls, and a request that arrives then waits for the reset to end.
+  // The reply rises one cycle after the access executes, and only if the core is still awake.
+  // A reset that falls near the execute edge, where the reply data and the flops that they are
+  // read from may take it at different times, clears awake a cycle before the reply could rise,
+  // and the access is taken again after the reset.
   mev_sync u_request_sync (
     .clk   (clk),
     .rst_n (1'b1),
@@ -107,7 +112,7 @@ module mev_cdc (
       awake <= 1'b1;
   end
 
-  assign execute = request_seen && !reply && awake;
+  assign execute = request_seen && !reply && !executed && awake;
   assign write = execute && ring_request_write;
   assign read = execute && !ring_request_write;
   assign setting_write = write && ring_request_address >= ADDRESS_GATE_LENGTH
@@ -115,7 +120,8 @@ module mev_cdc (
   assign error_clear = write && ring_request_address == ADDRESS_ERROR_CLEAR;
 
   always_ff @(posedge clk) begin
-    reply <= request_seen && (reply || awake);
+    executed <= execute;
+    reply <= request_seen && (reply || (executed && awake));
   end
 
   // EVENT SETTINGS

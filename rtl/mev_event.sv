@@ -146,8 +146,17 @@ module mev_event (
   logic        start_accept;
   logic        stop_accept;
 
-  assign start_fire = start_armed && word_valid && at_or_after(word_time, start_time);
-  assign stop_fire = stop_armed && word_valid && at_or_after(word_time, stop_time);
+  logic        word_seen;
+  logic        start_past;
+  logic        stop_past;
+  logic        time_past;
+
+  // A time that lies at or before the merged time when it is armed fires on the next word, however
+  // far that word lies past it. Until the first word after a core reset has merged, an armed time
+  // fires at the first word at or after it.
+  assign time_past = (word_seen || word_valid) && at_or_after(word_time, cmd_time);
+  assign start_fire = start_armed && word_valid && (start_past || at_or_after(word_time, start_time));
+  assign stop_fire = stop_armed && word_valid && (stop_past || at_or_after(word_time, stop_time));
   assign in_run = (run_active || start_fire) && !stop_fire;
   assign start_fired = start_fire;
 
@@ -161,10 +170,14 @@ module mev_event (
       stop_armed <= 1'b0;
       start_time <= '0;
       stop_time <= '0;
+      start_past <= 1'b0;
+      stop_past <= 1'b0;
+      word_seen <= 1'b0;
       error_clear_late <= 1'b0;
       cmd_refused <= 1'b0;
     end else begin
       run_active <= in_run;
+      word_seen <= word_seen || word_valid;
       // A bank request taken in the firing cycle is dropped as a waiting one.
       error_clear_late <= start_fire && (bank_busy || bank_request);
       cmd_refused <= (cmd_run_start && !start_accept) || (cmd_run_stop && !stop_accept);
@@ -172,6 +185,7 @@ module mev_event (
       if (start_accept) begin
         start_armed <= 1'b1;
         start_time <= cmd_time;
+        start_past <= time_past;
       end else if (start_fire) begin
         start_armed <= 1'b0;
       end
@@ -179,6 +193,7 @@ module mev_event (
       if (stop_accept) begin
         stop_armed <= 1'b1;
         stop_time <= cmd_time;
+        stop_past <= time_past;
       end else if (stop_fire) begin
         stop_armed <= 1'b0;
       end
