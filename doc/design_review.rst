@@ -2,8 +2,9 @@ Design review
 =============
 
 Findings R1 to R9 come from the review of the plan before design work,
-S1 to S3 from a second review of the plan, and T1 to T4 from a reading of
-release 1.0's RTL against the interface specification and the plan. Each row gives the case that fails, its severity, the
+S1 to S3 from a second review of the plan, T1 to T4 from a reading of
+release 1.0's RTL against the interface specification and the plan, and U1
+to U3 from the same reading of release 1.2's RTL. Each row gives the case that fails, its severity, the
 fix that the design plan and the interface specification now carry, and the
 test, run or proof that covers it. Testbench runs are named by their +test
 argument. Model cases are named by their folder under tests/cases, and
@@ -265,3 +266,21 @@ open.
        ``gatesim-reset`` sweeps the same read on the RTL and on the final
        netlist and asserts that the reply data hold from the core's reply
        to the ring's capture edge.
+   * - U1
+     - A start or stop armed at or before the merged time, with the next
+       word 2^23 units or more past the armed time. The event unit compared
+       each word with the armed time alone, so the compare wrapped and the
+       time fired only when the merged time came round to it, about 1 ms
+       later. A time armed just under 2^23 units in the past failed with any
+       traffic.
+     - medium
+     - At arming the event unit records whether the time lies at or before
+       the merged time, and such a time fires on the next word. Before the
+       first word after a core reset the compare alone decides, so an armed
+       time fires at the first word at or after it.
+     - +test=gates (run E) and +test=registers: a start, and a stop of an
+       active run, armed 2^23 - 3 units behind a merged time held by one
+       port, must fire on the next word, 2^23 + 27 units past the armed
+       time. A start armed at exactly the merged time must fire on the next
+       word of that same time. tests/cases/first_word_start and
+       first_word_start_edge arm a start before the first word.

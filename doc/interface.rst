@@ -160,7 +160,8 @@ fires the start up to the word that fires the stop, which is outside the run.
 Each time must be armed less than 2^23 units before it is reached. An armed
 time that already lies at or before the merged time fires on the next word.
 A stop that fires while no run is active only disarms. The merged time is 0
-after core reset until the first word is merged. The event settings in force
+after core reset until the first word is merged. Until then an armed time
+fires at the first word at or after it. The event settings in force
 are used on every word.
 A run that spans many timestamp wraps is expressed by arming the stop once the
 run is within 2^23 units of its end.
@@ -276,8 +277,9 @@ solid all-zero and all-one words. Each bank sees at most one operation a
 cycle, a read or a write, never both. The test takes 5,120 operation cycles
 and ends, with ``STATUS`` showing done, at most 6,000 cycles after it starts.
 It starts as any bank operation does (see above), and it leaves every
-tested bank at zero. ``MBIST_RESULT`` gives the tested banks and the failing
-ones, and ``STATUS`` shows done and pass.
+tested bank at zero. A test clears done, passed and ``MBIST_RESULT`` when it
+starts. ``MBIST_RESULT`` then gives the tested banks, and the failing ones
+once done is set, and ``STATUS`` shows done and passed.
 
 Switched domain
 ---------------
@@ -332,7 +334,8 @@ before R are dropped and SW words at or after R are merged. The drain drops
 every word that lands before the core takes the command, so R must lie after
 every SW word sent until then. The words of
 detectors 1 to 8 and the muon before R are merged without them. R must be
-written less than 2^23 units before the merged time reaches it, and no SW
+written less than 2^23 units before the merged time reaches it, and every SW
+word sent after the rejoin must lie less than 2^23 units before R. No SW
 front end may send a word 2^23 units or more before the merged time.
 
 Switch-off
@@ -379,6 +382,9 @@ of the register, and loads the section with the result of the previous read:
 bit 39 is 0, bits 38:32 give that read's address and bits 31:0 its data. So
 the data of a read returns in the frame after it. Two latches must lie at
 least 40 ring cycles apart, which a full frame between them always gives.
+While an access waits for the core, which happens only while the core is in
+reset, a further latch is ignored and the section keeps its frame as shifted
+in.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -541,10 +547,13 @@ Resets
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - ring section, the ring side of the crossing and the last read result.
-       Core settings, runs and the hit path are untouched.
+       Core settings, runs and the hit path are untouched. A write latched
+       less than two core cycles before a ring reset may be lost. Any
+       earlier write is applied.
 
 A reset has ended at the second rising edge of its clock after its pin rises,
-because the release passes a two-stage synchronizer. A reset of one domain
+or the third where the pin rises close to an edge, because the release passes
+a two-stage synchronizer. A reset of one domain
 alone leaves the other running. A ring write that is in
 flight when the core is reset is applied or not as the list below says, and
 not at all if the ring is reset too. Both resets may be asserted and released in any
@@ -567,9 +576,9 @@ depends only on that point, not on the reset's length:
   has captured them.
 
 The ring may transfer at the first rising edge after its reset has
-ended (the third after the pin rises). The hit ports raise ready at the first
-rising edge after the core reset has ended, so they take their first word at
-the next one (the fourth after the pin rises).
+ended (the third or fourth after the pin rises). The hit ports raise ready at
+the first rising edge after the core reset has ended, so they take their first
+word at the next one (the fourth or fifth after the pin rises).
 
 Where requests meet
 -------------------

@@ -61,7 +61,7 @@ Units
      - 300
    * - clamps
      - about 90
-     - ``mev_iso_and`` or ``mev_iso_or`` on each output of ``u_octet_sw``
+     - ``mev_iso_and`` on each output of ``u_octet_sw``
      - 100
 
 ``mev_octet`` holds eight landings, a seven-node subtree, eight accumulators
@@ -109,7 +109,10 @@ Each node registers its output and has a skid register, and the tree passes
 one word per cycle while all inputs have a head. A marker is consumed like a
 hit and passed on, which keeps a quiet port from holding the tree back. The
 compare is valid while all pending timestamps lie within 2^23 units of each
-other, which the front ends' rule on old words guarantees.
+other, and the positron node's compare with the rejoin time R while every SW
+word lies within 2^23 units of R. The front ends' rules keep both, since no
+word may lie 2^23 units or more before the merged time and no SW word sent
+after a rejoin 2^23 units or more before R.
 
 Event unit and bin division
 ---------------------------
@@ -328,7 +331,7 @@ reports idle, which means no run active, no gate open, no decision pending
 and no increment in flight. An armed start does not hold a request back. If
 it fires during the operation, no gate opens until the operation has ended. An increment counts as in
 flight for five cycles after its command, the latency of the accumulator.
-Gates do not open while a bank operation is requested or running. An
+Gates do not open while a bank operation is running. An
 increment and a bank operation therefore cannot meet on a bank.
 
 A readout word takes five cycles from its read to the readout's buffer: the
@@ -831,8 +834,10 @@ Domains
 The board switches ``VDD_SW``, and the block has no power switch. Each
 signal that leaves ``u_octet_sw`` passes a clamp in PD_AO (about 85 signals:
 eight ready outputs, the subtree output, the read data, the MBIST fail flags
-and the outputs of the SW scan chains). All clamp to 0 through
-``mev_iso_and``, and ``mev_iso_or`` is used wherever the safe value is 1.
+and the outputs of the SW scan chains). None has the safe value 1, so all
+clamp to 0 through ``mev_iso_and``, which holds its output low while its
+``iso_n`` input is low. ``mev_iso_or``, which clamps to 1 while ``iso`` is
+high, is not instantiated.
 The ready clamps sit at the fence's south edge, the others at its west edge.
 The clamp enable comes from ``mev_sw_control`` through a buffer tree of
 fanout 8. Inputs into the region need no clamp.
@@ -1304,6 +1309,15 @@ full readout with the bench's model.
        each bit from 1 to 31 and wrap past 2^32, and back-to-back increments
        into bins near the top bits on detectors 1, 8, 9 and 16
      -
+   * - first_word_start
+     - a start armed after a core reset, before the first word, at 0x82041F,
+       with an event 400 units before it that must not count and one on
+       the word that fires it
+     - U1
+   * - first_word_start_edge
+     - a start armed before the first word at 0x800001, with the first word
+       17 units before it
+     - U1
 
 .. list-table:: Testbench runs (tb/negombo_mev_tb.sv)
    :header-rows: 1
@@ -1380,8 +1394,11 @@ full readout with the bench's model.
        t + G - 1 and t + G, a muon and a positron of one timestamp on each
        detector, multiple positrons across the octets, start and stop on one
        word, a start armed after its time, and the case of R5 in the design
-       review (G = 80,000, P = 96,000)
-     - R5, R7, S2
+       review (G = 80,000, P = 96,000). After a core reset, a start armed
+       2^23 - 3 units behind a merged time that one withheld port holds
+       (run E), and a start armed at exactly the merged time that must
+       fire on a second muon of that time (run F)
+     - R5, R7, S2, U1
    * - +test=bins
      - every bin edge at W = 7 and O = 13, a written width of 0 read back as
        1, the reset values (G = 80,000, W = 156) with the last 128 units past
@@ -1391,8 +1408,10 @@ full readout with the bench's model.
      - values after reset, field widths, the section's contents after each
        kind of latch, write-only and unused addresses, writes to read-only
        ones, refused commands and settings, ``STATUS`` before, in and after a
-       run, and an MBIST that waits for the gate open after the stop
-     - S1, S2
+       run, and an MBIST that waits for the gate open after the stop. After
+       a core reset, a stop armed 2^23 - 3 units behind a held merged time
+       that must end the run on the next word
+     - S1, S2, U1
    * - +test=resets
      - resets, see below. The core reset is also asserted in each core
        cycle from 3 before to 24 after the latch of a write of

@@ -28,7 +28,7 @@ POLL_CYCLES = 2 * FRAME_CYCLES
 
 
 class Case:
-    def __init__(self, name, seed, start, summary):
+    def __init__(self, name, seed, start, summary, opening_markers=True):
         self.name = name
         self.summary = summary
         self.random = random.Random(seed)
@@ -43,7 +43,10 @@ class Case:
         self.flushed = None
         self.gate = 80_000
         self.stop_time = None
-        self.sync(start)
+        if opening_markers:
+            self.sync(start)
+        else:
+            self.flushed = start
 
     # HITS
     def hit(self, port, time, marker=False):
@@ -1074,10 +1077,67 @@ def case_high_counts():
     return case
 
 
+# The merged time is 0 after reset until the first word merges. Both starts lie less than 2^23 units
+# before 0, yet each is armed before any word has merged, so it waits for a word at or after it.
+def case_first_word_start():
+    start = 0x82041F
+    case = Case("first_word_start", 1515, start - 401,
+                "a start armed before the first word, a muon and a positron before the start, "
+                "then an event on the word that fires it", opening_markers=False)
+    case.clear()
+    case.wait_idle()
+    case.write(Reg.GATE_LENGTH, 400)
+    case.gate = 400
+    case.write(Reg.RUN_START, start)
+    case.check(Reg.STATUS)
+    case.muon(start - 400)
+    case.positron(3, start - 390)
+    case.check(Reg.STATUS)
+    case.sync(at_least=start - 10)
+    case.muon(start + 100)
+    case.positron(6, start + 150)
+    case.check(Reg.STATUS)
+    case.stop_run(case.flushed + 1000)
+    case.finish_run()
+    case.readout()
+    case.counters()
+    case.check(Reg.STATUS)
+    case.end()
+    return case
+
+
+# The first word lies in the lower half of the range and the start 17 units later in the upper half,
+# so the two unwrap 2^24 - 17 apart around 0.
+def case_first_word_start_edge():
+    start = 0x800001
+    case = Case("first_word_start_edge", 1616, start - 18,
+                "a start at 0x800001 armed before the first word, which lies 17 units before it, "
+                "with an event opened by that word and one after the start", opening_markers=False)
+    case.clear()
+    case.wait_idle()
+    case.configure(gate=400, pileup=100, offset=0, width=1)
+    case.write(Reg.RUN_START, start)
+    case.check(Reg.STATUS)
+    case.muon(start - 17)
+    case.positron(2, start - 7)
+    case.check(Reg.STATUS)
+    case.muon(start + 200)
+    case.positron(4, start + 290)
+    case.check(Reg.STATUS)
+    case.stop_run(case.flushed + 1000)
+    case.finish_run()
+    case.readout()
+    case.counters()
+    case.check(Reg.STATUS)
+    case.end()
+    return case
+
+
 CASE_BUILDERS = [
     case_basic, case_r1_same_bin, case_r2_clear_edges, case_r5_pileup, case_r7_coincidence,
     case_r8_bins, case_run_wrap, case_sw_off_on, case_sw_long_off, case_review5_gate_at_stop,
-    case_clear_late, case_run_edges, case_high_counts,
+    case_clear_late, case_run_edges, case_high_counts, case_first_word_start,
+    case_first_word_start_edge,
 ]
 
 

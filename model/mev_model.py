@@ -154,6 +154,11 @@ class Word:
 
 
 @dataclass
+class FloatingTime:
+    time: int
+
+
+@dataclass
 class Gate:
     start: int
     end: int
@@ -203,6 +208,7 @@ class MevModel:
         self.late_block = False
 
         self.merged_time = 0
+        self.word_seen = False
         self.latest_time = 0
         self.port_time = [None] * PORTS
         self.pending = []
@@ -223,9 +229,26 @@ class MevModel:
 
     def arm(self, time):
         ahead = (time - self.merged_time) % TIME_MODULUS
+        if ahead == TIME_HALF:
+            raise StimulusError(f"time {time:#08x} is armed 2^23 units from the merged time")
         if ahead < TIME_HALF:
             return self.merged_time + ahead
         return self.merged_time - (TIME_MODULUS - ahead)
+
+    # Before the first merged word a run time has no merged time to lie before, so it waits for
+    # the first word at or after it.
+    def arm_run(self, time):
+        if not self.word_seen:
+            return FloatingTime(time)
+        return self.arm(time)
+
+    @staticmethod
+    def place(armed, time):
+        if not isinstance(armed, FloatingTime):
+            return armed
+        if (time - armed.time) % TIME_MODULUS < TIME_HALF:
+            return time
+        return time + (armed.time - time) % TIME_MODULUS
 
     def effective_pileup(self):
         return min(self.pileup_window, self.gate_length)
@@ -317,6 +340,10 @@ class MevModel:
 
     def process(self, word):
         self.merged_time = word.time
+        if not self.word_seen:
+            self.word_seen = True
+            self.start_time = self.place(self.start_time, word.time)
+            self.stop_time = self.place(self.stop_time, word.time)
         self.statistics["merged"] += 1
         if self.operation is not None and self.operation.started:
             self.operation.words += 1
@@ -521,12 +548,12 @@ class MevModel:
             if self.start_time is not None or self.run_active:
                 self.errors |= CMD_REFUSED
             else:
-                self.start_time = self.arm(data & TIME_MASK)
+                self.start_time = self.arm_run(data & TIME_MASK)
         elif address == Reg.RUN_STOP:
             if self.stop_time is not None or (not self.run_active and self.start_time is None):
                 self.errors |= CMD_REFUSED
             else:
-                self.stop_time = self.arm(data & TIME_MASK)
+                self.stop_time = self.arm_run(data & TIME_MASK)
 
         elif address == Reg.CLEAR:
             if self.operation is not None:

@@ -214,6 +214,76 @@ class RunTests(unittest.TestCase):
         self.assertEqual(bank(result, 3)[0x10], 1)
 
 
+class ArmedTimeTests(unittest.TestCase):
+    # Markers on every port at BASE + 10 give the merged time that the times are armed behind
+    BASE = 0x000100
+    BEHIND = (1 << 23) - 3
+
+    def test_start_far_behind_merged_time_fires_on_next_word(self):
+        merged = self.BASE + 10
+        stimulus = Stimulus().markers(merged).configure(100, 0)
+        stimulus.write(Reg.CLEAR).add(wait_idle_entry())
+        stimulus.write(Reg.RUN_START, merged - self.BEHIND).write(Reg.RUN_STOP, self.BASE + 3000)
+        stimulus.add(register_entry(Reg.STATUS, 0)).markers(self.BASE + 40)
+        stimulus.add(register_entry(Reg.STATUS, 0))
+        stimulus.hits((MUON, self.BASE + 50), (5, self.BASE + 60)).markers(self.BASE + 4000)
+        stimulus.add(register_entry(Reg.STATUS, 0))
+        result = stimulus.add(readout_entry(8 * BANK_WORDS)).add(counters_entry()).run()
+        armed, running, ended = (value for _, value in result.registers)
+        self.assertEqual(armed, START_ARMED | STOP_ARMED)
+        self.assertEqual(running, RUN_ACTIVE | STOP_ARMED)
+        self.assertEqual(ended, 0)
+        self.assertEqual(counters(result)["accepted"], 1)
+        self.assertEqual(bank(result, 5)[10], 1)
+
+    def test_stop_far_behind_merged_time_fires_on_next_word(self):
+        merged = self.BASE + 10
+        stimulus = Stimulus().configure(100, 0).write(Reg.CLEAR).add(wait_idle_entry())
+        stimulus.write(Reg.RUN_START, self.BASE + 5).markers(merged)
+        stimulus.write(Reg.RUN_STOP, merged - self.BEHIND).add(register_entry(Reg.STATUS, 0))
+        stimulus.markers(self.BASE + 40).add(register_entry(Reg.STATUS, 0))
+        stimulus.hits((MUON, self.BASE + 50), (5, self.BASE + 60)).markers(self.BASE + 4000)
+        result = stimulus.add(readout_entry(8 * BANK_WORDS)).add(counters_entry()).run()
+        armed, ended = (value for _, value in result.registers)
+        self.assertEqual(armed, RUN_ACTIVE | STOP_ARMED)
+        self.assertEqual(ended, 0)
+        self.assertEqual(counters(result), dict.fromkeys(COUNTER_INDEX, 0))
+        self.assertEqual(bank(result, 5), [0] * BINS)
+
+    def test_start_before_first_word_waits_for_its_time(self):
+        start = 0x82041F
+        stimulus = Stimulus().write(Reg.CLEAR).add(wait_idle_entry()).write(Reg.GATE_LENGTH, 400)
+        stimulus.write(Reg.RUN_START, start).hits((MUON, start - 400), (3, start - 390))
+        stimulus.markers(start - 389).add(register_entry(Reg.STATUS, 0))
+        stimulus.hits((MUON, start + 100), (3, start + 150)).markers(start + 151)
+        stimulus.add(register_entry(Reg.STATUS, 0))
+        result = finished(stimulus, start + 1000, start + 2000)
+        before, during = (value for _, value in result.registers)
+        self.assertEqual(before, START_ARMED)
+        self.assertEqual(during & RUN_ACTIVE, RUN_ACTIVE)
+        self.assertEqual(counters(result)["accepted"], 1)
+        self.assertEqual(counters(result)["empty"], 0)
+        self.assertEqual(bank(result, 3)[0], 1)
+
+    # The first word unwraps near +2^23 and the start near -2^23, yet the start lies after the word
+    def test_start_before_first_word_across_half_range_waits(self):
+        start = 0x800001
+        stimulus = Stimulus().write(Reg.CLEAR).add(wait_idle_entry()).configure(400, 100)
+        stimulus.write(Reg.RUN_START, start).hits((MUON, start - 17), (2, start - 7))
+        stimulus.markers(start - 6).add(register_entry(Reg.STATUS, 0))
+        stimulus.hits((MUON, start + 200), (4, start + 290))
+        result = finished(stimulus, start + 1000, start + 2000)
+        self.assertEqual(result.registers[0][1], START_ARMED)
+        self.assertEqual(counters(result), dict(accepted=1, pileup=0, multiple=0, empty=0, out_of_range=0,
+                                                deadtime=0))
+        self.assertEqual(bank(result, 4)[90], 1)
+
+    def test_time_half_the_range_away_is_refused(self):
+        stimulus = prepared().markers(0x400).write(Reg.RUN_STOP, 0x400 + (1 << 23))
+        with self.assertRaisesRegex(StimulusError, "2\\^23 units from the merged time"):
+            stimulus.run()
+
+
 class SwitchedDomainTests(unittest.TestCase):
     def test_words_inside_leave_and_rejoin_are_dropped(self):
         sw_ports = range(9, 17)

@@ -475,7 +475,7 @@ module negombo_mev_tb;
   // CASES FROM THE REFERENCE MODEL
   string case_names [$] = '{"basic", "clear_late", "r1_same_bin", "r2_clear_edges", "r5_pileup", "r7_coincidence",
                             "r8_bins", "review5_gate_at_stop", "run_edges", "run_wrap", "sw_long_off", "sw_off_on",
-                            "high_counts"};
+                            "high_counts", "first_word_start", "first_word_start_edge"};
   bit [63:0] case_stim [0:65535];
   bit [31:0] case_expect [0:262143];
 
@@ -2274,6 +2274,121 @@ module negombo_mev_tb;
       scenario_time += spacing;
     endfunction
 
+    // Waits for the markers up to last, then checks that the run has ended and the counts and banks.
+    task finish_armed(longint last, string what);
+      bit [6:0] addresses [$];
+      bit [31:0] values [$];
+      wait_taken(AO_PORTS, 2000, what);
+      wait_cycles(40);
+      addresses = '{ADDR_STATUS, ADDR_EVENTS_ACCEPTED};
+      ring_read_many(addresses, values);
+      if ((values[0] & (STATUS_IDLE_MASK | STATUS_ERRORS)) != 0 || values[1] !== model_count(ACCEPTED))
+        fail($sformatf("%s: STATUS %h and EVENTS_ACCEPTED %0d after the markers at %h, expected %h and %0d", what,
+                       values[0], values[1], 24'(last % WRAP), 32'h0, model_count(ACCEPTED)));
+      check_counters(what);
+      check_readout(what);
+    endtask
+
+    // TIMES ARMED FAR BEHIND THE MERGED TIME
+    // Detector 8 holds back its word at base + 40, so the merge stops at base + 10 while the other
+    // ports wait at base + 40. The start, or with stop set the stop of a run started at base + 5,
+    // is armed 2^23 - 3 units before that merged time. It must fire on the next word, which lies
+    // 2^23 + 27 units past it, so a compare of each word with the armed time alone misses it.
+    task armed_behind(bit stop, longint base, string what);
+      longint merged = base + 10;
+      longint armed = merged - (WRAP / 2 - 3);
+      bit [31:0] expected = stop ? (STATUS_RUN | STATUS_STOP_ARMED) : (STATUS_START_ARMED | STATUS_STOP_ARMED);
+      bit [31:0] status;
+      pulse_core_reset();
+      clear_banks(what);
+      write_settings(100, 0, 0, 1);
+      hand = model_counts;
+      if (stop) begin
+        ring_write(ADDR_RUN_START, 32'((base + 5) % WRAP));
+        model_arm_start(base + 5);
+        settle_ring();
+      end
+
+      // merge held by detector 8
+      plan_markers(AO_PORTS, merged);
+      plan_markers(AO_PORTS & ~17'h100, base + 40);
+      commit_plan();
+      wait_taken(AO_PORTS, 2000, what);
+      wait_cycles(40);
+      expect_register(ADDR_MERGED_TIME, 32'(merged % WRAP), {what, ": merge held by detector 8"});
+
+      // armed behind the merged time
+      if (stop) begin
+        ring_write(ADDR_RUN_STOP, 32'(armed % WRAP));
+        model_arm_stop(armed);
+      end else begin
+        ring_write(ADDR_RUN_START, 32'(armed % WRAP));
+        ring_write(ADDR_RUN_STOP, 32'((base + 3000) % WRAP));
+        model_arm_start(armed);
+        model_arm_stop(base + 3000);
+        hand_add(ACCEPTED);
+      end
+      settle_ring();
+      ring_read(ADDR_STATUS, status);
+      if ((status & (STATUS_IDLE_MASK | STATUS_ERRORS)) != expected)
+        fail($sformatf("%s: STATUS %h once armed, expected %h", what, status, expected));
+
+      // next word, then one event
+      plan_word(8, base + 40, 1'b1);
+      plan_hit(0, base + 50);
+      plan_hit(5, base + 60);
+      plan_fill(AO_PORTS, base + 61, base + 4000);
+      commit_plan();
+      hand_check(what);
+      if (model_hist[5][10] != (stop ? 0 : 1))
+        fail($sformatf("bench: %s, bin 10 of bank 5 differs from the construction", what));
+      finish_armed(base + 4000, what);
+    endtask
+
+    // START ARMED AT THE MERGED TIME
+    // The muon port holds back its word after a muon at base + 10, so the merge stops there while
+    // detectors 1 to 8 wait with markers at base + 10. The start, armed at exactly that merged time,
+    // must fire on a second muon of the same timestamp, which merges first and opens a gate.
+    task armed_at_merged(longint base, string what);
+      longint merged = base + 10;
+      bit [31:0] status;
+      pulse_core_reset();
+      clear_banks(what);
+      write_settings(100, 0, 0, 1);
+      hand = model_counts;
+
+      // merge held by the muon port
+      fence_ports(AO_PORTS, 64'd1 << 40);
+      plan_hit(0, merged);
+      plan_markers(AO_PORTS & ~17'h1, merged);
+      commit_plan();
+      wait_taken(AO_PORTS, 2000, what);
+      wait_cycles(40);
+      expect_register(ADDR_MERGED_TIME, 32'(merged % WRAP), {what, ": merge held by the muon port"});
+
+      // armed at the merged time
+      ring_write(ADDR_RUN_START, 32'(merged % WRAP));
+      ring_write(ADDR_RUN_STOP, 32'((base + 3000) % WRAP));
+      model_arm_start(merged);
+      model_arm_stop(base + 3000);
+      settle_ring();
+      ring_read(ADDR_STATUS, status);
+      if ((status & (STATUS_IDLE_MASK | STATUS_ERRORS)) != (STATUS_START_ARMED | STATUS_STOP_ARMED))
+        fail($sformatf("%s: STATUS %h once armed, expected %h", what, status,
+                       STATUS_START_ARMED | STATUS_STOP_ARMED));
+
+      // second muon, then one event
+      plan_hit(0, merged);
+      plan_hit(3, merged + 10);
+      plan_fill(AO_PORTS, merged + 11, base + 4000);
+      commit_plan();
+      hand_add(ACCEPTED);
+      hand_check(what);
+      if (model_hist[3][10] != 1)
+        fail($sformatf("bench: %s, bin 10 of bank 3 differs from the construction", what));
+      finish_armed(base + 4000, what);
+    endtask
+
     task test_gates();
       longint t;
       longint start_a;
@@ -2457,6 +2572,12 @@ module negombo_mev_tb;
       check_errors(0, "gates");
       check_counters("gates");
       check_readout("gates");
+
+      // run E, after a core reset, starts on the word after a start armed 2^23 - 3 units behind
+      armed_behind(1'b0, 64'h01A0_0000, "gates: run E, start armed 2^23 - 3 units behind the merged time");
+
+      // run F, after a core reset, starts on a second muon at a start armed at the merged time
+      armed_at_merged(64'h01B0_0000, "gates: run F, start armed at the merged time");
       pass();
     endtask
 
@@ -2659,6 +2780,9 @@ module negombo_mev_tb;
       ring_write(ADDR_ERROR_CLEAR, 0);
       check_errors(0, "registers");
       check_readout("registers");
+
+      // after a core reset, a stop armed 2^23 - 3 units behind ends the run on the next word
+      armed_behind(1'b1, 64'h0130_0000, "registers: stop armed 2^23 - 3 units behind the merged time");
       pass();
     endtask
 
