@@ -284,3 +284,49 @@ open.
        time. A start armed at exactly the merged time must fire on the next
        word of that same time. tests/cases/first_word_start and
        first_word_start_edge arm a start before the first word.
+   * - U2
+     - A core reset that falls near the edge at which the crossing executes
+       a register read. ``reply`` and ``reply_data`` loaded at that edge,
+       while ``awake`` and the register's source flops took the reset's
+       asynchronous clear at different times. The reply could rise with
+       data that were cleared or partly cleared, and the access was then
+       not taken again, so the ring got a value that was never in the
+       register. A zero-delay simulation does not show it.
+     - medium
+     - The reply data load at the execute edge, and the reply rises one
+       cycle later and only while ``awake`` is still high. A reset near the
+       execute edge clears ``awake`` a cycle before the reply could rise,
+       and the access is taken after the reset.
+     - ``gatesim-reset`` on the RTL and the final netlist: a core reset 1
+       ns before the execute edge of a ``GATE_LENGTH`` read, with ``awake``
+       and bits 6:0 of the setting forced to take it after the edge, must
+       return the value from before the reset or the one from after it.
+       ``gatesim-reset-negative`` raises the reply at the execute edge
+       again and must fail.
+   * - U3
+     - A core reset that falls in the cycle in which an increment loads the
+       write register. ``data_inc`` was cleared asynchronously and selects
+       the write register's address and data, while ``write_enable``
+       takes the reset at the edge. If the clear reached the selects first
+       and ``write_enable`` still loaded 1, port A wrote the bank operation
+       bus's address and zero, or a mix with the increment's. A readout
+       after the reset delivered the wrong bin and nothing flagged it.
+     - medium
+     - ``request_inc``, ``access_inc`` and ``data_inc`` take the reset at a
+       clock edge, as ``request_read`` and ``write_enable`` do, so the
+       write register loads the increment whole or not at all. The other
+       registers that drive the SRAM pins or select what drives them were
+       checked. The bank operation bus's enables and selects are cleared
+       asynchronously, but each can only fall, and the address and data of
+       a clear or readout come from registers without a reset. Only in a
+       memory test can the reset switch the bus between the test and the
+       sequencer, and the banks under test hold no kept data. The SW clock
+       gate's enable is cleared asynchronously too, and banks 9 to 16 are
+       cleared at every switch-on.
+     - ``gatesim-reset`` on the RTL and the final netlist: bank 3 filled
+       with known words and bin 200 at 123,456, a core reset 1 ns before
+       the load edge of an increment of that bin, with ``write_enable``
+       forced to take it after the edge. Bin 200 must hold 123,456 or
+       123,457 and no other word of any bank may change.
+       ``gatesim-reset-negative`` clears ``data_inc`` asynchronously again
+       and must fail.

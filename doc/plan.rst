@@ -1506,9 +1506,18 @@ runs them all after the sign-off command on the final layout.
        a reset stands or not as the interface specification states. The
        reply data of every ring read stay unchanged from the core's reply
        to the ring edge that captures them, and a read across a core reset
-       is taken once and returns the snapshot of that reply.
+       is taken once and returns the snapshot of that reply. A core reset
+       1 ns before the execute edge of a ``GATE_LENGTH`` read, which
+       ``awake`` and bits 6:0 of the setting take after the edge, must
+       return the value from before or after the reset. A core reset 1 ns
+       before the load edge of an increment of bin 200 of bank 3, which
+       ``write_enable`` takes after the edge, must leave that bin at its
+       count or one more and every other bank word unchanged. Forces on the
+       named flops model the late reset.
      - the reset of the ``ro_valid`` flop tied off, and the RTL with the
-       crossing's request synchronizer cleared by the core reset
+       crossing's request synchronizer cleared by the core reset, with the
+       reply raised at the execute edge, or with ``data_inc`` cleared
+       asynchronously
    * - ``gatesim-swoff``
      - two cases, with every PD_SW output forced unknown and its state lost
        while ``VDD_SW`` is off. In ``swoff`` the domain is off twice for at

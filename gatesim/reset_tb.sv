@@ -26,13 +26,15 @@ module reset_tb;
   // FRONT ENDS
   // Every port that is on offers a word at every cycle. The ports step in lockstep: word n of
   // every port has time BASE + n * STEP. Port 0 sends a muon every 16 words, and one of
-  // detectors 1 to 8 in turn a positron one word later, and all other words are markers. A word
-  // is taken at a rising edge where its valid and ready are both high, and the next one is
-  // offered at the falling edge. A port offers no word past limit, which only rises while a
-  // word is offered, so a source never withdraws a word.
+  // detectors 1 to 8 in turn a positron positron_word words later (1 unless a case changes it
+  // while no word is offered), and all other words are markers. A word is taken at a rising
+  // edge where its valid and ready are both high, and the next one is offered at the falling
+  // edge. A port offers no word past limit, which only rises while a word is offered, so a
+  // source never withdraws a word.
   localparam [23:0] BASE = 24'h000100;
   localparam [23:0] STEP = 24'd16;
   localparam integer MUON_EVERY = 16;
+  integer positron_word = 1;
 
   reg  [16:0] ports_on = 17'h0;
   reg  [16:0] ports_held = 17'h0;   // ports that hold their word and are never served
@@ -58,7 +60,7 @@ module reset_tb;
       if (port == 0)
         hit = index % MUON_EVERY == 0;
       else if (port <= 8)
-        hit = index % MUON_EVERY == 1 && (index / MUON_EVERY) % 8 + 1 == port;
+        hit = index % MUON_EVERY == positron_word && (index / MUON_EVERY) % 8 + 1 == port;
       else
         hit = 1'b0;
       word_of = {!hit, 7'h0, word_time(index)};
@@ -567,6 +569,311 @@ module reset_tb;
     end
   endtask
 
+  // LATE RESET AT ONE FLOP
+  // A core reset that falls just before an edge can reach some flops before that edge and others
+  // after it. The bench models a late flop by forcing its state through the edge, and then lets
+  // it show what the reset leaves. The netlist names are those of synthesis.
+  localparam [22:0] GATE_LENGTH_RESET = 23'd80000;
+  localparam [22:0] GATE_LENGTH_WRITTEN = 23'h10007F;   // differs from the reset value both ways
+  localparam [22:0] GATE_LENGTH_LATE = 23'h7F;          // bits that the reset reaches late
+  localparam [8:0]  RACE_BIN = 9'd200;
+  localparam [31:0] RACE_COUNT = 32'd123456;
+
+`ifdef RTL
+  wire       request_seen_net = dut.u_cdc.request_seen;
+  wire       awake_net = dut.u_cdc.awake;
+  wire [6:0] gate_length_late_net = dut.u_cdc.cfg_gate_length[6:0];
+  wire       increment_loading_net = dut.u_octet_ao.g_acc[2].u_acc.data_inc;
+  wire       write_enable_net = dut.u_octet_ao.g_acc[2].u_acc.write_enable;
+
+  // A variable keeps a forced value after its release until its next assignment, so each force
+  // ends with the value that the reset leaves.
+  task reply_race_hold;
+    begin
+      force dut.u_cdc.awake = 1'b1;
+      force dut.u_cdc.cfg_gate_length = (GATE_LENGTH_RESET & ~GATE_LENGTH_LATE) | (GATE_LENGTH_WRITTEN & GATE_LENGTH_LATE);
+    end
+  endtask
+
+  task reply_race_end;
+    begin
+      force dut.u_cdc.awake = 1'b0;
+      force dut.u_cdc.cfg_gate_length = GATE_LENGTH_RESET;
+      release dut.u_cdc.awake;
+      release dut.u_cdc.cfg_gate_length;
+    end
+  endtask
+
+  task write_enable_hold;
+    force dut.u_octet_ao.g_acc[2].u_acc.write_enable = 1'b1;
+  endtask
+
+  task write_enable_end;
+    begin
+      force dut.u_octet_ao.g_acc[2].u_acc.write_enable = 1'b0;
+      release dut.u_octet_ao.g_acc[2].u_acc.write_enable;
+    end
+  endtask
+
+  function [31:0] bank_word(input integer bank, input integer bin);
+    case (bank)
+      1: bank_word = dut.u_octet_ao.g_acc[0].u_acc.u_ram.u_sram.memory[bin];
+      2: bank_word = dut.u_octet_ao.g_acc[1].u_acc.u_ram.u_sram.memory[bin];
+      3: bank_word = dut.u_octet_ao.g_acc[2].u_acc.u_ram.u_sram.memory[bin];
+      4: bank_word = dut.u_octet_ao.g_acc[3].u_acc.u_ram.u_sram.memory[bin];
+      5: bank_word = dut.u_octet_ao.g_acc[4].u_acc.u_ram.u_sram.memory[bin];
+      6: bank_word = dut.u_octet_ao.g_acc[5].u_acc.u_ram.u_sram.memory[bin];
+      7: bank_word = dut.u_octet_ao.g_acc[6].u_acc.u_ram.u_sram.memory[bin];
+      8: bank_word = dut.u_octet_ao.g_acc[7].u_acc.u_ram.u_sram.memory[bin];
+      9: bank_word = dut.u_octet_sw.g_acc[0].u_acc.u_ram.u_sram.memory[bin];
+      10: bank_word = dut.u_octet_sw.g_acc[1].u_acc.u_ram.u_sram.memory[bin];
+      11: bank_word = dut.u_octet_sw.g_acc[2].u_acc.u_ram.u_sram.memory[bin];
+      12: bank_word = dut.u_octet_sw.g_acc[3].u_acc.u_ram.u_sram.memory[bin];
+      13: bank_word = dut.u_octet_sw.g_acc[4].u_acc.u_ram.u_sram.memory[bin];
+      14: bank_word = dut.u_octet_sw.g_acc[5].u_acc.u_ram.u_sram.memory[bin];
+      15: bank_word = dut.u_octet_sw.g_acc[6].u_acc.u_ram.u_sram.memory[bin];
+      default: bank_word = dut.u_octet_sw.g_acc[7].u_acc.u_ram.u_sram.memory[bin];
+    endcase
+  endfunction
+
+  task bank3_set(input integer bin, input [31:0] value);
+    dut.u_octet_ao.g_acc[2].u_acc.u_ram.u_sram.memory[bin] = value;
+  endtask
+`else
+  // Bits 6:0 of GATE_LENGTH are the flops _17 to _11 of cfg_gate_length, bit 0 first.
+  wire       request_seen_net = dut.\u_cdc.request_seen_sg13g2_dfrbpq_1_Q .Q;
+  wire       awake_net = dut.\u_cdc.awake_sg13g2_dfrbpq_1_Q .Q;
+  wire [6:0] gate_length_late_net = {dut.cfg_gate_length_sg13g2_dfrbpq_1_Q_11.Q, dut.cfg_gate_length_sg13g2_dfrbpq_1_Q_12.Q,
+                                     dut.cfg_gate_length_sg13g2_dfrbpq_1_Q_13.Q, dut.cfg_gate_length_sg13g2_dfrbpq_1_Q_14.Q,
+                                     dut.cfg_gate_length_sg13g2_dfrbpq_1_Q_15.Q, dut.cfg_gate_length_sg13g2_dfrbpq_1_Q_16.Q,
+                                     dut.cfg_gate_length_sg13g2_dfrbpq_1_Q_17.Q};
+  wire       increment_loading_net = dut.\u_octet_ao.g_acc[2].u_acc.data_inc_sg13g2_dfrbpq_1_Q .Q;
+  wire       write_enable_net = dut.\u_octet_ao.g_acc[2].u_acc.u_ram.write_enable_sg13g2_dfrbpq_1_Q .Q;
+
+  // The force is on the flop's state ahead of its output buffer, so a release shows the state
+  // that the reset left.
+  task reply_race_hold;
+    begin
+      force dut.\u_cdc.awake_sg13g2_dfrbpq_1_Q .int_fwire_IQ = 1'b1;
+      force dut.cfg_gate_length_sg13g2_dfrbpq_1_Q_11.int_fwire_IQ = 1'b1;
+      force dut.cfg_gate_length_sg13g2_dfrbpq_1_Q_12.int_fwire_IQ = 1'b1;
+      force dut.cfg_gate_length_sg13g2_dfrbpq_1_Q_13.int_fwire_IQ = 1'b1;
+      force dut.cfg_gate_length_sg13g2_dfrbpq_1_Q_14.int_fwire_IQ = 1'b1;
+      force dut.cfg_gate_length_sg13g2_dfrbpq_1_Q_15.int_fwire_IQ = 1'b1;
+      force dut.cfg_gate_length_sg13g2_dfrbpq_1_Q_16.int_fwire_IQ = 1'b1;
+      force dut.cfg_gate_length_sg13g2_dfrbpq_1_Q_17.int_fwire_IQ = 1'b1;
+    end
+  endtask
+
+  task reply_race_end;
+    begin
+      release dut.\u_cdc.awake_sg13g2_dfrbpq_1_Q .int_fwire_IQ;
+      release dut.cfg_gate_length_sg13g2_dfrbpq_1_Q_11.int_fwire_IQ;
+      release dut.cfg_gate_length_sg13g2_dfrbpq_1_Q_12.int_fwire_IQ;
+      release dut.cfg_gate_length_sg13g2_dfrbpq_1_Q_13.int_fwire_IQ;
+      release dut.cfg_gate_length_sg13g2_dfrbpq_1_Q_14.int_fwire_IQ;
+      release dut.cfg_gate_length_sg13g2_dfrbpq_1_Q_15.int_fwire_IQ;
+      release dut.cfg_gate_length_sg13g2_dfrbpq_1_Q_16.int_fwire_IQ;
+      release dut.cfg_gate_length_sg13g2_dfrbpq_1_Q_17.int_fwire_IQ;
+    end
+  endtask
+
+  task write_enable_hold;
+    force dut.\u_octet_ao.g_acc[2].u_acc.u_ram.write_enable_sg13g2_dfrbpq_1_Q .int_fwire_IQ = 1'b1;
+  endtask
+
+  task write_enable_end;
+    release dut.\u_octet_ao.g_acc[2].u_acc.u_ram.write_enable_sg13g2_dfrbpq_1_Q .int_fwire_IQ;
+  endtask
+
+  function [31:0] bank_word(input integer bank, input integer bin);
+    case (bank)
+      1: bank_word = dut.\u_octet_ao.g_acc[0].u_acc.u_ram.u_sram .memory[bin];
+      2: bank_word = dut.\u_octet_ao.g_acc[1].u_acc.u_ram.u_sram .memory[bin];
+      3: bank_word = dut.\u_octet_ao.g_acc[2].u_acc.u_ram.u_sram .memory[bin];
+      4: bank_word = dut.\u_octet_ao.g_acc[3].u_acc.u_ram.u_sram .memory[bin];
+      5: bank_word = dut.\u_octet_ao.g_acc[4].u_acc.u_ram.u_sram .memory[bin];
+      6: bank_word = dut.\u_octet_ao.g_acc[5].u_acc.u_ram.u_sram .memory[bin];
+      7: bank_word = dut.\u_octet_ao.g_acc[6].u_acc.u_ram.u_sram .memory[bin];
+      8: bank_word = dut.\u_octet_ao.g_acc[7].u_acc.u_ram.u_sram .memory[bin];
+      9: bank_word = dut.\u_octet_sw.g_acc[0].u_acc.u_ram.u_sram .memory[bin];
+      10: bank_word = dut.\u_octet_sw.g_acc[1].u_acc.u_ram.u_sram .memory[bin];
+      11: bank_word = dut.\u_octet_sw.g_acc[2].u_acc.u_ram.u_sram .memory[bin];
+      12: bank_word = dut.\u_octet_sw.g_acc[3].u_acc.u_ram.u_sram .memory[bin];
+      13: bank_word = dut.\u_octet_sw.g_acc[4].u_acc.u_ram.u_sram .memory[bin];
+      14: bank_word = dut.\u_octet_sw.g_acc[5].u_acc.u_ram.u_sram .memory[bin];
+      15: bank_word = dut.\u_octet_sw.g_acc[6].u_acc.u_ram.u_sram .memory[bin];
+      default: bank_word = dut.\u_octet_sw.g_acc[7].u_acc.u_ram.u_sram .memory[bin];
+    endcase
+  endfunction
+
+  task bank3_set(input integer bin, input [31:0] value);
+    dut.\u_octet_ao.g_acc[2].u_acc.u_ram.u_sram .memory[bin] = value;
+  endtask
+`endif
+
+  // READ AGAINST A LATE RESET
+  // A core reset falls 1 ns before the edge at which the core executes a read of GATE_LENGTH.
+  // The settings take it before that edge, except bits 6:0, which still hold the written ones,
+  // and awake takes it after the edge. The ring must get the value from before the reset or
+  // the one from after it, never the half-cleared one.
+  string race_outcomes = "";
+
+  task read_with_late_reset;
+    realtime latch;
+    reg [31:0] value;
+    begin
+      phase = "GATE_LENGTH read with a core reset at its execute edge";
+      ring_write(ADDR_GATE_LENGTH, {9'h0, GATE_LENGTH_WRITTEN});
+      expect_register(ADDR_GATE_LENGTH, {9'h0, GATE_LENGTH_WRITTEN}, phase);
+      if (gate_length_late_net !== GATE_LENGTH_LATE[6:0])
+        fail($sformatf("the flops forced as GATE_LENGTH bits 6:0 hold %b, not the written %b", gate_length_late_net,
+                       GATE_LENGTH_LATE[6:0]));
+      @(posedge ring_clk);
+      latch = $realtime + 41 * RING_PERIOD;
+      fork
+        ring_read(ADDR_GATE_LENGTH, value);
+        begin
+          wait_until(latch);
+          @(posedge request_seen_net);
+          if (request_net !== 1'b1 || request_write_net !== 1'b0)
+            fail("the core saw a request that is not the GATE_LENGTH read");
+          @(negedge core_clk);
+          #(CORE_PERIOD / 2.0 - 1.0);
+          core_rst_n = 1'b0;
+          core_resets = core_resets + 1;
+          reply_race_hold;
+          #0.9;
+          if (awake_net !== 1'b1 || gate_length_late_net !== GATE_LENGTH_LATE[6:0])
+            fail($sformatf("before the execute edge the forced flops show awake %b and bits 6:0 %b", awake_net,
+                           gate_length_late_net));
+          @(posedge core_clk);
+          #0.5;
+          reply_race_end;
+          #0.5;
+          if (awake_net !== 1'b0 || gate_length_late_net !== 7'h0)
+            fail($sformatf("after the execute edge the forced flops show awake %b and bits 6:0 %b, not the reset",
+                           awake_net, gate_length_late_net));
+          #(CORE_PERIOD * CORE_RESET_CYCLES - 2.0);
+          core_rst_n = 1'b1;
+        end
+      join
+      if (value !== {9'h0, GATE_LENGTH_WRITTEN} && value !== {9'h0, GATE_LENGTH_RESET})
+        fail($sformatf("core reset 1 ns before the execute edge of a GATE_LENGTH read, reaching awake and bits 6:0 after the edge: the read returned %h, neither %h from before the reset nor %h from after it",
+                       value, {9'h0, GATE_LENGTH_WRITTEN}, {9'h0, GATE_LENGTH_RESET}));
+      race_outcomes = {race_outcomes, value === {9'h0, GATE_LENGTH_RESET} ? "A" : "T"};
+      expect_register(ADDR_GATE_LENGTH, {9'h0, GATE_LENGTH_RESET}, phase);
+    end
+  endtask
+
+  // INCREMENT AGAINST A LATE RESET
+  // Each muon opens a gate of 14 words with one positron 13 words after it, whose difference
+  // less the offset falls in bin 200 of its detector's bank. Nine ports merge one word a cycle,
+  // so bank 3 takes an increment every 1,152 cycles. A core reset falls 1 ns before the
+  // edge at which an increment of bank 3 loads the write register, and write_enable takes it
+  // after that edge, so it loads 1. The increment must be written whole or not at all, and no
+  // other word of any bank may change.
+  reg [31:0] bank_snapshot [0:16 * 512 - 1];
+
+  task wait_increment(input integer cycles);
+    integer count;
+    begin
+      count = 0;
+      @(negedge core_clk);
+      while (increment_loading_net !== 1'b1) begin
+        @(negedge core_clk);
+        count = count + 1;
+        if (count > cycles)
+          fail($sformatf("no increment of bank 3 within %0d cycles", cycles));
+      end
+    end
+  endtask
+
+  task increment_with_late_reset;
+    reg [23:0] last;
+    reg [16:0] ports;
+    reg [31:0] count;
+    reg [31:0] word;
+    integer    bank;
+    integer    bin;
+    integer    changed;
+    string     first_change;
+    begin
+      phase = "increment of bank 3 with a core reset at its load edge";
+      ports = ports_on;
+      traffic_flush(ports, last);
+      positron_word = 13;
+      traffic_start(ports);
+      ring_write(ADDR_GATE_LENGTH, 14 * STEP);
+      ring_write(ADDR_PILEUP_WINDOW, 2 * STEP);
+      ring_write(ADDR_BIN_OFFSET, 13 * STEP - RACE_BIN);
+      ring_write(ADDR_BIN_WIDTH, 1);
+      ring_write(ADDR_RUN_START, {8'h0, word_time(word_index[1]) + 24'd3000});
+
+      // First increment of bank 3
+      count = bank_word(3, RACE_BIN);
+      wait_increment(20000);
+      repeat (20)
+        @(negedge core_clk);
+      if (bank_word(3, RACE_BIN) !== count + 1)
+        fail($sformatf("the first increment of bank 3 took bin %0d from %h to %h", RACE_BIN, count,
+                       bank_word(3, RACE_BIN)));
+
+      // Bank 3 contents
+      for (bin = 0; bin < 512; bin = bin + 1)
+        bank3_set(bin, bin == RACE_BIN ? RACE_COUNT : 32'h0300_0000 + bin);
+
+      // Reset in the load cycle
+      wait_increment(2000);
+      #(CORE_PERIOD / 2.0 - 1.0);
+      for (bank = 1; bank <= 16; bank = bank + 1)
+        for (bin = 0; bin < 512; bin = bin + 1)
+          bank_snapshot[(bank - 1) * 512 + bin] = bank_word(bank, bin);
+      core_rst_n = 1'b0;
+      core_resets = core_resets + 1;
+      @(posedge core_clk);
+      #0.5;
+      write_enable_hold;
+      #0.5;
+      if (write_enable_net !== 1'b1)
+        fail("write_enable is not high after the forced load edge");
+      @(posedge core_clk);
+      #0.5;
+      write_enable_end;
+      #0.5;
+      if (write_enable_net !== 1'b0)
+        fail("write_enable is not low after the write edge in reset");
+      #(CORE_PERIOD * CORE_RESET_CYCLES - CORE_PERIOD - 2.0);
+      core_rst_n = 1'b1;
+      repeat (20)
+        @(negedge core_clk);
+
+      // Banks after the reset
+      changed = 0;
+      for (bank = 1; bank <= 16; bank = bank + 1)
+        for (bin = 0; bin < 512; bin = bin + 1) begin
+          word = bank_word(bank, bin);
+          if (bank == 3 && bin == RACE_BIN) begin
+            if (word !== RACE_COUNT && word !== RACE_COUNT + 1) begin
+              if (changed == 0)
+                first_change = $sformatf("bin %0d of bank 3 holds %h, neither %0d nor %0d", bin, word, RACE_COUNT,
+                                         RACE_COUNT + 1);
+              changed = changed + 1;
+            end
+          end else if (word !== bank_snapshot[(bank - 1) * 512 + bin]) begin
+            if (changed == 0)
+              first_change = $sformatf("bin %0d of bank %0d changed from %h to %h", bin, bank,
+                                       bank_snapshot[(bank - 1) * 512 + bin], word);
+            changed = changed + 1;
+          end
+        end
+      if (changed > 0)
+        fail($sformatf("core reset 1 ns before the load edge of an increment of bank 3 bin %0d, reaching write_enable after the edge: %0s, %0d wrong of 8192 words",
+                       RACE_BIN, first_change, changed));
+      race_outcomes = {race_outcomes, bank_word(3, RACE_BIN) === RACE_COUNT + 1 ? "W" : "-"};
+    end
+  endtask
+
   // RUN
   integer     k;
   integer     n;
@@ -805,6 +1112,13 @@ module reset_tb;
     if ((status & STATUS_ERRORS) !== 32'h0 || status[0] !== 1'b0)
       fail($sformatf("STATUS %h after the run", status));
     phases = {phases, $sformatf(", a run of %0d events after them", expected_events)};
+
+    // LATE RESETS
+    traffic_start(ports_on);
+    read_with_late_reset;
+    increment_with_late_reset;
+    phases = {phases, $sformatf(", a core reset 1 ns before the execute edge of a GATE_LENGTH read that awake and bits 6:0 take after it, and one before the load edge of an increment of bank 3 that write_enable takes after it (%0s; A: read taken after the reset, W: increment written)",
+                                race_outcomes)};
 
     if (first_edge_least < 3 || first_edge_most > 4)
       fail($sformatf("the first word after a core reset was taken at rising edge %0d to %0d after core_rst_n rose",

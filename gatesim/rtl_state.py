@@ -39,7 +39,8 @@ def main():
     parser.add_argument("--out", type=Path, required=True, help="include file to write")
     arguments = parser.parse_args()
 
-    sources = sorted((ROOT / "rtl").glob("*.sv"))
+    # The flops of another RTL copy, as the simulation reads it from GATESIM_RTL.
+    sources = sorted(Path(os.environ.get("GATESIM_RTL", ROOT / "rtl")).resolve().glob("*.sv"))
     for path in LIBERTY + sources[:1]:
         if not path.is_file():
             raise SystemExit(f"rtl_state.py: {path} not found")
