@@ -17,89 +17,92 @@ doc/design_review.rst (the review findings and what covers them).
 
 ## Status
 
-**Release 1.2 is commit 04c8c53.** On its final database the signoff
+**Release 1.3 is commit f5dd8d5.** On its final database the signoff
 command gives **SIGNOFF PASS** with all 29 applicable checks passed, the
-record check among them (signoff_16), and `signoff run
-signoff/negombo_mev.toml --release` gives **SIGNOFF PASS** (release_3). All
-eleven of the project's own checks pass (own_10), and signoff/pending is
-empty. Release 1.2 has release 1.1's RTL, constraints and testbench. Its
-layout was built again with the switched grid's `VSS` straps moved, which
-brings the `VSS` vias and rails beside the SW clock root buffer from 2.42
-mV to 1.24 mV against their 2.16 mV share, and with the ECO run in rounds
-(runs/release_1_2.rst). The kit's extra DRC rules, run by sign-off on
-their own, found no marker in any part that ended, on the 1.1 GDS and on
-the 1.2 GDS, but their latch-up part with LU.c and LU.c1 has not ended in
-any run (4 h 35 min on the 1.1 GDS, extra_12; 4 h 20 min on the 1.2 GDS,
-extra_14), so the extra rules are not passed. The commits after 04c8c53
-change only README.md, doc/ and runs/.
+record check among them (signoff_19), and `signoff run
+signoff/negombo_mev.toml --release` gives **SIGNOFF PASS** (release_5). All
+eleven of the project's own checks pass (own_13), and signoff/pending is
+empty. Release 1.3 fixes three faults of release 1.2's RTL (U1 to U3 in
+doc/design_review.rst): an armed start or stop time at or before the
+merged time fires on the next word however far that word lies, the ring
+crossing raises its reply a cycle after a read's data are loaded and only
+while the core is awake, and the accumulator's increment flags take the
+core reset at a clock edge. Its layout was built again from an empty folder
+with release 1.2's flow (make_17, runs/release_1_3.rst). It needed no ECO or
+metal change outside the flow. The kit's extra DRC rules are not passed:
+their latch-up part with LU.c and LU.c1 has not ended in any run (4 h 35 min
+on the 1.1 GDS, extra_12; 4 h 20 min on the 1.2 GDS, extra_14), and on the
+1.3 GDS they were stopped after 22 minutes to keep memory for sign-off
+(extra_15). The commits after f5dd8d5 change only README.md,
+doc/integration.rst and runs/.
 
 | release | commit | sign-off | what changed |
 |---|---|---|---|
 | 1.0 | 68f1ac0 | signoff_11, release_1 | first release |
 | 1.1 | dc3ca9b | signoff_14, release_2 | four RTL faults fixed (doc/design_review.rst, T1 to T4): MBIST gives each bank one operation a cycle, a bank request taken as the start fires is dropped with `CLEAR_LATE`, and the core reset leaves the ring crossing's reply alone, so an access is taken once and its reply data hold until the ring has them; the power window of the clear corrected; the final stage times with the built tree; the layout built again from an empty folder (runs/release_1_1.rst) |
 | 1.2 | 04c8c53 | signoff_16, release_3; rebuilt from an empty folder: signoff_17, release_4 | the same RTL; the switched grid's `VSS` straps taken modulo their pitch, with the grid's double via arrays at the fence's north edge removed; the ECO in rounds against its own extraction, with the router's checker after each round; the layout built again from an empty folder (runs/release_1_2.rst) |
+| 1.3 | f5dd8d5 | signoff_19, release_5 | three RTL faults fixed (doc/design_review.rst, U1 to U3): a time armed at or before the merged time fires on the next word, the crossing's reply rises a cycle after the access executes and only while the core is awake, and the increment flags take the core reset at a clock edge; a case for each in the testbench or the reset bench, and the reference model's rule before the first word; the layout built again from an empty folder (runs/release_1_3.rst) |
 
 `make` from an empty build folder builds each release's database from
-committed files. make_16 is `make` from an empty folder at 76496a4, whose
-build files are those of 04c8c53 (the commits between them change only
-README.md, doc/ and runs/). Its database, DEF and netlist are byte for
-byte those of make_14b, on which 1.2 was recorded, and its GDS differs only
-in the dates of its headers. On make_16's database `make signoff` gives
-SIGNOFF PASS with 29 checks, the record check among them (signoff_17), all
-eleven own checks pass (own_11), the release run passes (release_4), the
-views build and pass their check (views_7), and every own check fails on
-its bad input (negative_4). make_14b itself was `make` from an empty
-folder at 73470c0 (make_14), after which `make` at 70e3d1f in the same
-folder ran the ECO and the final stage again. The 1.1 database is make_7's,
-from an empty folder at 7ad5d6b, and make_6 rebuilt 1.0's database byte
-for byte at 68f1ac0.
+committed files. make_17 is `make` from an empty folder at 62f6937, whose
+build files are those of f5dd8d5 (the commits between them change the
+testbench, the reset bench, the model and its cases, doc/ and runs/).
+1.3 was recorded and signed off on that database (signoff_18, signoff_19).
+The 1.2 database is make_14b's, which make_16 rebuilt byte for byte from an
+empty folder at 76496a4. The 1.1 database is make_7's, from an empty folder
+at 7ad5d6b, and make_6 rebuilt 1.0's database byte for byte at 68f1ac0.
 
 Setup and hold are met in func, func_swoff and scan_shift at the slow,
-typical and fast corners, with more margin than release 1.0 in func and
-func_swoff and less than release 1.1 in func. Routing, DRC, LVS and
-antennas are clean, no slew or load is over its limit, every clock-tree pin
-stays under the SDC's 0.15 ns, and the IR drop of each rail and of each
-grid segment is within its limit.
+typical and fast corners. Against release 1.2, setup in func rose from
++0.092 to +0.106 ns, and setup in func_swoff fell from +0.419 to +0.144
+ns, where the readout's select now limits it in the always-on octet as it
+does in the switched octet in func. Hold fell from +0.078 to +0.077 ns in
+func and scan_shift and from +0.104 to +0.081 ns in func_swoff, at a muon
+port input. The VDD drop rose from 6.02 to 6.15 mV at 1.25 times the load,
+while `VDD_SW` and `VSS` fell. runs/release_1_3.rst gives each path and
+cause. Routing, DRC, LVS and antennas are clean, no slew or load is over
+its limit, every clock-tree pin stays under the SDC's 0.15 ns, and the IR
+drop of each rail and of each grid segment is within its limit.
 
 Figures come from the runs named in the last column (runs/runs.csv), all on
-make_14b's database. signoff_15 is `make signoff SIGNOFF_ARGS=--record` at
-70e3d1f, which wrote runs/signoff.csv, committed as 04c8c53. At 04c8c53:
-`make signoff` (signoff_16 and its own checks own_10), the release run
-(release_3), `make views` (views_6), `make signoff-negative` (negative_3),
-the memory test's power window (power_14m) and the extra rules of the kit's
-deck (extra_13, extra_14). The same figures come again from make_16's database
-(signoff_17, own_11, release_4).
+make_17's database. signoff_18 is `make signoff SIGNOFF_ARGS=--record` at
+57d192e, which wrote runs/signoff.csv, committed as f5dd8d5. At f5dd8d5:
+`make signoff` (signoff_19 and its own checks own_13), the release run
+(release_5), `make views` (views_8), `make signoff-negative` (negative_5)
+and the memory test's power window (power_17m).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 125 MHz (8.0 ns) at every corner | setup +0.092 ns in func and +0.419 ns in func_swoff at the slow corner, +1.72 ns at typical, +2.45 ns at fast; scan_shift +17.24 ns | signoff_16 |
-| hold | no negative slack | +0.078 ns in func and scan_shift and +0.104 ns in func_swoff at the fast corner, +0.17 ns at typical, +0.33 ns at slow | signoff_16 |
-| routing, DRC, LVS, antennas | clean | global route without overflow, the router and its checker without markers; sign-off routing, parasitics, DRC (main rules) and LVS pass; the kit's extra rules not passed, since their LU.c part never ended (see above); no antenna net (sign-off) and none over the standing ratio of the kit's deck made stricter | make_14b, signoff_16, extra_14, own_10 |
-| static IR drop | at most 1.6% at the workload's power, 2% at 1.25 times the heaviest load, split by segment | VDD 0.45%, VDD_SW 0.35%, VSS 0.49% over the clear window (130.97 mW); at 1.25 times that load VDD 6.02 mV, VDD_SW 4.79 mV, VSS 6.56 mV against 21.6 mV, every segment within its share (VSS vias and rails 1.24 mV against 2.16 mV) | signoff_16, own_10 |
-| heaviest load | the clear window | clear 130.97 mW, memory test 124.29 mW | signoff_16, power_14m |
-| clock tree | SRAM offset 1.2 to 1.8 ns (slow), slew 0.15 ns | offset 1.47 to 1.61 ns at the slow corner (own session on the flow's extraction, estimate); tree pin slew at most 0.114 ns at the slow corner in every mode | paths_14, own_10 |
-| merge rate, every port saturated | at least 0.99 hits a cycle | 1.0000 | signoff_16 (`+test=workload`) |
-| size | about 31,000 cells | 30,957 logic cells (33,814 synthesized cells) | signoff_16 |
-| outline | 1.6:1 at 52% utilization | die 3,144 x 1,965 um (6.18 mm2), 53.4% (0.765 mm2 of cells and 2.410 mm2 of SRAM in a 5.95 mm2 core) | signoff_16, own_10 |
-| testbench | every run passes on the RTL and both netlists | bench 16 of 16 items, gatesim on both netlists | signoff_16 |
-| coverage | 90% of lines and branches | 99.3% lines, 99.0% branches | signoff_16 |
-| mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) | signoff_16 |
-| equivalence, crossings | proved, every crossing listed | equiv and rtl pass, every crossing item passes | signoff_16 |
-| own checks | scan, reset, switch-off, MBIST on the final netlist; IR, TopMetal2, utilization, pins, slew, strict antennas on the layout | all eleven pass, and each fails on its bad input | own_10, negative_3 |
-| hand-off views | GDS, abstract LEF, Liberty at three corners, netlists, SPEF, SDC, UPF, checked against the database | every view builds; views-check passes at all three corners | views_6 |
+| clock | 125 MHz (8.0 ns) at every corner | setup +0.106 ns in func and +0.144 ns in func_swoff at the slow corner, +1.82 ns at typical, +2.52 ns at fast; scan_shift +17.30 ns | signoff_19 |
+| hold | no negative slack | +0.077 ns in func and scan_shift and +0.081 ns in func_swoff at the fast corner, +0.17 ns at typical, +0.32 ns at slow | signoff_19 |
+| routing, DRC, LVS, antennas | clean | global route without overflow, the router and its checker without markers; sign-off routing, parasitics, DRC (main rules) and LVS pass; the kit's extra rules not passed (see above); no antenna net (sign-off) and none over the standing ratio of the kit's deck made stricter | make_17, signoff_19, own_13 |
+| static IR drop | at most 1.6% at the workload's power, 2% at 1.25 times the heaviest load, split by segment | VDD 0.46%, VDD_SW 0.35%, VSS 0.48% over the clear window (130.82 mW); at 1.25 times that load VDD 6.15 mV, VDD_SW 4.66 mV, VSS 6.46 mV against 21.6 mV, every segment within its share (largest vias and rails 1.66 mV on `VDD_SW` against 2.16 mV) | signoff_19, own_13 |
+| heaviest load | the clear window | clear 130.82 mW, memory test 124.39 mW | signoff_19, power_17m |
+| clock tree | SRAM offset 1.2 to 1.8 ns (slow), slew 0.15 ns | offset 1.45 to 1.59 ns at the slow corner (own session on the flow's extraction, estimate); tree pin slew at most 0.133 ns at the slow corner in every mode | paths_17, own_13 |
+| merge rate, every port saturated | at least 0.99 hits a cycle | 1.0000 | signoff_19 (`+test=workload`) |
+| size | about 31,000 cells | 30,897 logic cells (33,797 synthesized cells) | signoff_19 |
+| outline | 1.6:1 at 52% utilization | die 3,144 x 1,965 um (6.18 mm2), 53.4% (0.764 mm2 of cells and 2.410 mm2 of SRAM in a 5.95 mm2 core) | signoff_19, own_13 |
+| testbench | every run passes on the RTL and both netlists | bench 16 of 16 items, gatesim on both netlists | signoff_19 |
+| coverage | 90% of lines and branches | 99.3% lines, 99.0% branches | signoff_19 |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30; the survivor in runs/release_1_3.rst), 100% (20 of 20) | signoff_19 |
+| equivalence, crossings | proved, every crossing listed | equiv and rtl pass, every crossing item passes | signoff_19 |
+| own checks | scan, reset, switch-off, MBIST on the final netlist; IR, TopMetal2, utilization, pins, slew, strict antennas on the layout | all eleven pass, and each fails on its bad input | own_13, negative_5 |
+| hand-off views | GDS, abstract LEF, Liberty at three corners, netlists, SPEF, SDC, UPF, checked against the database | every view builds; views-check passes at all three corners | views_8 |
 
 RTL freeze: the RTL was frozen at commit 8d9f48d, and changed once before
 release 1.0 (commit 80698ef, the bin division's radix-8 step, for timing;
-runs/route_second.rst). Release 1.1 changes it again for the four faults
-T1 to T4 (commit 471ecbd), with the interface specification stating each
-outcome. The RTL is frozen at 471ecbd; release 1.2 does not change it.
+runs/route_second.rst). Release 1.1 changed it for the four faults T1 to T4
+(commit 471ecbd), and release 1.3 changes it for the three faults U1 to U3
+(commit 62f6937), with the interface specification stating each outcome.
+The RTL is frozen at 62f6937.
 
 Closed:
 - The specification (doc/), the reference model with its generated cases,
   the full-size RTL and the self-checking testbench, which passes on the RTL
-  and on the synthesized and final netlists; every drawn mutant is caught.
-- Release 1.0's RTL faults T1 to T4: each has a test that fails on 1.0's RTL
-  and passes on 1.1's (runs/release_1_1.rst).
+  and on the synthesized and final netlists.
+- Release 1.0's RTL faults T1 to T4 and release 1.2's U1 to U3: each has a
+  test that fails on the older RTL and passes on the newer
+  (runs/release_1_1.rst, runs/release_1_3.rst).
 - The accumulator proof (`make proof`), equivalence of the final netlist with
   the synthesized one and with the RTL, and every clock-domain crossing.
 - Timing in every mode and corner, with the flow's estimates fitted to
@@ -110,40 +113,46 @@ Closed:
   row are routed straight over the banks on TopMetal1 (runs/closure.rst).
 - Routing, DRC with the kit's main rules, LVS, antennas (sign-off's check
   and the kit's deck made stricter), slews and loads, parasitics, static IR
-  per rail and per grid segment (runs/release_1_2.rst).
-- The acceptance runs on the released database (runs/acceptance.rst), the
-  hand-off views and the integration notes (doc/integration.rst).
+  per rail and per grid segment (runs/release_1_3.rst).
+- The acceptance simulations (runs/acceptance.rst, first on 1.0's
+  database), which run again on each release's netlist as own checks
+  (own_13 on 1.3's), the hand-off views and the integration notes
+  (doc/integration.rst).
 
 Open:
 - The bin division's remainder loop still has its launch registers
   (`cfg_bin_width`) on another half of the clock tree than its capture
-  registers. On 1.2 it has +0.535 ns in a session of ours on the flow's
-  extraction (paths_14). Shared leaves for both groups took the skew's cost
+  registers. On 1.3 it has +0.64 ns in a session of ours on the flow's
+  extraction (paths_17). Shared leaves for both groups took the skew's cost
   from 0.25 to 0.03 ns but closed worse overall (make_8) and are in no
   release (runs/release_1_1.rst).
 - The kit's extra DRC rules. Their LU.c and LU.c1 part ran 4 h 35 min on
   the 1.1 GDS (extra_12) and 4 h 20 min on the 1.2 GDS (extra_14) without
   ending. Every other part ended without a marker on both GDS files, the
-  front-end part on 1.2's after 10,442 s (extra_14).
+  front-end part on 1.2's after 10,442 s (extra_14). On the 1.3 GDS no part
+  has ended (extra_15, stopped after 22 minutes).
 - Metal fill for the density rules is not built and the density rules are
   not run; the chip adds fill (doc/integration.rst).
 - The accumulators are held at their banks' pin edges by the placer alone,
   without a placement guide. On 1.2 each accumulator's cells lie at a
-  median of 32 to 51 um from the edge (acc_3; 32 to 52 um on 1.0 by the
-  same script, acc_3b). Beyond 130 um lie the MBIST fail flags of 12 of
-  the 16 accumulators, as on 1.0, and on 1.2 also 8 data registers of
-  bank 2 of `u_octet_ao` (up to 167 um).
-- The SRAM clock offset on 1.2 (paths_14) is from a session of ours whose
-  mean register arrival is 0.13 ns above sign-off's, so it is an estimate.
-- The ECO's first round still makes the MBIST fail paths worse, with x1
-  buffers from its electrical repair, before the second round mends them
-  (-0.59 ns, then +0.09 ns on make_14b; runs/release_1_2.rst).
-- The vias and rails of `VDD_SW` rose from 0.81 mV in 1.1 to 1.88 mV, 87%
-  of their share, at the SW clock's buffers. 1.38 mV of it lie on one
+  median of 32 to 51 um from the edge, and the MBIST fail flags of 12 of
+  the 16 accumulators and 8 data registers of bank 2 of `u_octet_ao` lie
+  beyond 130 um (acc_3). This was not measured on 1.3.
+- The SRAM clock offset (paths_17) is from a session of ours on the flow's
+  extraction, so it is an estimate.
+- The ECO's first round still makes paths worse, with x1 buffers from its
+  electrical repair, before later rounds mend them. On make_17 it took the
+  switched octet's read data paths to -1.20 ns, and the second and third
+  rounds to -0.001 and +0.106 ns (runs/release_1_3.rst).
+- The vias and rails of `VDD_SW` read 1.66 mV on 1.3, 77% of their share,
+  at the SW clock's buffers. On 1.2 (1.88 mV), 1.38 mV of it lay on one
   Metal1 link of the solver's mesh (18 ohm) where two abutting cells' pin
   fingers overlap by 0.01 um on a continuous rail (trace_1,
   runs/ir_segments.rst). The grid has not been solved again without such
   links, so the drawn rail's own figure is not known.
+- The drawn mutant `cmd_time[0]` stuck at 1 in the arming compare survives
+  the bench. No input that the interface specification allows tells it
+  apart (runs/release_1_3.rst).
 - `ID` reads `0x4D45_5601` in every release, so software cannot tell the
   releases apart.
 
