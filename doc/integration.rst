@@ -15,31 +15,34 @@ block. Port behaviour and the registers are specified in the interface
 specification (Negombo-MEV interface), and the reasons behind the numbers
 in the design plan (Negombo-MEV design plan). Neither is repeated here.
 
-This is release 1.2 (commit 04c8c53). It has release 1.1's RTL,
-constraints and testbench. Release 1.1 fixed four faults of release 1.0's
-RTL (commit 68f1ac0), the design review's findings T1 to T4, whose outcomes
-the interface specification states. Release 1.2 moves the switched grid's
-``VSS`` straps, which brings the last grid segment within its share of the
-IR split, and its layout was built again by ``make`` from an empty build
-folder (run make_14, with the ECO run again at 70e3d1f as make_14b). On its
-final database sign-off gave SIGNOFF PASS with 29 checks passed, the record
-check among them (run signoff_16), and sign-off's release run on the same
-database gave SIGNOFF PASS with 29 checks passed (release_3). All eleven of
-our own layout and gate-level checks pass on that database (own_10), and
-signoff/pending is empty.
+This is release 1.3 (commit f5dd8d5). It fixes three faults of release
+1.2's RTL (commit 04c8c53), the design review's findings U1 to U3, whose
+outcomes the interface specification states. An armed start or stop time
+at or before the merged time fires on the next word, however far that word
+lies. The ring crossing raises its reply one core cycle after a read's data
+are loaded, and only while the core is awake. The accumulator's increment
+flags take the core reset at a clock edge. The constraints, the flow and
+the grid are release 1.2's, and the layout was built again by ``make`` from
+an empty build folder (run make_17, at commit 62f6937, whose build files
+are those of the release commit). On its final database sign-off gave
+SIGNOFF PASS with 29 checks passed, the record check among them (run
+signoff_19), and sign-off's release run on the same database gave SIGNOFF
+PASS with 29 checks passed (release_5). All eleven of our own layout and
+gate-level checks pass on that database (own_13), and signoff/pending is
+empty.
 
-Figures below name the run that made them. signoff_16 is ``make signoff``
-at the release commit on make_14b's final database, own_10 our own checks
-on that same database in that run, and views_6 the views built from it.
-Where a figure was not read again on release 1.2 it is release 1.1's
-(signoff_14, own_8), 1.0's (signoff_11, own_6) or that of an earlier layout
-(signoff_5 for the second, own_2), and it says so.
+Figures below name the run that made them. signoff_19 is ``make signoff``
+at the release commit on make_17's final database, own_13 our own checks
+on that same database in that run, and views_8 the views built from it.
+Where a figure was not read again on release 1.3 it is release 1.2's
+(paths_14, trace_1, extra_14), 1.1's (own_8, extra_12) or 1.0's (signoff_11,
+power_10c, power_10m, offset_1), and it says so.
 
 Hand-off views
 --------------
 
 ``make views`` builds the views that the block hands over, into
-build/views/ (views_6 for release 1.2's database). These notes were written
+build/views/ (views_8 for release 1.3's database). These notes were written
 from the final database and sign-off's outputs, not from the views
 themselves.
 
@@ -73,9 +76,12 @@ The netlist is flat, one module. The UPF names ``u_octet_sw`` as the only
 element of PD_SW and ``u_sw_control/sw_iso`` as the isolation signal, which
 are names of the RTL hierarchy. In the flat netlist the PD_SW cells are
 those whose supply pin joins ``VDD_SW`` in ``negombo_mev_pg.v`` (the
-instances named ``u_octet_sw.*`` and the buffers of the SW clock tree), and
-the clamps are enabled by the net ``sw_iso_n``, active low. A tool that
-reads the UPF with the flat netlist must be given this mapping.
+instances named ``u_octet_sw.*``, the buffers of the SW clock tree, and the
+ties, antenna diodes, repair buffers and hold cells that the flow placed
+inside the fence under names of its own, 2,568 buffers and hold cells in
+make_17's final netlist), and the clamps are enabled by the net
+``sw_iso_n``, active low. A tool that reads the UPF with the flat netlist
+must be given this mapping.
 
 Ports
 -----
@@ -89,7 +95,7 @@ slow corner for setup and the fast corner for hold, the worse of
 ``func`` and ``func_swoff``. A dash means that no endpoint has
 its worst path from that port, so sign-off lists no figure for it.
 
-.. list-table:: Port budgets and slack (ns, signoff_16)
+.. list-table:: Port budgets and slack (ns, signoff_19)
    :header-rows: 1
    :widths: 16 26 6 14 14 12 12
 
@@ -105,85 +111,85 @@ its worst path from that port, so sign-off lists no figure for it.
      - in
      - south, Metal2
      - 3.2 of ``core_clk``
-     - 0.60 (valid)
-     - 0.08 (data), 0.12 (valid)
+     - 0.82 (valid)
+     - 0.08 (data), 0.08 (valid)
    * -
      - ``detNN_ready``
      - out
      - south, Metal2
      - 3.6
-     - 1.54
-     - 0.17
+     - 1.66
+     - 0.15
    * - muon hits
      - ``muon_data[31:0]``, ``muon_valid``
      - in
      - south, Metal2
      - 3.2
-     - 1.34 (valid)
-     - 0.24 (data)
+     - 1.24 (valid)
+     - 0.08 (data), 0.10 (valid)
    * -
      - ``muon_ready``
      - out
      - south, Metal2
      - 3.6
-     - 3.49
-     - 0.17
+     - 3.41
+     - 0.19
    * - readout
      - ``ro_data[31:0]``, ``ro_valid``
      - out
      - south, Metal2
      - 4.4
-     - 2.41 (data), 2.53 (valid)
+     - 2.39 (data), 2.53 (valid)
      - 0.16 (data), 0.21 (valid)
    * -
      - ``ro_ready``
      - in
      - south, Metal2
      - 4.0
-     - 0.44
-     - 0.14
+     - 0.57
+     - 0.12
    * - register ring
      - ``ring_sdi``, ``ring_latch``
      - in
      - west, Metal3
      - 16 of ``ring_clk``
-     - 19.62 (``ring_latch``)
+     - 19.39 (``ring_latch``)
      -
    * -
      - ``ring_sdo``
      - out
      - west, Metal3
      - 16
-     - 22.98
-     - 0.23
+     - 22.85
+     - 0.27
    * - resets
      - ``core_rst_n``
      - in
      - south, Metal2
      - asynchronous, 8 ns wire to its synchronizer
-     - 3.24 (recovery)
+     - 3.27 (recovery)
      -
    * -
      - ``ring_rst_n``
      - in
      - west, Metal3
      - 16 of ``ring_clk``, 40 ns wire to its synchronizer
-     - 22.32 (recovery)
+     - 22.34 (recovery)
      -
    * - scan
      - ``scan_in[15:0]``
      - in
      - west, Metal3
      - 3.2 (core chains), 16 (ring chain), 16 in ``scan_shift``
-     - 2.46
-     - 0.11
+     - 2.53
+     - 0.08
    * -
      - ``scan_out[15:0]``
      - out
      - west, Metal3
      - 3.6 (core chains), 16 (ring chain), 16 in ``scan_shift``
-     - 0.75
-     - 0.37
+     - 0.54
+     - 0.33
    * - test control
      - ``scan_en``, ``test_mode``
      - in
@@ -202,7 +208,7 @@ its worst path from that port, so sign-off lists no figure for it.
 The south edge holds 614 pins at a pitch of 4.80 to 5.28 um, in the front
 ends' order that the design plan gives under Floorplan, Pins. The west edge
 holds 39 pins at about 50 um. Both orders were checked on the final
-database (own_10, ``layout-pins``). Pin shapes are 0.2 x 1.0 um at the die
+database (own_13, ``layout-pins``). Pin shapes are 0.2 x 1.0 um at the die
 edge.
 
 Bits 30 to 24 of each hit word are front-end attributes that the block does
@@ -210,19 +216,20 @@ not read. Their 119 pins drive nothing inside the block. ``scan_en`` and
 ``test_mode`` must be held low in function, because the functional modes
 are timed with both at 0.
 
-The block meets every port budget at all three corners in signoff_16. The
-thinnest setup slack at the slow corner is that of ``ro_ready`` (0.44 ns)
-and ``detNN_valid`` (0.60 ns), so a late readout sink or front end will
-show there first. Hold slack at the hit, readout and scan inputs is 0.08 to
-0.24 ns at the fast corner. The ring section's flop that ``ring_sdi``
-feeds has its worst hold path from its own output on release 1.1 (0.25 ns
-at the fast corner, signoff_14), so the table gives no hold figure for the
-ring inputs; the path from ``ring_sdi`` keeps at least that 0.25 ns.
+The block meets every port budget at all three corners in signoff_19. The
+thinnest setup slack at the slow corner is that of ``scan_out`` (0.54 ns,
+from the isolation enable through the clamp of a switched chain's output),
+``ro_ready`` (0.57 ns) and ``detNN_valid`` (0.82 ns), so a late readout
+sink or front end will show there first. Hold slack at the hit, readout and
+scan inputs is 0.08 to 0.12 ns at the fast corner. The ring section's flop
+that ``ring_sdi`` feeds has its worst hold path from its own output (0.26
+ns at the fast corner), so the table gives no hold figure for the ring
+inputs, and the path from ``ring_sdi`` keeps at least that 0.26 ns.
 
 Clocks
 ------
 
-.. list-table:: Clocks (mean register arrival in ``func``, signoff_16, ns)
+.. list-table:: Clocks (mean register arrival in ``func``, signoff_19, ns)
    :header-rows: 1
    :widths: 14 14 26 16 10 10 10
 
@@ -237,16 +244,16 @@ Clocks
      - 8.0 ns (125 MHz)
      - south edge at x = 1,740.5 um
      - 0.25, 0.05
-     - 3.54
-     - 2.25
-     - 1.55
+     - 3.49
+     - 2.22
+     - 1.53
    * - ``ring_clk``
      - 40.0 ns (25 MHz)
      - west edge at y = 32.3 um
      - 0.25, 0.05
-     - 0.98
-     - 0.63
-     - 0.43
+     - 0.96
+     - 0.61
+     - 0.42
 
 ``core_clk`` is the front ends' coarse-count clock. ``ring_clk`` clocks the
 daisy-chained register ring and has no phase relation to ``core_clk``. The
@@ -265,10 +272,9 @@ The mean arrival in the table is the block's insertion delay. Because the
 port budgets count from it, the chip's clock tree should deliver
 ``core_clk`` to the block's pin earlier than to the front ends' registers by
 about this delay, and likewise ``ring_clk`` against the neighbouring
-sections of the ring. The registers on port paths lie within 0.20 ns of
-the mean arrival at the slow corner in ``func`` (signoff_5, second layout,
-not read again since); sign-off's port rule passes on release 1.2's
-database (signoff_16).
+sections of the ring. At the slow corner in ``func`` the 1,008 registers on
+port paths of ``core_clk`` lie within 0.11 ns of its mean arrival, and those
+of ``ring_clk`` within 0.02 ns (signoff_19, sign-off's port rule).
 
 In ``scan_shift`` the tester drives both clocks at 40 ns. Chains never mix
 clocks, so no shift path crosses between them.
@@ -294,54 +300,57 @@ The design plan derives it under Clocks, SRAM clock offset, and accepts
      - fast
      - run
    * - SRAM clock offset, 32 clock pins against the mean register arrival
-       (release 1.2's database, the flow's extraction, own session, one
-       corner a session, estimate)
-     - 1.47 to 1.61 ns
-     - 0.65 to 0.71 ns
-     - paths_14
+       (the flow's extraction, own session, estimate)
+     - 1.46 to 1.60 ns
+     - 0.65 to 0.71 ns (release 1.2)
+     - paths_17, paths_14 (fast)
    * - SRAM input hold slack, worst of 832 pins
-     - 0.65 ns
-     - 0.30 ns
-     - signoff_16
+     - 0.60 ns
+     - 0.27 ns
+     - signoff_19
    * - SRAM input setup slack, worst
-     - 4.49 ns
+     - 4.58 ns
      - 
-     - signoff_16
+     - signoff_19
    * - read data to read register, setup slack
-     - 1.45 ns
+     - 1.34 ns
      - 
-     - signoff_16
+     - signoff_19
    * - read data to read register, hold slack
      - 
-     - 1.45 ns
-     - signoff_16
+     - 1.50 ns
+     - signoff_19
 
-paths_14 timed release 1.2's final database with the flow's extraction in
-a session of ours, one corner loaded at a time, and read the clock arrival
-at each SRAM clock pin and at every register's clock pin. Its mean register
-arrival (3.66 ns at the slow corner) is 0.13 ns above sign-off's
-(3.54 ns, signoff_16), which we have not explained, so the offset is an estimate; it lies within the plan's 1.2
-to 1.8 ns either way. Release 1.0's database gave 1.42 to 1.55 ns
+paths_17 timed release 1.3's final database with the flow's extraction in
+a session of ours, at the slow corner only, and read the clock arrival at
+each SRAM clock pin and at the clock pin of each of the 5,956 flops of
+``core_clk``. Its mean flop arrival (3.66 ns) is 0.17 ns above sign-off's
+mean (3.49 ns, signoff_19), which
+we have not explained, so the offset is an estimate. It lies within the
+plan's 1.2 to 1.8 ns either way. The fast corner was not timed on release
+1.3, so its figure is release 1.2's (paths_14), on a tree that the same
+flow/clock.tcl built. Release 1.0's database gave 1.42 to 1.55 ns
 (offset_1, both corners loaded). Sign-off's timing reports give no arrival
-at the SRAM clock pins. The slacks that the offset serves are 1.2's
-(signoff_16, worse of ``func`` and ``func_swoff``). The offset is internal and needs nothing from the
-chip except a clock within the slew limit below, since the SRAM figures
-behind it are taken at that slew.
+at the SRAM clock pins. The slacks that the offset serves are 1.3's
+(signoff_19, worse of ``func`` and ``func_swoff``). The offset is internal
+and needs nothing from the chip except a clock within the slew limit below,
+since the SRAM figures behind it are taken at that slew.
 
 Slew and load at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The SDC limits the slew on clock paths to 0.15 ns, from the clock pins on.
 With the sg13g2_buf_4 driver of the SDC, the slew at the ``core_clk`` pin is
-0.058 ns and at the ``ring_clk`` pin 0.054 ns at the slow corner (own_2,
-second layout). Inside the block every clock-tree pin stays within the
-limit, at most 0.114 ns at the slow corner and 0.071 ns at the fast corner
-in every mode (own_10, ``layout-slew``), so the chip may bring the slew at
-the clock pins up to that of sg13g2_buf_4 but must not exceed 0.15 ns.
+0.056 ns and at the ``ring_clk`` pin 0.054 ns at the slow corner. Inside
+the block every clock-tree pin stays within the limit, at most 0.133 ns at
+the slow corner and 0.085 ns at the fast corner in every mode (both
+own_13, ``layout-slew``), so the chip may bring the slew at the clock pins
+up to that of sg13g2_buf_4 but must not exceed 0.15 ns.
 
-Each used data input drives one cell (sg13g2_buf_1, sg13g2_buf_2 or a hold
-delay cell sg13g2_dlygate4sd3_1, 1.4 to 2.5 fF at its input in the slow
-Liberty). Each output leaves through an sg13g2_buf_1 and was timed into
+Each used data input drives one cell (sg13g2_buf_1, sg13g2_buf_2,
+sg13g2_buf_4, sg13g2_buf_8 or a hold delay cell sg13g2_dlygate4sd3_1, 1.4
+to 8.0 fF at its input in the slow Liberty, in make_17's final netlist).
+Each output leaves through an sg13g2_buf_1 and was timed into
 10 fF. A chip wire much longer than that load needs a buffer close to the
 pin, and a weaker driver than sg13g2_buf_4 needs the same at an input.
 
@@ -358,30 +367,30 @@ block's mean register arrival.
 
    * - check
      - the chip provides
-     - the block keeps (signoff_16)
+     - the block keeps (signoff_19)
    * - input hold
-     - data changes no earlier than the block's mean arrival, that is 1.55
-       ns after the edge at the ``core_clk`` pin at the fast corner (0.43 ns
+     - data changes no earlier than the block's mean arrival, that is 1.53
+       ns after the edge at the ``core_clk`` pin at the fast corner (0.42 ns
        for ``ring_clk``), with its own skew and OCV covered by its own delay
-     - 0.08 ns (``detNN_data``) to 0.24 ns (``muon_data``) at the fast
-       corner, and at least 0.25 ns at ``ring_sdi`` (release 1.1,
-       signoff_14)
+     - 0.08 ns (``muon_data``, ``detNN_data`` and ``detNN_valid``) to 0.12
+       ns (``ro_ready``) at the fast corner, and at least 0.26 ns at
+       ``ring_sdi``
    * - input setup
-     - data valid within the budget after the mean arrival, 6.74 ns after
+     - data valid within the budget after the mean arrival, 6.69 ns after
        the edge at the ``core_clk`` pin for a hit input at the slow corner
-     - 0.60 ns (``detNN_valid``) and 0.44 ns (``ro_ready``) at the slow
+     - 0.82 ns (``detNN_valid``) and 0.57 ns (``ro_ready``) at the slow
        corner
    * - output hold
      - the capture register's hold time and its clock lateness against the
        block's mean arrival, covered by the chip's own path delay
-     - 0.16 ns (``ro_data``) at the fast corner
+     - 0.15 ns (``detNN_ready``) at the fast corner
    * - output setup
      - at most 3.6 ns (ready) or 4.4 ns (readout) for its wire, the capture
        register's setup and its clock skew
-     - 1.54 ns (``detNN_ready``) at the slow corner
+     - 1.66 ns (``detNN_ready``) at the slow corner
    * - slew at clock pins
      - at most that of sg13g2_buf_4 at the pin, and within 0.15 ns
-     - 0.036 ns below the limit at the worst internal tree pin (own_10)
+     - 0.017 ns below the limit at the worst internal tree pin (own_13)
    * - load at outputs
      - 10 fF or a buffer near the pin
      -
@@ -401,8 +410,8 @@ known value, so ``core_rst_n`` must be low while ``VDD`` comes up.
 The chip may assert ``core_rst_n`` while the ring is accessing the block.
 What becomes of that access is defined in the interface specification
 under Resets: it is taken once, before or after the reset, and a read's
-reply data hold until the ring has captured them. Release 1.0 did not keep
-to this (design review, T3 and T4).
+reply data hold until the ring has captured them. Releases 1.0 and 1.2 did
+not keep to this (design review, T3, T4 and U2).
 
 In ``scan_shift`` the tester holds both resets high, and they are timed
 there as ordinary inputs with 16 ns budgets.
@@ -419,7 +428,7 @@ every 100 um, 10 um wide for ``VDD`` and ``VDD_SW`` and 14 um for ``VSS``) and M
 rails (flow/pdn.tcl). The SRAMs' ``VDD!`` and ``VDDARRAY!`` join the supply of
 their own domain.
 
-.. list-table:: Taps and their current (own_10, ``layout-ir`` on signoff_16's IR run)
+.. list-table:: Taps and their current (own_13, ``layout-ir`` on signoff_19's IR run)
    :header-rows: 1
    :widths: 14 14 24 24
 
@@ -430,55 +439,55 @@ their own domain.
    * - west
      - ``VDD``
      - 164
-     - 5.79
+     - 5.86
    * - west
      - ``VSS``
      - 491
-     - 13.40
+     - 13.47
    * - west
      - ``VDD``
      - 819
-     - 26.14
+     - 26.10
    * - west
      - ``VSS``
      - 1,146
-     - 26.57
+     - 26.49
    * - west
      - ``VDD``
      - 1,474
-     - 31.42
+     - 31.36
    * - west
      - ``VSS``
      - 1,801
-     - 22.80
+     - 22.77
    * - east
      - ``VDD``
      - 85
-     - 1.97
+     - 2.00
    * - east
      - ``VDD``
      - 210
-     - 1.72
+     - 1.75
    * - east
      - ``VDD_SW``
      - 386
-     - 3.89
+     - 3.79
    * - east
      - ``VSS``
      - 612
-     - 13.46
+     - 13.45
    * - east
      - ``VDD_SW``
      - 839
-     - 17.11
+     - 17.12
    * - east
      - ``VSS``
      - 1,066
-     - 19.61
+     - 19.52
    * - east
      - ``VDD_SW``
      - 1,293
-     - 17.09
+     - 17.05
    * - east
      - ``VSS``
      - 1,520
@@ -486,7 +495,7 @@ their own domain.
    * - east
      - ``VDD_SW``
      - 1,746
-     - 15.79
+     - 15.77
    * - east
      - ``VDD``
      - 1,899
@@ -505,10 +514,10 @@ the testbench's workload run (28.05 to 31.51 us). The activity comes from a
 simulation without cell delays, so glitch power is left out. Release 1.0's
 recorded figure, 109.3 mW (signoff_11), came from a window one ring frame
 early (26.41 to 29.87 us) that began 1.04 us before the clear; over the
-clear itself 1.0's database gives 131.15 mW (power_10c), close to 1.2's.
+clear itself 1.0's database gives 131.15 mW (power_10c), close to 1.3's.
 The memory test, which on release 1.0 read and wrote every bank at one edge
-and drew 165.57 mW over a window inside the test (power_10m), draws 124.29
-mW on 1.2 (power_14m), so the clear is the heaviest load.
+and drew 165.57 mW over a window inside the test (power_10m), draws 124.39
+mW on 1.3 (power_17m), so the clear is the heaviest load.
 
 .. list-table:: Rails at the workload's power (slow corner, 1.08 V)
    :header-rows: 1
@@ -517,51 +526,53 @@ mW on 1.2 (power_14m), so the clear is the heaviest load.
    * - net
      - taps
      - power (current times 1.08 V)
-     - current (own_10)
-     - worst drop (own_10)
-     - drop at 1.25 times the load (own_10)
+     - current (own_13)
+     - worst drop (own_13)
+     - drop at 1.25 times the load (own_13)
    * - ``VDD``
      - 6
      - 72.8 mW
      - 67.4 mA
-     - 4.82 mV (0.45%)
-     - 6.02 mV (0.56%)
+     - 4.92 mV (0.46%)
+     - 6.15 mV (0.57%)
    * - ``VDD_SW``
      - 4
-     - 58.2 mW
-     - 53.9 mA
-     - 3.83 mV (0.35%)
-     - 4.79 mV (0.44%)
+     - 58.0 mW
+     - 53.7 mA
+     - 3.73 mV (0.35%)
+     - 4.66 mV (0.43%)
    * - ``VSS``
      - 6
-     - 130.97 mW (signoff_16)
-     - 121.3 mA
-     - 5.25 mV (0.49%)
-     - 6.56 mV (0.61%)
+     - 130.82 mW (signoff_19)
+     - 121.1 mA
+     - 5.17 mV (0.48%)
+     - 6.46 mV (0.60%)
 
-Of the 130.97 mW, the SRAMs take 70.9 mW and leakage 0.08 mW (signoff_16,
+Of the 130.82 mW, the SRAMs take 70.9 mW and leakage 0.08 mW (signoff_19,
 the sum of its instance figures). The specification's limit is 2% at 1.25
 times this load, which the block checks as 1.6% at the load itself. The IR run
 holds each tap at its ideal voltage, so the chip's grid up to the taps adds
 its own drop on top of the figures above. If the chip holds the sum to the
-same 2%, its grid may drop at most 15.6 mV on ``VDD``, 16.8 mV on
-``VDD_SW`` and 15.0 mV on ``VSS`` at 1.25 times the block's load, and the
+same 2%, its grid may drop at most 15.4 mV on ``VDD``, 16.9 mV on
+``VDD_SW`` and 15.1 mV on ``VSS`` at 1.25 times the block's load, and the
 taps must then share the current about as in the table.
 
-Split by grid segment at 1.25 times the load, every part is within its
-share of the 2% (own_10, ``layout-ir-segments``). The segment nearest its
-share is the vias and rails of ``VDD_SW``, 1.88 mV against 2.16 mV, at the
-SW clock's buffers by the fence's west edge (``clk_sw_buf_0``, at 1,679 x
-1,054 um), 1.54 mV of it on Metal1. 1.38 mV of those lie on one link of
-the solver's mesh, where two abutting cells' ``VDD`` pin fingers overlap by
-0.01 um on a continuous rail (trace_1); the drawn rail gives less there, by
-an amount not measured. The vias and rails of ``VSS`` read 1.24
-mV. In release 1.1 they read 2.42 mV at the same place, because the
-switched grid's first ``VSS`` strap on TopMetal1 stood 135 um inside the
-fence; release 1.2 places it in line with the core grid's straps. The
-largest current in one grid segment is 7.60 mA, on a TopMetal1 strap of
-``VSS`` (own_10). Current density at the taps and straps has not been
-judged.
+Split by grid segment at 1.25 times the load, every part is within its share
+of the 2% (own_13, ``layout-ir-segments``). The segment with the least
+margin is the vias and rails of ``VDD_SW``, 1.66 mV against 2.16 mV, at a
+leaf buffer of the SW clock by the fence's west edge
+(``clkbuf_leaf_68_sw_clk``, at 1,679 x 1,017 um), 1.49 mV of it on Metal1.
+On release 1.2's database the same segment read 1.88 mV at the SW clock's
+buffer ``clk_sw_buf_0``, and 1.38 mV of it lay on one link of the solver's
+mesh, where two abutting cells' ``VDD`` pin fingers overlap by 0.01 um on a
+continuous rail (trace_1). The drawn rail gives less there, by an amount not
+measured, and release 1.3's worst node has not been traced. The vias and
+rails of ``VSS`` read 1.38 mV. In release 1.1 they read 2.42 mV by the
+fence's west edge, because the switched grid's first ``VSS`` strap on
+TopMetal1 stood 135 um inside the fence, and since release 1.2 that strap
+stands in line with the core grid's straps. The largest current in one grid
+segment is 7.59 mA, on a TopMetal1 strap of ``VSS`` (own_13). Current
+density at the taps and straps has not been judged.
 
 Power domains and switching
 ---------------------------
@@ -657,7 +668,7 @@ timestamp wrap, with detectors 9 to 16 holding valid throughout and hits on
 the muon port and detectors 1 to 8 while off, during the SW-only clear and
 around the rejoin. No output went unknown, the readout of 8,208 words
 matched the reference model bin by bin, and banks 9 to 16 held no unknown
-word (acceptance runs on release 1.2's final netlist, own_10, ``gatesim-swoff``). The
+word (acceptance runs on release 1.3's final netlist, own_13, ``gatesim-swoff``). The
 long off period lasted only 19,954 cycles (160 us), because each always-on
 port sent a marker every 4,096 units.
 
@@ -691,10 +702,10 @@ the ring.
   and bits 15:0 the failing ones, bit 0 for bank 1.
 
 Banks 9 to 16 are tested only while the SW state is ``ON``. The test leaves
-every tested bank at zero. On release 1.2's final netlist it tested sixteen
+every tested bank at zero. On release 1.3's final netlist it tested sixteen
 banks and found none failing, with the bank operations in 5,120 cycles, no
 bank read and written in one cycle, and done shown in ``STATUS`` 5,180
-cycles after the ring's ``MBIST`` write (own_10, ``gatesim-mbist``).
+cycles after the ring's ``MBIST`` write (own_13, ``gatesim-mbist``).
 Release 1.0's test read and wrote every bank at one edge and took about
 3,085 cycles (design review, T1); its power over the test is given under
 Supplies and taps.
@@ -702,11 +713,11 @@ Supplies and taps.
 Scan and test mode
 ------------------
 
-All 6,068 flops are scan flops, stitched by flow/scan.tcl after global
+All 6,072 flops are scan flops, stitched by flow/scan.tcl after global
 placement into 16 chains. Chains never mix clocks or power domains, and
 the SW chains leave PD_SW through clamps like every other SW output.
 
-.. list-table:: Chains (release 1.2's final netlist, own_10)
+.. list-table:: Chains (release 1.3's final netlist, own_13)
    :header-rows: 1
    :widths: 18 20 16 22 24
 
@@ -740,10 +751,10 @@ through the control flops never clamps a chain or resets a domain. In
 functional modes each scan port is timed with the budgets of its chain's
 clock (3.2 and 3.6 ns for the core chains, 16 ns for the ring chain).
 
-A shift of all 16 chains on release 1.2's final netlist from random flop
-values, 1,203 shifts with the nine control flops toggled at least 400 times
-by the pattern, read every bit back with none wrong or unknown (own_10,
-``gatesim-scan``). Release 1.0 had 6,076 flops, 8 more in the always-on
+A shift of all 16 chains on release 1.3's final netlist from random flop
+values, 1,203 shifts with the nine control flops toggled at least 397 times
+by the pattern, read every bit back with none wrong or unknown (own_13,
+``gatesim-scan``). Release 1.0 had 6,076 flops, 4 more in the always-on
 core chains (401 to 402 a chain).
 
 Note that only shift is constrained. No capture mode with ``test_mode``
@@ -766,7 +777,7 @@ What the chip must add
 - TopMetal2 spacing. Fill and chip wires on TopMetal2 must keep 5 um from
   each 30 um tap where they run beside it for over 50 um (the kit's
   TM2.bR). Our check found no such pair in the block's own layout, without
-  fill (own_10, ``layout-tm2``).
+  fill (own_13, ``layout-tm2``).
 - TopMetal2 at the taps only. The block uses Metal1 to TopMetal1 for signals
   and TopMetal2 only for its 16 taps. The chip connects its supplies there,
   and the block leaves TopMetal2 free over the rest of its area.
@@ -779,8 +790,10 @@ What the chip must add
   ended after 4 h 35 min (extra_12, and extra_11 before it, which stopped
   after 3 h 12 min). On release 1.2's GDS every part ended without a
   marker, the front-end part after 10,442 s, but the LU.c and LU.c1 part,
-  which had not ended after 4 h 20 min (extra_14). The block has therefore
-  not passed the extra rules. The chip's DRC
+  which had not ended after 4 h 20 min (extra_14). On release 1.3's GDS a
+  run was stopped after 22 minutes with no part ended (extra_15), and a
+  second run had not ended when these notes were written (extra_15b). The
+  block has therefore not passed the extra rules. The chip's DRC
   must run them on the whole die, with the fill and the chip's own wiring
   in place.
 - The supplies to the taps as described above, with ``VDD_SW`` on a net of
@@ -791,40 +804,37 @@ What the chip must add
 Open items at hand-off
 ----------------------
 
-Sign-off passes on release 1.2's database (signoff_16, and the release
-run release_3). As on the earlier releases, the release run notes that the
+Sign-off passes on release 1.3's database (signoff_19, and the release
+run release_5). As on the earlier releases, the release run notes that the
 kit's extra rules were not run, as for any release of over 10,000 cells,
 and that density was not checked. The extra rules ran on their own (What
 the chip must add).
 
-All eleven of our own checks pass on release 1.2's database (own_10), and
+All eleven of our own checks pass on release 1.3's database (own_13), and
 signoff/pending is empty. The whole drop of each rail and of each grid
 segment is within its limit. What the block leaves to the chip is listed
 under What the chip must add: metal fill and the kit's density rules, not
 built and not run here, and the kit's extra rules on the whole die.
 
-Setup is met with +0.092 ns in ``func`` and +0.419 ns in ``func_swoff`` at
-the slow corner, +1.72 ns at typical, +2.45 ns at fast and +17.24 ns in
-``scan_shift``. Hold is met with +0.078 ns at the fast corner (``func`` and
-``scan_shift``), +0.104 ns in ``func_swoff``, +0.17 ns at typical and +0.33
-ns at slow (signoff_16). Routing, parasitics, DRC, LVS, antennas, the
+Setup is met with +0.106 ns in ``func`` and +0.144 ns in ``func_swoff`` at
+the slow corner, +1.82 ns at typical, +2.52 ns at fast and +17.30 ns in
+``scan_shift``. Hold is met with +0.077 ns at the fast corner (``func`` and
+``scan_shift``), +0.081 ns in ``func_swoff``, +0.17 ns at typical and +0.32
+ns at slow (signoff_19). Routing, parasitics, DRC, LVS, antennas, the
 electrical limits, the clocks and the IR drop of every rail pass
-(signoff_16), and the clock-tree pins stay at or under 0.114 ns of slew
-(own_10, ``layout-slew``). The kit's antenna deck made stricter gives no
-marker (own_10, ``layout-antenna-strict``). Utilization is 53.4% (own_10,
+(signoff_19), and the clock-tree pins stay at or under 0.133 ns of slew
+(own_13, ``layout-slew``). The kit's antenna deck made stricter gives 12
+markers at 2 gate places, none over the ratio that the check lets stand,
+1.1 times the rule (worst 200.0 against a rule of 200, own_13,
+``layout-antenna-strict``). Utilization is 53.4% (own_13,
 ``layout-util``).
-Release 1.2's database was built by ``make`` from an empty build folder at
-commit 73470c0 (make_14), after which ``make`` at 70e3d1f in the same
-folder ran the ECO and the final stage again (make_14b); the stages before
-the ECO have the same inputs at both commits. ``make`` from an empty folder
-at 76496a4, whose build files are the release commit's, gave the same
-database, DEF and netlist byte for byte, and a GDS that differs only in its
-header dates (make_16); sign-off on it passes with the same figures
-(signoff_17, release_4).
+Release 1.3's database was built by ``make`` from an empty build folder at
+commit 62f6937 (make_17). The commits from there to the release commit
+change only the benches, the reference model and its cases, doc/ and
+runs/, so the build's files are the release commit's. No second ``make``
+from an empty folder has been run for release 1.3.
 
-Not measured again on release 1.2, and given above as an earlier
-release's or layout's: the hold path at the ring section's first flop
-(signoff_14, release 1.1), the slew at the clock pins themselves (own_2,
-second layout) and the spread of the port registers' arrivals about the
-mean (signoff_5, second layout). The SRAM clock offset (paths_14) comes
-from a session of ours and is an estimate.
+Not measured again on release 1.3, and given above as release 1.2's: the
+SRAM clock offset at the fast corner (paths_14) and the trace of the
+``VDD_SW`` vias and rails (trace_1). The SRAM clock offset at the slow
+corner (paths_17) comes from a session of ours and is an estimate.

@@ -116,7 +116,7 @@ The layout
 ----------
 
 make_17 is ``make`` from an empty build folder at commit 62f6937 (four
-threads, eight for the router), from 13:26 to 15:07. The build's files are
+threads, eight for the router), from 13:26 to 14:59. The build's files are
 the same at the release commit f5dd8d5, whose later commits change only the
 testbench, the reset bench, the model and its cases, doc/ and runs/.
 
@@ -179,7 +179,7 @@ signoff_19's reports:
 
 paths_17, a session of ours on the flow's final extraction at the slow
 corner, reads the SRAM clock pins at 2.064 to 2.206 ns against a register
-mean of 3.653 ns (offset 1.45 to 1.59 ns), the remainder loop at +0.64 ns
+mean of 3.661 ns over the 5,956 flops of core_clk (offset 1.46 to 1.60 ns), the remainder loop at +0.64 ns
 and ``rd_sel`` to ``rd_data`` at +0.11 ns. These figures are estimates.
 
 IR drop

@@ -134,14 +134,14 @@ reset_13,d91d135,own checks,,,,,,,"gatesim-reset of d91d135 on release 1.3's RTL
 function_6,62f6937+tb,function,,,,,,,"lock, design, bench, coverage and mutants on release 1.3's RTL with the testbench before run F: lines 99.34%, branches 99.04%, mutants 29 of 30 and control 20 of 20; survivor 23, cmd_time[0] stuck at 1 in the arming compare of u_event.time_past"
 mutant_f1,57d192e+run F,function,,,,,,,"survivor 23 by hand (time_past on {cmd_time[23:1], 1'b1}) with run F added to +test=gates: bench 16 of 16, the mutant survives; with the stored start time's bit 0 forced as well, run F fails"
 mutants_hand_2,d91d135,function,,,,,,,"five hand-made mutants of 1.3's changed lines: start's or stop's recorded flag unused (gates run E, registers), executed access not held (CMD_REFUSED in five runs and the reset bench), arming compare without the first-word condition (first_word_start) fail the bench; awake left out of the delayed reply passes the bench and fails gatesim-reset at the read case"
-make_17,62f6937,final,0.106,0.00,0.10,0,0,,"make from an empty folder at 62f6937, 13:26 to 15:07 (four threads, eight for the router): global route +0.42 ns without overflow, routed +0.01 ns, ECO round 1 -1.20 ns (u_octet_sw.rd_data), round 2 -0.001 ns, round 3 +0.106 ns taken, hold +0.10 ns; router and checker without markers"
+make_17,62f6937,final,0.106,0.00,0.10,0,0,,"make from an empty folder at 62f6937, 13:26 to 14:59 (four threads, eight for the router): global route +0.42 ns without overflow, routed +0.01 ns, ECO round 1 -1.20 ns (u_octet_sw.rd_data), round 2 -0.001 ns, round 3 +0.106 ns taken, hold +0.10 ns; router and checker without markers"
 signoff_18,57d192e,sign-off,0.106,,0.077,,0,771893,"make signoff SIGNOFF_ARGS=--record on make_17's database (SIGNOFF_JOBS=4): SIGNOFF PASS, 28 checks, record not applicable; wrote runs/signoff.csv"
 own_12,57d192e,own checks,,,,,,,"make signoff's own checks in signoff_18 (the reset bench without the U2 and U3 cases): all eleven pass"
 extra_15,57d192e,DRC,,,,,,,"signoff run signoff/negombo_mev_extra.toml --only drc on make_17's GDS (3 jobs, from 15:25 beside signoff_18): stopped after 22 min with no part ended, to keep memory for signoff_19 and release_5"
 signoff_19,f5dd8d5,sign-off,0.106,,0.077,,0,771893,"make signoff at the release commit on make_17's database (SIGNOFF_JOBS=4): SIGNOFF PASS, 29 checks pass (record among them); setup +0.106 ns func, +0.144 ns func_swoff, +17.30 ns scan_shift (slow); hold +0.077 ns func and scan_shift, +0.081 ns func_swoff (fast); 130.82 mW; 43,338 placed cells, 3.447 m, 330,945 vias; lines 99.34%, branches 99.04%, mutants 29 of 30 (survivor 23), control 20 of 20"
 own_13,f5dd8d5,own checks,,,,,,,"make signoff's own checks on release 1.3's database: all eleven pass; gatesim-reset with the U2 and U3 cases on the final netlist; layout-ir VDD 4.92, VDD_SW 3.73, VSS 5.17 mV at the workload; layout-ir-segments VDD 6.15, VDD_SW 4.66, VSS 6.46 mV at 1.25 times it; tree pin slew at most 133 ps"
 release_5,f5dd8d5,release,0.106,,0.077,,0,771893,"signoff run --release on release 1.3's database: SIGNOFF PASS, 29 checks; notes: the kit's extra rules not run (over 10,000 cells), density not checked"
-paths_17,f5dd8d5,own session,,,,,,,"flow's final extraction of make_17 at the slow corner alone in our own session: SRAM clock pins 2.064 to 2.206 ns against a register mean of 3.653 ns (offset 1.45 to 1.59 ns); remainder loop +0.64 ns; rd_sel to rd_data +0.11 ns (u_octet_sw) and +0.14 ns (u_octet_ao)"
+paths_17,f5dd8d5,own session,,,,,,,"flow's final extraction of make_17 at the slow corner alone in our own session: SRAM clock pins 2.064 to 2.206 ns against a mean of 3.661 ns over the 5,956 flops of core_clk (offset 1.46 to 1.60 ns); remainder loop +0.64 ns; rd_sel to rd_data +0.11 ns (u_octet_sw) and +0.14 ns (u_octet_ao)"
 power_17m,f5dd8d5,power,,,,,,,"signoff run signoff/negombo_mev_mbist.toml --only power on make_17's final database: 124.39 mW over the memory test (21005.4 to 61813.4 ns), below the clear window's 130.82 mW"
 views_8,f5dd8d5,views,,,,,,,"make views on release 1.3's database: every view builds and views-check passes at all three corners"
 negative_5,f5dd8d5,own checks,,,,,,,"make signoff-negative on release 1.3's database: every own check fails on its bad input (49 cases), among them the reset bench on 1.3's RTL with the reply raised at the execute edge and with data_inc cleared asynchronously"

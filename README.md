@@ -78,7 +78,7 @@ and the memory test's power window (power_17m).
 | routing, DRC, LVS, antennas | clean | global route without overflow, the router and its checker without markers; sign-off routing, parasitics, DRC (main rules) and LVS pass; the kit's extra rules not passed (see above); no antenna net (sign-off) and none over the standing ratio of the kit's deck made stricter | make_17, signoff_19, own_13 |
 | static IR drop | at most 1.6% at the workload's power, 2% at 1.25 times the heaviest load, split by segment | VDD 0.46%, VDD_SW 0.35%, VSS 0.48% over the clear window (130.82 mW); at 1.25 times that load VDD 6.15 mV, VDD_SW 4.66 mV, VSS 6.46 mV against 21.6 mV, every segment within its share (largest vias and rails 1.66 mV on `VDD_SW` against 2.16 mV) | signoff_19, own_13 |
 | heaviest load | the clear window | clear 130.82 mW, memory test 124.39 mW | signoff_19, power_17m |
-| clock tree | SRAM offset 1.2 to 1.8 ns (slow), slew 0.15 ns | offset 1.45 to 1.59 ns at the slow corner (own session on the flow's extraction, estimate); tree pin slew at most 0.133 ns at the slow corner in every mode | paths_17, own_13 |
+| clock tree | SRAM offset 1.2 to 1.8 ns (slow), slew 0.15 ns | offset 1.46 to 1.60 ns at the slow corner (own session on the flow's extraction, estimate); tree pin slew at most 0.133 ns at the slow corner in every mode | paths_17, own_13 |
 | merge rate, every port saturated | at least 0.99 hits a cycle | 1.0000 | signoff_19 (`+test=workload`) |
 | size | about 31,000 cells | 30,897 logic cells (33,797 synthesized cells) | signoff_19 |
 | outline | 1.6:1 at 52% utilization | die 3,144 x 1,965 um (6.18 mm2), 53.4% (0.764 mm2 of cells and 2.410 mm2 of SRAM in a 5.95 mm2 core) | signoff_19, own_13 |
