@@ -87,8 +87,8 @@ before the first word after a core reset until that word, and fires it at
 the first word at or after it, as the RTL does and as the interface
 specification now states. A time armed exactly 2^23 units from the merged
 time is a stimulus error in the model, since the specification gives it no
-outcome. The thirteen older cases regenerate byte for byte, and `make
-model` passes 32 unit tests.
+outcome. The thirteen older cases regenerate byte for byte, and ``make
+model`` passes 32 unit tests.
 
 Mutants
 -------
@@ -101,9 +101,10 @@ with the U2 line above), an executed access not held from executing again
 (``CMD_REFUSED`` set in five runs and the reset bench), and the first-word
 condition left out of the arming compare (first_word_start).
 
-The drawn mutants of sign-off (function_a, before the last bench changes)
-passed both bars with one survivor, ``cmd_time[0]`` stuck at 1 in the
-arming compare of ``time_past``. It changes the recorded flag only where
+The drawn mutants of sign-off passed both bars with one survivor, on the
+bench before run F (function_6) and at the release commit (signoff_19):
+``cmd_time[0]`` stuck at 1 in the arming compare of ``time_past``. It
+changes the recorded flag only where
 the armed time is the merged time or exactly 2^23 units from it. At the
 merged time the word's own compare fires the time too. A next word 2^23
 units past it breaks the front ends' rule on old words, and a time exactly
@@ -287,7 +288,7 @@ still the load at which the IR limit is judged. The lock check reads N/A in
 a clone; ``signoff lock`` in the project's own checkout gives LOCK PASS.
 
 The kit's extra rules ran on 1.3's GDS for 22 minutes on three jobs
-(extra_15), beside signoff_18, and were stopped with no part ended when the
+(extra_15), beside signoff_18 and then signoff_19 and release_5, and were stopped with no part ended when the
 sign-off and release runs of the release commit needed the memory (47 GB
 in all, 9 GB free at the time). They were not run again.
 
@@ -303,7 +304,11 @@ Not done or open
 - The reset bench's netlist forces name flops as this synthesis names
   them, so a new synthesis can move them.
 - The surviving drawn mutant in the arming compare (above).
-- The accumulator placement (acc_3) was not measured on 1.3.
+- The accumulators are still placed by the placer alone. On 1.3 (acc_4,
+  a script of ours on the final database, not comparable with acc_3) the
+  named cells of each lie at a median of 32 to 66 um from their bank's pin
+  edge. Beyond 130 um lie 12 MBIST fail flags, 34 registers of bank 2 of
+  ``u_octet_ao`` (up to 245 um) and 14 of its bank 3 (up to 305 um).
 - ECO round 1 still makes the readout select paths worse before the later
   rounds mend them.
 - The remainder loop keeps its split clock paths (+0.64 ns, paths_17).

@@ -134,10 +134,13 @@ Open:
 - Metal fill for the density rules is not built and the density rules are
   not run; the chip adds fill (doc/integration.rst).
 - The accumulators are held at their banks' pin edges by the placer alone,
-  without a placement guide. On 1.2 each accumulator's cells lie at a
-  median of 32 to 51 um from the edge, and the MBIST fail flags of 12 of
-  the 16 accumulators and 8 data registers of bank 2 of `u_octet_ao` lie
-  beyond 130 um (acc_3). This was not measured on 1.3.
+  without a placement guide. On 1.3 the named cells of each accumulator
+  lie at a median of 32 to 66 um from the edge. Beyond 130 um lie the MBIST
+  fail flags of 12 of the 16 accumulators, 34 registers of bank 2 of
+  `u_octet_ao` (up to 245 um) and 14 of its bank 3 (up to 305 um), the
+  write and forward registers among them (acc_4). acc_4's script differs
+  from that of acc_3, which found 8 such registers of bank 2 on 1.2, so
+  the two are not comparable.
 - The SRAM clock offset (paths_17) is from a session of ours on the flow's
   extraction, so it is an estimate.
 - The ECO's first round still makes paths worse, with x1 buffers from its
