@@ -546,16 +546,15 @@ and 160 ns for the ring. The length has to cover the following.
   (sg13g2_sdfrbp_1) and the tree spreads by about 2 ns (estimate), far
   inside one cycle.
 - Each two-stage synchronizer of the domain, in ``mev_reset_sync`` and in
-  the crossing, is cleared by the assertion. After the release it needs two
-  of its edges to show the other side's level again.
-- The four-phase handshakes of the crossing. A core reset forces the request
-  and acknowledge of the core low, and they stay low for the reset, two
-  cycles of release and the two cycles its synchronizers need. That is
-  (4 + 2 + 2) x 8 = 64 ns, more than one 40 ns ring period plus uncertainty,
-  and the ring's synchronizer samples the low at least once. With 2 cycles
-  it would be 48 ns, too close to one period. A ring reset holds the levels
-  of the ring low for (4 + 2 + 2) x 40 = 320 ns, which the core samples many
-  times.
+  the crossing, is cleared by the assertion, except the core's request
+  synchronizer in the crossing. After the release it needs two of its edges
+  to show the other side's level again.
+- The four-phase handshakes of the crossing. A core reset leaves the core's
+  request synchronizer and its reply alone, so an access taken before the
+  reset is not taken again, and the reply falls only after the ring's
+  request has (interface specification, Resets). A ring reset holds the
+  levels of the ring low for (4 + 2 + 2) x 40 = 320 ns, which the core
+  samples many times.
 - A ring reset lasts longer than the three core cycles (24 ns) that the core
   needs to drop an acknowledge after the ring's request falls. The ring
   therefore cannot leave reset facing a stale acknowledge. Each side raises

@@ -34,7 +34,7 @@ their latch-up part with LU.c and LU.c1 has not ended in any run (4 h 35 min
 on the 1.1 GDS, extra_12; 4 h 20 min on the 1.2 GDS, extra_14), and on the
 1.3 GDS they were stopped after 22 minutes to keep memory for sign-off
 (extra_15). The commits after f5dd8d5 change only README.md,
-doc/integration.rst and runs/.
+doc/integration.rst, one paragraph of doc/plan.rst (Resets) and runs/.
 
 | release | commit | sign-off | what changed |
 |---|---|---|---|
