@@ -147,3 +147,4 @@ views_8,f5dd8d5,views,,,,,,,"make views on release 1.3's database: every view bu
 negative_5,f5dd8d5,own checks,,,,,,,"make signoff-negative on release 1.3's database: every own check fails on its bad input (49 cases), among them the reset bench on 1.3's RTL with the reply raised at the execute edge and with data_inc cleared asynchronously"
 acc_4,f5dd8d5,placement,,,,,,,"by hand on make_17's final database: the 152 cells named after each accumulator (its registers), distance from the bank's signal pin edge: medians 31.6 to 65.8 um; beyond 130 um the fail flag of 12 accumulators, 34 cells of u_octet_ao bank 2 (write, forward and earlier-data registers, up to 245 um) and 14 of its bank 3 (up to 305 um); another script than acc_3, so not comparable with it"
 ci_9,543d5b8,CI,,,,,,,"bash .ci/run in a clean clone with an empty environment: 9 of 9 steps pass (851 s)"
+ci_10,af114ce,CI,,,,,,,"bash .ci/run in a clean clone with an empty environment: 9 of 9 steps pass (839 s)"
