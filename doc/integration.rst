@@ -790,10 +790,11 @@ What the chip must add
   ended after 4 h 35 min (extra_12, and extra_11 before it, which stopped
   after 3 h 12 min). On release 1.2's GDS every part ended without a
   marker, the front-end part after 10,442 s, but the LU.c and LU.c1 part,
-  which had not ended after 4 h 20 min (extra_14). On release 1.3's GDS a
-  run was stopped after 22 minutes with no part ended (extra_15), and a
-  second run had not ended when these notes were written (extra_15b). The
-  block has therefore not passed the extra rules. The chip's DRC
+  which had not ended after 4 h 20 min (extra_14). On release 1.3's GDS
+  every part ended without a marker, the front-end part after 2 h 13 min,
+  but the LU.c and LU.c1 part, which had run as long without ending when
+  these notes were written (extra_15b). The block has therefore not passed
+  the extra rules. The chip's DRC
   must run them on the whole die, with the fill and the chip's own wiring
   in place.
 - The supplies to the taps as described above, with ``VDD_SW`` on a net of

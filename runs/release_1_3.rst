@@ -290,13 +290,18 @@ a clone; ``signoff lock`` in the project's own checkout gives LOCK PASS.
 The kit's extra rules ran on 1.3's GDS for 22 minutes on three jobs
 (extra_15), beside signoff_18 and then signoff_19 and release_5, and were stopped with no part ended when the
 sign-off and release runs of the release commit needed the memory (47 GB
-in all, 9 GB free at the time). They were not run again.
+in all, 9 GB free at the time). extra_15b ran them again from 16:15 on
+three jobs. Every part but the LU.c and LU.c1 part ended without a marker:
+the main rules' front-end, back-end and well parts, four parts of the extra
+rules, and the extra rules' front-end part after 2 h 13 min (at 18:28). The
+LU.c part had run as long without ending when this record was written, so
+the extra rules are not passed on 1.3 either.
 
 Not done or open
 ----------------
 
-- The kit's extra rules were not run to their end on 1.3's GDS, and their
-  LU.c and LU.c1 part has not ended on any GDS.
+- The kit's extra rules' LU.c and LU.c1 part has not ended on any GDS,
+  1.3's included (extra_15b).
 - The U2 and U3 cases each try one timing point, one register and one
   split of its bits, with a force standing in for the late reset. The U3
   case was seen failing only with 1.2's accumulator under 1.3's crossing,

@@ -148,3 +148,4 @@ negative_5,f5dd8d5,own checks,,,,,,,"make signoff-negative on release 1.3's data
 acc_4,f5dd8d5,placement,,,,,,,"by hand on make_17's final database: the 152 cells named after each accumulator (its registers), distance from the bank's signal pin edge: medians 31.6 to 65.8 um; beyond 130 um the fail flag of 12 accumulators, 34 cells of u_octet_ao bank 2 (write, forward and earlier-data registers, up to 245 um) and 14 of its bank 3 (up to 305 um); another script than acc_3, so not comparable with it"
 ci_9,543d5b8,CI,,,,,,,"bash .ci/run in a clean clone with an empty environment: 9 of 9 steps pass (851 s)"
 ci_10,af114ce,CI,,,,,,,"bash .ci/run in a clean clone with an empty environment: 9 of 9 steps pass (839 s)"
+extra_15b,f5dd8d5,DRC,,,,,,,"signoff run signoff/negombo_mev_extra.toml --only drc on make_17's GDS (3 jobs, from 16:15): the main rules' front, back and wells parts and the extra rules' parts 1, 2, 3 and 5 without a marker by 17:25, the extra rules' front-end part without a marker at 18:28 (2 h 13 min); the LU.c/LU.c1 part not ended after 2 h 14 min, when this row was written"

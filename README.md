@@ -31,9 +31,10 @@ core reset at a clock edge. Its layout was built again from an empty folder
 with release 1.2's flow (make_17, runs/release_1_3.rst). It needed no ECO or
 metal change outside the flow. The kit's extra DRC rules are not passed:
 their latch-up part with LU.c and LU.c1 has not ended in any run (4 h 35 min
-on the 1.1 GDS, extra_12; 4 h 20 min on the 1.2 GDS, extra_14), and on the
-1.3 GDS they were stopped after 22 minutes to keep memory for sign-off
-(extra_15). The commits after f5dd8d5 change only README.md,
+on the 1.1 GDS, extra_12; 4 h 20 min on the 1.2 GDS, extra_14; 2 h 13 min
+on the 1.3 GDS when these records were written, extra_15b). Every other part
+ended without a marker on the 1.3 GDS, the front-end part after 2 h 13 min
+(extra_15b). The commits after f5dd8d5 change only README.md,
 doc/integration.rst, one paragraph of doc/plan.rst (Resets) and runs/.
 
 | release | commit | sign-off | what changed |
@@ -129,8 +130,10 @@ Open:
 - The kit's extra DRC rules. Their LU.c and LU.c1 part ran 4 h 35 min on
   the 1.1 GDS (extra_12) and 4 h 20 min on the 1.2 GDS (extra_14) without
   ending. Every other part ended without a marker on both GDS files, the
-  front-end part on 1.2's after 10,442 s (extra_14). On the 1.3 GDS no part
-  has ended (extra_15, stopped after 22 minutes).
+  front-end part on 1.2's after 10,442 s (extra_14). On the 1.3 GDS every
+  other part ended without a marker, the front-end part after 2 h 13 min,
+  and the LU.c part had run as long without ending when these records were
+  written (extra_15b).
 - Metal fill for the density rules is not built and the density rules are
   not run; the chip adds fill (doc/integration.rst).
 - The accumulators are held at their banks' pin edges by the placer alone,
