@@ -115,7 +115,9 @@ open.
      - tests/cases/sw_off_on (switch-on in mid-run, readout after the
        SW-only clear). +test=switching releases detector 1 to 8 events from
        the ``SW_ON`` latch, paced to close while that clear runs (the bench
-       does not check the overlap). The case ``swoff_long`` of ``make
+       does not check the overlap), and writes ``SW_ON`` while a readout
+       is held, so the SW-only clear must wait for the readout and still
+       run. The case ``swoff_long`` of ``make
        gatesim-swoff`` on eco_2's final netlist takes 460 muon and detector 1
        to 8 words from 40 to 500 cycles after the ``SW_ON`` latch, which
        the switch-on sequence places inside that clear, and every bin of

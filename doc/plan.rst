@@ -1385,8 +1385,11 @@ full readout with the bench's model.
      - a gate open across 5 us off with detector 9 holding a word in its
        front end, 1.6 ms off with detector 12 holding a word and detector 1
        to 8 events paced to close during the SW-only clear, ``LEAVING`` held
-       by a gate with a detector 10 positron, and ``LEAVING`` held by a
-       stalled readout while the merged time runs more than 2^23 units past L
+       by a gate with a detector 10 positron, ``LEAVING`` held by a
+       stalled readout while the merged time runs more than 2^23 units past
+       L, and ``SW_ON`` written while a readout is held by ``ro_ready``: the
+       state must read ``WAKING`` while the readout is held, then reach
+       ``DRAIN`` once the SW-only clear has run after the readout
      - R4, R6, S3
    * - +test=gates
      - pile-up, dead time and expiry at the edges of P' and G, positrons at

@@ -54,6 +54,7 @@ module negombo_mev_tb;
   localparam bit [31:0] STATUS_CONFIG_REFUSED = 32'h40000;
   localparam bit [31:0] STATUS_ERRORS = 32'h70000;
   localparam int STATE_OFF = 0;
+  localparam int STATE_WAKING = 1;
   localparam int STATE_DRAIN = 2;
   localparam int STATE_ON = 3;
   localparam int STATE_LEAVING = 4;
@@ -2085,6 +2086,7 @@ module negombo_mev_tb;
       longint r3;
       longint l3;
       longint quiet_end;
+      longint r4;
       cycle_limit = 200000;
       start_up();
       clear_banks("switching");
@@ -2194,12 +2196,7 @@ module negombo_mev_tb;
       sw_present = 1'b1;
       ring_write(ADDR_RUN_STOP, 32'(e2 % WRAP));
       settle_ring();
-      fence_ports(ALL_PORTS, 64'd1 << 40);
-      wait_taken(ALL_PORTS, 10000, "switching: after the rejoin");
-      wait_idle("switching: after the rejoin");
-      check_errors(0, "switching");
-      check_counters("switching: long off period");
-      check_readout("switching");
+      finish_rejoined("switching: long off period");
 
       // A gate that holds a detector 10 positron from just before the leave time keeps the domain
       // in LEAVING until the gate has closed and its increment is written.
@@ -2266,7 +2263,48 @@ module negombo_mev_tb;
       poll_status(STATUS_SW_STATE, STATE_OFF << 8, 2, "switching: OFF after the held readout", status);
       expect_not_ready = SW_PORTS;
       check_errors(0, "switching: long LEAVING");
+
+      // SW_ON while a readout of banks 1 to 8 is held by ro_ready. The SW-only clear waits for the
+      // readout to end and then runs, so the state stays WAKING while the readout is held and
+      // reaches DRAIN after it.
+      r4 = quiet_end + 5000;
+      plan_fill(AO_PORTS, quiet_end + 1, r4 - 1);
+      plan_fill(ALL_PORTS, r4, r4 + 2000);
+      commit_plan();
+      fence_ports(ALL_PORTS, r4);
+      model_readout(expected);
+      ro_ready_percent = 0;
+      open_readout();
+      ring_write(ADDR_READOUT, 0);
+      ring_write(ADDR_SW_ON, 0);
+      expect_not_ready = '0;
+      model_zero_banks(9, 16);
+      wait_cycles(2000);
+      ring_read(ADDR_STATUS, status);
+      if ((status & (STATUS_SW_STATE | STATUS_BANK_BUSY | STATUS_OPERATION)) !=
+          ((STATE_WAKING << 8) | STATUS_BANK_BUSY | 32'h40))
+        fail($sformatf("switching: STATUS %h after SW_ON with the readout held, expected WAKING and the readout",
+                       status));
+      ro_ready_percent = 100;
+      compare_readout(expected, "switching: readout held across SW_ON", 1'b0);
+      poll_status(STATUS_SW_STATE, STATE_DRAIN << 8, 40, "switching: DRAIN after the held readout", status);
+      wait_taken(AO_PORTS, 5000, "switching: SW_ON behind a readout");
+      ring_write(ADDR_SW_REJOIN, 32'(r4 % WRAP));
+      poll_status(STATUS_SW_STATE, STATE_ON << 8, 40, "switching: ON after the held readout", status);
+      sw_present = 1'b1;
+      finish_rejoined("switching: SW_ON behind a readout");
       pass();
+    endtask
+
+    // Releases every port after a rejoin, then checks the errors, the counters and a readout of
+    // all sixteen banks.
+    task finish_rejoined(string what);
+      fence_ports(ALL_PORTS, 64'd1 << 40);
+      wait_taken(ALL_PORTS, 10000, what);
+      wait_idle(what);
+      check_errors(0, what);
+      check_counters(what);
+      check_readout(what);
     endtask
 
     function void next_scenario(longint spacing);
