@@ -149,3 +149,11 @@ acc_4,f5dd8d5,placement,,,,,,,"by hand on make_17's final database: the 152 cell
 ci_9,543d5b8,CI,,,,,,,"bash .ci/run in a clean clone with an empty environment: 9 of 9 steps pass (851 s)"
 ci_10,af114ce,CI,,,,,,,"bash .ci/run in a clean clone with an empty environment: 9 of 9 steps pass (839 s)"
 extra_15b,f5dd8d5,DRC,,,,,,,"signoff run signoff/negombo_mev_extra.toml --only drc on make_17's GDS (3 jobs, from 16:15): the main rules' front, back and wells parts and the extra rules' parts 1, 2, 3 and 5 without a marker by 17:25, the extra rules' front-end part without a marker at 18:28 (2 h 13 min); the LU.c/LU.c1 part not ended after 2 h 14 min, when this row was written"
+mutant_26,2c2acd2+tb,function,,,,,,,"rtl/mev_readout.sv line 140 with 'phase == IDLE' inverted (a waiting SW-only clear request dropped while a bank operation runs), built by hand with signoff's bench command: the bench of 2c2acd2 passes all twelve runs; the bench of 7f71b43 fails switching (DRAIN after the held readout: STATUS 00000100 never showed 00000200) and passes the other eleven"
+tests_14,7f71b43,function,,,,,,,"make bench: 16 of 16; the twelve runs take 12.6 s of simulation together beside make_18"
+function_14,7f71b43,function,,,,,,,"make function: lines 99.34%, branches 99.04%, mutants 29 of 30 (survivor 23) and control 20 of 20, as function_6"
+ci_11,7f71b43,CI,,,,,,,"bash .ci/run in a clean clone with an empty environment: 9 of 9 steps pass (1722 s, beside make_18)"
+make_18,7f71b43,final,0.106,0.00,0.10,0,0,,"make from an empty folder at 7f71b43 on another machine, 23:53 to 02:43 (four threads, eight for the router): router without markers; ECO round 1 -1.20 ns, round 2 -0.00 ns, round 3 +0.11 ns taken, as make_17"
+signoff_20,7f71b43,sign-off,0.106,,0.077,,0,771893,"make signoff on make_18's database (SIGNOFF_JOBS=4): SIGNOFF PASS, 30 checks pass, lock and record among them; every recorded figure equals runs/signoff.csv; gatesim 24 of 24 with the new switching case on both netlists"
+own_14,7f71b43,own checks,,,,,,,"make signoff's own checks on make_18's database: ten of eleven pass with the figures of own_13; gatesim-reset passes on the RTL and fails on the final netlist: vvp timed out after 1200 s (beside the signoff command)"
+reset_14,7f71b43,own checks,,,,,,,"make gatesim-reset alone on make_18's database: the RTL run passes (90 s of simulation); the final netlist's run fails, vvp timed out after 1200 s (1,353 s for the target)"

@@ -34,8 +34,15 @@ their latch-up part with LU.c and LU.c1 has not ended in any run (4 h 35 min
 on the 1.1 GDS, extra_12; 4 h 20 min on the 1.2 GDS, extra_14; 2 h 13 min
 on the 1.3 GDS when these records were written, extra_15b). Every other part
 ended without a marker on the 1.3 GDS, the front-end part after 2 h 13 min
-(extra_15b). The commits after f5dd8d5 change only README.md,
-doc/integration.rst, one paragraph of doc/plan.rst (Resets) and runs/.
+(extra_15b). The commits after f5dd8d5 change README.md, doc/, runs/ and,
+in 7f71b43, the testbench: +test=switching now writes `SW_ON` while a
+readout is held, a case that no run had before. The RTL and the flow are
+those of 1.3. make_18 built the layout again from an empty folder at
+7f71b43, and on it `make signoff` at 7f71b43 gives **SIGNOFF PASS** with 30
+checks passed, the lock and record checks among them, and every recorded
+figure equal to runs/signoff.csv (signoff_20). Of its own checks, the reset
+bench on the final netlist ran out of its 1,200 s limit (own_14, see
+Open).
 
 | release | commit | sign-off | what changed |
 |---|---|---|---|
@@ -65,12 +72,14 @@ cause. Routing, DRC, LVS and antennas are clean, no slew or load is over
 its limit, every clock-tree pin stays under the SDC's 0.15 ns, and the IR
 drop of each rail and of each grid segment is within its limit.
 
-Figures come from the runs named in the last column (runs/runs.csv), all on
-make_17's database. signoff_18 is `make signoff SIGNOFF_ARGS=--record` at
-57d192e, which wrote runs/signoff.csv, committed as f5dd8d5. At f5dd8d5:
-`make signoff` (signoff_19 and its own checks own_13), the release run
-(release_5), `make views` (views_8), `make signoff-negative` (negative_5)
-and the memory test's power window (power_17m).
+Figures come from the runs named in the last column (runs/runs.csv), on
+make_17's database unless stated. signoff_18 is `make signoff
+SIGNOFF_ARGS=--record` at 57d192e, which wrote runs/signoff.csv, committed
+as f5dd8d5. At f5dd8d5: `make signoff` (signoff_19 and its own checks
+own_13), the release run (release_5), `make views` (views_8), `make
+signoff-negative` (negative_5) and the memory test's power window
+(power_17m). signoff_20, own_14 and reset_14 are runs at 7f71b43 on
+make_18's database.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -83,11 +92,11 @@ and the memory test's power window (power_17m).
 | merge rate, every port saturated | at least 0.99 hits a cycle | 1.0000 | signoff_19 (`+test=workload`) |
 | size | about 31,000 cells | 30,897 logic cells (33,797 synthesized cells) | signoff_19 |
 | outline | 1.6:1 at 52% utilization | die 3,144 x 1,965 um (6.18 mm2), 53.4% (0.764 mm2 of cells and 2.410 mm2 of SRAM in a 5.95 mm2 core) | signoff_19, own_13 |
-| testbench | every run passes on the RTL and both netlists | bench 16 of 16 items, gatesim on both netlists | signoff_19 |
-| coverage | 90% of lines and branches | 99.3% lines, 99.0% branches | signoff_19 |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30; the survivor in runs/release_1_3.rst), 100% (20 of 20) | signoff_19 |
+| testbench | every run passes on the RTL and both netlists | bench 16 of 16 items, gatesim on both netlists; the same at 7f71b43 with the case of `SW_ON` behind a held readout | signoff_19, signoff_20 |
+| coverage | 90% of lines and branches | 99.3% lines, 99.0% branches (the same at 7f71b43) | signoff_19, signoff_20 |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30; the survivor in runs/release_1_3.rst), 100% (20 of 20), the same at 7f71b43 | signoff_19, signoff_20 |
 | equivalence, crossings | proved, every crossing listed | equiv and rtl pass, every crossing item passes | signoff_19 |
-| own checks | scan, reset, switch-off, MBIST on the final netlist; IR, TopMetal2, utilization, pins, slew, strict antennas on the layout | all eleven pass, and each fails on its bad input | own_13, negative_5 |
+| own checks | scan, reset, switch-off, MBIST on the final netlist; IR, TopMetal2, utilization, pins, slew, strict antennas on the layout | all eleven pass on 1.3, and each fails on its bad input; at 7f71b43 on make_18's database ten pass and the reset bench's netlist run exceeds its 1,200 s limit (see Open) | own_13, negative_5, own_14, reset_14 |
 | hand-off views | GDS, abstract LEF, Liberty at three corners, netlists, SPEF, SDC, UPF, checked against the database | every view builds; views-check passes at all three corners | views_8 |
 
 RTL freeze: the RTL was frozen at commit 8d9f48d, and changed once before
@@ -104,6 +113,12 @@ Closed:
 - Release 1.0's RTL faults T1 to T4 and release 1.2's U1 to U3: each has a
   test that fails on the older RTL and passes on the newer
   (runs/release_1_1.rst, runs/release_1_3.rst).
+- A `SW_ON` written while a bank operation runs: the SW-only clear must
+  wait for the operation and then run. +test=switching holds a readout
+  with `ro_ready` low across `SW_ON` and expects `WAKING` during it and
+  `DRAIN` after it. The RTL with its waiting clear request dropped outside
+  the idle phase passes the bench of 2c2acd2 and fails this one
+  (mutant_26).
 - The accumulator proof (`make proof`), equivalence of the final netlist with
   the synthesized one and with the RTL, and every clock-domain crossing.
 - Timing in every mode and corner, with the flow's estimates fitted to
@@ -161,6 +176,13 @@ Open:
   apart (runs/release_1_3.rst).
 - `ID` reads `0x4D45_5601` in every release, so software cannot tell the
   releases apart.
+- The reset bench's run on the final netlist (gatesim-reset) ran out of its
+  1,200 s limit at 7f71b43 on make_18's database, inside `make signoff`
+  (own_14) and alone (reset_14, 1,353 s in all), so `make signoff` fails
+  there although the signoff command passes. make_18's machine is slower
+  than make_17's: the RTL run of the same bench takes 90 s there against
+  46 s in reset_13, where the netlist run took 503 s. The limit is
+  unchanged, and the check counts as failed on that database.
 
 ## Tools
 
