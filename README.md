@@ -181,8 +181,11 @@ Open:
   (own_14) and alone (reset_14, 1,353 s in all), so `make signoff` fails
   there although the signoff command passes. make_18's machine is slower
   than make_17's: the RTL run of the same bench takes 90 s there against
-  46 s in reset_13, where the netlist run took 503 s. The limit is
-  unchanged, and the check counts as failed on that database.
+  46 s in reset_13, where the netlist run took 503 s. The same compiled
+  netlist bench, run by hand without the limit and outside the check,
+  ended with the check's pass line, exit status 0 and no model error
+  after 1,663 s (reset_14b). The limit is unchanged, and the check counts
+  as failed on that database.
 
 ## Tools
 
