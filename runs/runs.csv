@@ -158,3 +158,4 @@ signoff_20,7f71b43,sign-off,0.106,,0.077,,0,771893,"make signoff on make_18's da
 own_14,7f71b43,own checks,,,,,,,"make signoff's own checks on make_18's database: ten of eleven pass with the figures of own_13; gatesim-reset passes on the RTL and fails on the final netlist: vvp timed out after 1200 s (beside the signoff command)"
 reset_14,7f71b43,own checks,,,,,,,"make gatesim-reset alone on make_18's database: the RTL run passes (90 s of simulation); the final netlist's run fails, vvp timed out after 1200 s (1,353 s for the target)"
 reset_14b,7f71b43,own checks,,,,,,,"by hand, outside the check: vvp of gatesim-reset's compiled final-netlist bench from reset_14 without the time limit: exit status 0 after 1,663 s, the one pass line (outputs unknown at 0 of 184,723 cycles), no GATESIM FAIL, gatesim/model_errors.py 0; not a pass of the check"
+ci_12,18fafca,CI,,,,,,,"bash .ci/run in a clean clone with an empty environment: 9 of 9 steps pass (1908 s)"
